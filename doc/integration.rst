@@ -31,8 +31,10 @@ over the whole block, so do not route over it on those layers.
 Power
 -----
 
-The block is fed from a bump array on M9. Each rail's bumps must be at most 50 um apart, and the block was
-analysed with each bump as a pad source at its own position. The 3% static IR-drop budget is shared as 2.5% in
+The block is fed from a bump array on M9. Each rail's bumps must be at most 50 um apart. The drop analysis
+places a VDD bump on every second M9 VDD strap (43.2 um apart) in four rows 40.4 um apart, and the VSS bumps on
+the VSS straps between them, each bump as a source at its own position (scripts/bump_sources.tcl writes them into
+the sign-off configuration). The 3% static IR-drop budget is shared as 2.5% in
 the top and 0.5% inside a tile.
 
 Clocks

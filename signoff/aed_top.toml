@@ -76,6 +76,16 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops and chains are stitched after placement, and the RTL ties scan_out low until then"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where each scan chain leaves its tile's clock branch for the top's; they pass only the scan data"
+
 [[coverage.exclude]]
 module = "aed_layers_pkg"
 reason = "generated partition tables, read only by calls with constant arguments while the design elaborates; no input reaches them at run time"
+
+# Bump array: each rail's bumps at most 43.2 um apart on M9, written by scripts/bump_sources.tcl
+[power]
+sources.VDD = [["M9", 7.20, 20.18], ["M9", 7.20, 60.55], ["M9", 7.20, 100.91], ["M9", 7.20, 141.28], ["M9", 50.40, 20.18], ["M9", 50.40, 60.55], ["M9", 50.40, 100.91], ["M9", 50.40, 141.28], ["M9", 93.60, 20.18], ["M9", 93.60, 60.55], ["M9", 93.60, 100.91], ["M9", 93.60, 141.28], ["M9", 136.80, 20.18], ["M9", 136.80, 60.55], ["M9", 136.80, 100.91], ["M9", 136.80, 141.28], ["M9", 180.00, 20.18], ["M9", 180.00, 60.55], ["M9", 180.00, 100.91], ["M9", 180.00, 141.28], ["M9", 223.20, 20.18], ["M9", 223.20, 60.55], ["M9", 223.20, 100.91], ["M9", 223.20, 141.28], ["M9", 266.40, 20.18], ["M9", 266.40, 60.55], ["M9", 266.40, 100.91], ["M9", 266.40, 141.28], ["M9", 309.60, 20.18], ["M9", 309.60, 60.55], ["M9", 309.60, 100.91], ["M9", 309.60, 141.28], ["M9", 352.80, 20.18], ["M9", 352.80, 60.55], ["M9", 352.80, 100.91], ["M9", 352.80, 141.28], ["M9", 396.00, 20.18], ["M9", 396.00, 60.55], ["M9", 396.00, 100.91], ["M9", 396.00, 141.28], ["M9", 439.20, 20.18], ["M9", 439.20, 60.55], ["M9", 439.20, 100.91], ["M9", 439.20, 141.28]]
+sources.VSS = [["M9", 25.60, 20.18], ["M9", 25.60, 60.55], ["M9", 25.60, 100.91], ["M9", 25.60, 141.28], ["M9", 68.80, 20.18], ["M9", 68.80, 60.55], ["M9", 68.80, 100.91], ["M9", 68.80, 141.28], ["M9", 112.00, 20.18], ["M9", 112.00, 60.55], ["M9", 112.00, 100.91], ["M9", 112.00, 141.28], ["M9", 155.20, 20.18], ["M9", 155.20, 60.55], ["M9", 155.20, 100.91], ["M9", 155.20, 141.28], ["M9", 198.40, 20.18], ["M9", 198.40, 60.55], ["M9", 198.40, 100.91], ["M9", 198.40, 141.28], ["M9", 241.60, 20.18], ["M9", 241.60, 60.55], ["M9", 241.60, 100.91], ["M9", 241.60, 141.28], ["M9", 284.80, 20.18], ["M9", 284.80, 60.55], ["M9", 284.80, 100.91], ["M9", 284.80, 141.28], ["M9", 328.00, 20.18], ["M9", 328.00, 60.55], ["M9", 328.00, 100.91], ["M9", 328.00, 141.28], ["M9", 371.20, 20.18], ["M9", 371.20, 60.55], ["M9", 371.20, 100.91], ["M9", 371.20, 141.28], ["M9", 414.40, 20.18], ["M9", 414.40, 60.55], ["M9", 414.40, 100.91], ["M9", 414.40, 141.28], ["M9", 457.60, 20.18], ["M9", 457.60, 60.55], ["M9", 457.60, 100.91], ["M9", 457.60, 141.28]]
