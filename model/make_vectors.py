@@ -319,6 +319,138 @@ def lanes_set(layers, rng):
     return cases
 
 
+def ones(bits):
+    return {q for q in range(QUBITS) if bits[q]}
+
+
+def exposure(cases):
+    # Bits that each lane has shown at the output as the selected lane, and bits of its decision that were
+    # clear at the output while another lane was selected
+    shown = [set() for _ in range(LANES)]
+    hidden = [set() for _ in range(LANES)]
+    for case in cases:
+        result = case.result
+        output = ones(result.correction)
+        selected = 0 if result.fail else result.winner
+        shown[selected] |= output
+        for k, lane in enumerate(result.lanes):
+            if k != selected:
+                hidden[k] |= ones(lane.decision) - output
+    return shown, hidden
+
+
+def lane_choice(pool, lane, winner, winner_result, hidden, rng):
+    # A shift for a lane other than the winner that keeps the winner and hides the most new bits
+    allowed = [(shift, result) for shift, result in pool
+               if not result.consistent or (lane > winner and result.weight >= winner_result.weight)]
+    if not allowed:
+        return None
+    winner_bits = ones(winner_result.decision)
+
+    def gain(result):
+        return len(ones(result.decision) - winner_bits - hidden[lane])
+
+    best = max(gain(result) for _, result in allowed)
+    return rng.choice([shift for shift, result in allowed if gain(result) == best])
+
+
+def lane_wins(layers, rng, earlier, count):
+    # The lane above lane 0 that has shown the fewest bits wins, with an error drawn from those bits, so
+    # that its decision brings them to the output. Lanes below the winner take shifts that decode
+    # inconsistently, and every other lane takes the shift whose decision has the most bits that are clear
+    # at the output.
+    error_weight = 12
+    tries = 24
+    all_bits = set(range(QUBITS))
+    shown, hidden = exposure(earlier)
+    cases = []
+    failures = [0] * LANES
+    syndromes = 0
+    while len(cases) < count:
+        syndromes += 1
+        if syndromes > SEARCH_LIMIT:
+            raise RuntimeError(f"lane wins not found in {syndromes - 1} syndromes")
+        winner = min(range(1, LANES), key=lambda k: len(shown[k]))
+        missing = sorted(all_bits - shown[winner])
+        size = min(error_weight, len(missing))
+        if failures[winner]:
+            size = rng.randint(1, size)
+        chosen = rng.sample(missing, size)
+        chosen += rng.sample(sorted(all_bits - set(chosen)), error_weight - size)
+        bits = model.syndrome([1 if q in chosen else 0 for q in range(QUBITS)])
+        positions = rng.sample([(x, y) for x in range(model.ROWS) for y in range(model.COLUMNS)], tries)
+        pool = [((x, y), model.decode_lane(bits, PRIOR, x, y, layers)) for x, y in positions]
+
+        # The winner takes the consistent decision with the most bits not shown yet
+        options = [(len(ones(result.decision) - shown[winner]), shift, result)
+                   for shift, result in pool if result.consistent]
+        gain, winner_shift, winner_result = max(options, key=lambda option: option[0]) if options else (0, 0, 0)
+        shifts = [None]
+        if gain:
+            shifts = [winner_shift if k == winner else lane_choice(pool, k, winner, winner_result, hidden, rng)
+                      for k in range(LANES)]
+        if None in shifts:
+            failures[winner] += 1
+            continue
+        failures[winner] = 0
+
+        case = Case(bits, PRIOR, shifts, layers)
+        assert case.result.winner == winner and not case.result.fail
+        cases.append(case)
+        new_shown, new_hidden = exposure([case])
+        for k in range(LANES):
+            shown[k] |= new_shown[k]
+            hidden[k] |= new_hidden[k]
+    print(f"shifts: {syndromes} syndromes tried for {len(cases)} lines on which a lane wins with new bits",
+          flush=True)
+    print(f"shifts: bits shown by each lane as the winner {[len(bits) for bits in shown]}", flush=True)
+    return cases
+
+
+def tie_losses(layers, rng, earlier):
+    # Lanes above lane 0 lose with every bit of their decision set while the output's is clear. The error
+    # takes three qubits of one Z-check support, away from the wanted bit, and three of another. Its other
+    # half has the same weight and syndrome and holds the bit, so a lane that decodes to it ties with lane 0
+    # and loses.
+    tries = 36
+    all_bits = set(range(QUBITS))
+    shown, hidden = exposure(earlier)
+    cases = []
+    syndromes = 0
+    while any(len(hidden[k]) < QUBITS for k in range(1, LANES)):
+        syndromes += 1
+        if syndromes > SEARCH_LIMIT:
+            raise RuntimeError(f"hidden bits still missing after {syndromes - 1} syndromes")
+        lane = max(range(1, LANES), key=lambda k: QUBITS - len(hidden[k]))
+        wanted = rng.choice(sorted(all_bits - hidden[lane]))
+        support = model.z_check_qubits(rng.choice([c for c in range(CHECKS) if wanted in model.z_check_qubits(c)]))
+        apart = [c for c in range(CHECKS) if not set(model.z_check_qubits(c)) & set(support)]
+        chosen = rng.sample([q for q in support if q != wanted], 3)
+        chosen += rng.sample(model.z_check_qubits(rng.choice(apart)), 3)
+        bits = model.syndrome([1 if q in chosen else 0 for q in range(QUBITS)])
+        positions = rng.sample([(x, y) for x in range(model.ROWS) for y in range(model.COLUMNS)], tries)
+        pool = [((x, y), model.decode_lane(bits, PRIOR, x, y, layers)) for x, y in positions]
+        without = [(shift, result) for shift, result in pool if result.consistent and not result.decision[wanted]]
+        if not without or not any(result.consistent and result.decision[wanted] for _, result in pool):
+            continue
+        winner_shift, winner_result = rng.choice(without)
+        shifts = [winner_shift] + [lane_choice(pool, k, 0, winner_result, hidden, rng) for k in range(1, LANES)]
+        if None in shifts:
+            continue
+
+        case = Case(bits, PRIOR, shifts, layers)
+        assert case.result.winner == 0 and not case.result.fail
+        cases.append(case)
+        new_shown, new_hidden = exposure([case])
+        for k in range(LANES):
+            shown[k] |= new_shown[k]
+            hidden[k] |= new_hidden[k]
+    print(f"ties: {syndromes} syndromes tried for {len(cases)} lines on which lane 0 wins a tie", flush=True)
+    print(f"ties: bits of each lane's decision seen clear at the output {[len(bits) for bits in hidden]}",
+          flush=True)
+    return cases
+
+
 def package_units():
     # read CHECK_UNITS from the RTL package, so that the vectors follow the RTL's size
     path = os.path.join(ROOT, "rtl", "aed_pkg.sv")
@@ -351,21 +483,32 @@ def main():
           "minima clip at 7. Prior 0 always returns the zero correction. No posterior falls",
           "below prior - 15 in these decodes, so the -15 clamp is not exercised here."]),
         ("shifts.hex", 104, shifts_set,
-         [f"Twelve random distinct shifts on every line, prior {PRIOR}. The first seven lines give",
-          "a different result if the shifts are applied in the wrong direction."]),
+         [f"Twelve random distinct shifts on each of the first ten lines, prior {PRIOR}. The first seven lines",
+          "give a different result if the shifts are applied in the wrong direction. On each of the 66 lines",
+          "after them, the lane above lane 0 that has shown the fewest bits at the output wins, with an error",
+          "drawn from those bits, so that most bits of every lane's unshifted correction are seen."]),
         ("ties.hex", 105, ties,
          ["Top selection. Prior 7 lines use shifts chosen per line: two consistent lanes above",
           "lane 0 tie at the lowest weight with different corrections, or no lane is consistent.",
-          f"Prior {PRIOR} lines use the reset shifts: a random syndrome and a single-qubit error."]),
+          f"Prior {PRIOR} lines use the reset shifts: a random syndrome and a single-qubit error.",
+          f"The lines after the eighth, also at prior {PRIOR}, have lane 0 win a tie while the lanes above it",
+          "decode to the other half of a Z-check support, until every bit of lanes 1 to 11 has been seen",
+          "set in a losing decision while the output's bit is clear."]),
         ("lanes.hex", 106, lanes_set,
          ["Every lane wins four times: the lanes below it decode inconsistently under their shifts, and it",
           "takes the lightest consistent shift, so that each tile's whole correction reaches the output.",
           "On half of the lines the lanes above it decode inconsistently as well."]),
     ]
+    earlier = []
     for name, seed, generator, purpose in sets:
         rng = random.Random(seed)
         cases = generator(layers, rng)
+        if generator is shifts_set:
+            cases += lane_wins(layers, rng, earlier + cases, 6 * (LANES - 1))
+        if generator is ties:
+            cases += tie_losses(layers, rng, earlier + cases)
         write_set(arguments.output, name, purpose, cases, arguments.units, rng)
+        earlier += cases
     print(f"done in {time.time() - start:.1f} s")
     return 0
 

@@ -1319,14 +1319,41 @@ module aed_top_tb;
     return target;
   endfunction
 
+  // Read the result counters over and over while vectors stream. Each lane's consistency flag is then
+  // compared within a decode or two of the one that set it, where a read at the end of the run would let a
+  // wrong flag in one decode cancel an opposite one in another.
+  bit watching = 0;
+  bit watch_running = 0;
+
+  task automatic watch_counters();
+    int counter;
+    watch_running = 1;
+    while (watching) begin
+      counter = 0;
+      while (counter < OVERRUNS_COUNTER) begin
+        read_register(counter_address(counter));
+        counter++;
+      end
+    end
+    watch_running = 0;
+  endtask
+
   task automatic stream_file(string name, int count, bit peak);
     int row = 0;
     if (!file_first.exists(name)) return;
-    note($sformatf("streaming %0d vectors of %s%s", count, name, peak ? " at the peak rate" : ""));
+    note($sformatf("streaming %0d vectors of %s%s, counters read throughout", count, name,
+                   peak ? " at the peak rate" : ""));
+    watching = 1;
+    fork
+      watch_counters();
+    join_none
     while (row < count) begin
       decode_vector(vector_at(name, row), row, peak);
       row++;
     end
+    drain();
+    watching = 0;
+    while (watch_running) tick();
   endtask
 
   task automatic drain();
@@ -1415,6 +1442,8 @@ module aed_top_tb;
     logic [3:0] strobes [6] = '{4'b1110, 4'b0000, 4'b0001, 4'b1110, 4'b0110, 4'b1110};
     logic [7:0] strobe_targets [6] = '{8'h0C, 8'h0C, 8'h0C, 8'h20, 8'h20, 8'h04};
     logic [31:0] strobe_data [6] = '{32'h3, 32'h4, 32'hFFFF_FF07, 32'h21, 32'h7F, 32'h1};
+    logic [7:0] held_targets [4] = '{8'h20, 8'h08, 8'h18, 8'hB4};
+    logic [7:0] next_targets [4] = '{8'hB0, 8'h0C, 8'hD8, 8'h0C};
 
     note($sformatf("reset values, requests started on axi_phase = %0b", phase));
     index = 0;
@@ -1538,6 +1567,29 @@ module aed_top_tb;
     if (transfer_status[third] != DONE || transfers[third].handshake_edge >= transfers[first].response_edge)
       report_error("write did not complete while an R response was held");
     read_register(shift_address(8));
+
+    // The next request is presented while the response is held, so a response code that follows the
+    // request's address instead of the handshake shows as a response that changes before its ready.
+    note("held responses, next request with the other response code");
+    index = 0;
+    while (index < 4) begin
+      start_on_phase(phase);
+      if (index < 2) begin
+        first = issue_write(held_targets[index], 32'h0000_0012, 4'hF, 5, 0);
+        second = issue_write(next_targets[index], 32'd6, 4'hF, 0, 1);
+      end else begin
+        first = issue_read(held_targets[index], 5, 0);
+        second = issue_read(next_targets[index], 0, 1);
+      end
+      wait_transfer(first);
+      wait_transfer(second);
+      if (transfers[second].handshake_edge <= transfers[first].response_edge)
+        report_error($sformatf("request to %s accepted at edge %0d while the response to %s was held until %0d",
+                               register_name(transfers[second].address), transfers[second].handshake_edge,
+                               register_name(transfers[first].address), transfers[first].response_edge));
+      index++;
+    end
+    read_settings();
   endtask
 
   // A write that takes effect at the sampling edge is used, one an edge later is not
