@@ -9,10 +9,12 @@ set branch_stages 4
 set tap_tolerance 6.0
 set delay_buffer BUFx4_ASAP7_75t_L
 set delay_step 18.0
+set leaf_span 60
 
 # timing repair
 set setup_margin 10
 set hold_margin 12
+set eco_hold_margin 5
 
 # routing
 set layer_adjustment 0.25

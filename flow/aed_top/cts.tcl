@@ -129,8 +129,9 @@ foreach iterm $clock_gates {
   $iterm connect [[[$block findInst clock_branch_${nearest}_$branch_stages] findITerm Y] getNet]
 }
 
-# double the width and spacing of the trunk and branches
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Double the spacing of the trunk and branches. Double width is left out, because the wide
+# wires break the M2 to M5 rule that shapes be plain rectangles at every jog and via.
+create_ndr -name clock_trunk -spacing *2
 foreach net $ndr_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -157,6 +158,73 @@ clock_tree_synthesis -clk_nets [concat $register_nets $gated_nets] -buf_list $cl
 foreach {iterm net} $inner_gates {
   $iterm connect $net
 }
+
+# split long leaves
+# The register file's flops spread along a third of the spine, and one leaf of its tree reached
+# 115 um, which gave 73 ps of clock slew at the slow corner. The loads of such a leaf are cut into
+# spans of the limit, and each span away from the driver gets a buffer of its own.
+estimate_parasitics -placement
+set leaf_count 0
+set moved_count 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} continue
+  set driver_x ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    lassign [centre_of $iterm] x y
+    if {[$iterm isOutputSignal]} {
+      set driver_x $x
+      set driver [$iterm getInst]
+    } else {
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  set loads [lsort -real -index 0 $loads]
+  if {$driver_x eq ""} continue
+
+  # A leaf buffer that the builder left far from its loads is moved to their centre.
+  if {[lindex $loads end 0] - [lindex $loads 0 0] <= $leaf_span} {
+    set load_centre [expr {([lindex $loads 0 0] + [lindex $loads end 0]) / 2}]
+    if {abs($driver_x - $load_centre) > $leaf_span / 2} {
+      set total_y 0.0
+      foreach load $loads {
+        set total_y [expr {$total_y + [lindex $load 1]}]
+      }
+      $driver setLocation [expr {round($load_centre * $dbu)}] \
+        [expr {round($total_y / [llength $loads] * $dbu)}]
+      incr moved_count
+    }
+    continue
+  }
+  set spans {}
+  set span {}
+  foreach load $loads {
+    if {[llength $span] && [lindex $load 0] - [lindex $span 0 0] > $leaf_span} {
+      lappend spans $span
+      set span {}
+    }
+    lappend span $load
+  }
+  lappend spans $span
+  foreach span $spans {
+    if {$driver_x >= [lindex $span 0 0] && $driver_x <= [lindex $span end 0]} continue
+    set pins {}
+    set total_x 0.0
+    set total_y 0.0
+    foreach load $span {
+      set iterm [lindex $load 2]
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set total_x [expr {$total_x + [lindex $load 0]}]
+      set total_y [expr {$total_y + [lindex $load 1]}]
+    }
+    set count [llength $span]
+    insert_buffer -buffer_cell $delay_buffer -load_pins $pins \
+      -location [list [expr {$total_x / $count}] [expr {$total_y / $count}]] \
+      -buffer_name clock_leaf_$leaf_count -net_name clock_leaf_$leaf_count
+    incr leaf_count
+  }
+}
+puts "leaf buffers added: $leaf_count, moved: $moved_count"
 detailed_placement
 
 # Time the tree as it grows, with the clocks propagated.

@@ -22,6 +22,47 @@ global_placement -timing_driven -routability_driven -density $place_density
 # stitch scan chains
 stitch_scan_chains $scan_chains
 
+# thread the tiles' chains
+# Chain k enters tile k at its scan input, runs through the tile's six chains, and comes back
+# into the top's flops through a lockup latch. The tile's flops hang on the tile's own tree and
+# the top's on a register root, so the chain changes clock branch there. The latch is open while
+# the clock is low, which holds the tile's bit for half a cycle whatever the skew between them.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm $clock_port] getNet]
+set channel [open $report_dir/scan_chains.rpt a]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set port_net [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
+  set first_flop ""
+  foreach iterm [$port_net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      set first_flop [$iterm getInst]
+    }
+  }
+  set tile [$block findInst [format $scan_thread_instance $chain]]
+  set tile_pin [$tile findITerm $scan_thread_pin]
+  set tile_net [$tile_pin getNet]
+  if {$tile_net eq "NULL"} {
+    set tile_net [odb::dbNet_create $block scan_thread_$chain]
+    $tile_pin connect $tile_net
+  }
+
+  set latch [odb::dbInst_create $block [$db findMaster $lockup_latch_cell] scan_lockup_$chain]
+  [$latch findITerm D] connect $tile_net
+  [$latch findITerm CLK] connect $clock_net
+  set latch_net [odb::dbNet_create $block scan_lockup_${chain}_q]
+  [$latch findITerm Q] connect $latch_net
+  [$first_flop findITerm SI] connect $latch_net
+
+  # place the latch halfway from the tile's pin to the first flop
+  set box [$tile_pin getBBox]
+  lassign [$first_flop getLocation] x y
+  $latch setLocation [expr {([$box xMin] + $x) / 2}] [expr {([$box yMin] + $y) / 2}]
+  $latch setPlacementStatus PLACED
+  puts $channel "chain $chain: [$tile getName] $scan_thread_pin through [$latch getName] to [$first_flop getName]"
+}
+close $channel
+
 # buffer ports
 buffer_ports
 

@@ -42,3 +42,8 @@ set scan_exclude {
   u_clock_reset.axi_reset_n$*
   u_clock_reset.aclk_enable$*
 }
+
+# Chain k continues from the last chain of tile k into the top's flops.
+set scan_thread_instance u_tile_%d
+set scan_thread_pin {scan_out[5]}
+set lockup_latch_cell DLLx1_ASAP7_75t_L

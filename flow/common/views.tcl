@@ -10,6 +10,32 @@ read_db $build_dir/$source_stage.odb
 # write the abstract
 if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef.tmp
+
+  # Open the supply layer over the block. It holds nothing but the supply straps, which stay
+  # as pins, so the level above can route its signals between them.
+  set channel [open $build_dir/$design.lef.tmp]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set kept {}
+  set in_obstructions 0
+  set skipping 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstructions 1
+    } elseif {$in_obstructions && [regexp {^\s*END\s*$} $line]} {
+      set in_obstructions 0
+      set skipping 0
+    } elseif {$in_obstructions && [regexp {^\s*LAYER (\S+)} $line -> layer]} {
+      set skipping [expr {$layer eq $top_supply_layer}]
+    }
+    if {!$skipping} {
+      lappend kept $line
+    }
+  }
+  set channel [open $build_dir/$design.lef.tmp w]
+  puts -nonewline $channel [join $kept "\n"]
+  close $channel
+
   file rename -force $build_dir/$design.lef.tmp $build_dir/$design.lef
   exit
 }
