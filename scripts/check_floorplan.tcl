@@ -106,7 +106,7 @@ set scan_flops {}
 set plain_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isSequential] || [string match ICG* [$master getName]] || [$master isBlock]} continue
+  if {![$master isSequential] || [regexp {^(ICG|D[HL]Lx)} [$master getName]] || [$master isBlock]} continue
   if {[string match SDFH* [$master getName]]} {
     lappend scan_flops $inst
   } elseif {![matches_any $scan_exclude [$inst getName]]} {
@@ -150,32 +150,208 @@ foreach entry [reached_pins [[$block findBTerm $scan_enable_port] getNet]] {
 check scan [expr {$enabled == [llength $scan_flops]}] \
   "$scan_enable_port reaches $enabled of [llength $scan_flops] scan enables"
 
-# trace each chain from its scan input to its scan output
+# Scan stages that a net reaches: flops by SI, latches by D, macro scan inputs and scan outputs, and
+# the excluded flops
+proc scan_stages {net} {
+  global scan_in_port scan_out_port scan_exclude
+  set stages {}
+  foreach entry [reached_pins $net] {
+    lassign $entry kind pin
+    if {$kind eq "bterm"} {
+      if {[regexp "^$scan_out_port\\\[\\d+\\\]\$" [$pin getName]]} {
+        lappend stages [list port [$pin getName]]
+      }
+      continue
+    }
+    set inst [$pin getInst]
+    set master [$inst getMaster]
+    set pin_name [[$pin getMTerm] getName]
+    if {[$master isBlock]} {
+      if {[regexp "^$scan_in_port\\\[(\\d+)\\\]\$" $pin_name -> bit]} {
+        lappend stages [list macro $inst $bit]
+      }
+    } elseif {[$master isSequential] && [matches_any $scan_exclude [$inst getName]]} {
+      lappend stages [list excluded $inst]
+    } elseif {$pin_name eq "SI" && [string match SDFH* [$master getName]]} {
+      lappend stages [list flop $inst]
+    } elseif {$pin_name eq "D" && [regexp {^D[HL]Lx} [$master getName]]} {
+      lappend stages [list latch $inst]
+    }
+  }
+  return $stages
+}
+
+# Port that drives a clock pin through buffers, inverters and clock gates, with the count of each
+proc clock_source {iterm} {
+  set counts {buffers 0 inverters 0 gates 0}
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 100} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] {*}$counts]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    set input ""
+    if {[string match ICG* $master]} {
+      set input [$driver findITerm CLK]
+      dict incr counts gates
+    } elseif {[regexp {^(BUF|HB|CKBUF|INV|CKINV)} $master]} {
+      foreach candidate [$driver getITerms] {
+        if {[$candidate isInputSignal]} {
+          set input $candidate
+        }
+      }
+      dict incr counts [expr {[string match *INV* $master] ? "inverters" : "buffers"}]
+    }
+    if {$input eq ""} {
+      return [list "[$driver getName] ($master)" {*}$counts]
+    }
+    set net [$input getNet]
+  }
+  return [list "no driver" {*}$counts]
+}
+
+# chain lengths of each macro from its own chain report
+set macro_lengths [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![[$inst getMaster] isBlock] || [dict exists $macro_lengths $master]} continue
+  set report [file join [file dirname [file dirname $database]] $master reports scan_chains.rpt]
+  dict set macro_lengths $master {}
+  if {![file readable $report]} {
+    puts "NOTE chains: no chain report of $master at $report, so its chains count as macro chains only"
+    continue
+  }
+  puts "NOTE chains: chain lengths of $master from $report"
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^chain (\d+): (\d+) flops,} $line -> bit length]} {
+      dict set macro_lengths $master $bit $length
+    }
+  }
+  close $channel
+}
+
+# trace each chain from its scan input through flops, macro chains and latches to its scan output
 set chained 0
+set chain_of [dict create]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set net [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
   set length 0
-  set ends {}
-  while {$length <= [llength $scan_flops]} {
-    set next ""
+  set macro_length 0
+  set unknown_length 0
+  set segments {}
+  set latches {}
+  set previous port
+  set problem ""
+  while 1 {
+    set next {}
     set ends {}
-    foreach entry [reached_pins $net] {
-      lassign $entry kind pin
-      if {$kind eq "bterm"} {
-        lappend ends [$pin getName]
-      } elseif {[[$pin getMTerm] getName] eq "SI"} {
-        set next [$pin getInst]
+    set excluded {}
+    foreach stage [scan_stages $net] {
+      switch [lindex $stage 0] {
+        port {lappend ends [lindex $stage 1]}
+        excluded {lappend excluded [[lindex $stage 1] getName]}
+        default {lappend next $stage}
       }
     }
-    if {$next eq ""} break
-    incr length
-    set net [[$next findITerm QN] getNet]
-    if {$net eq "NULL"} break
+    if {[llength $next] == 0} {
+      if {[llength $ends] == 0 && [llength $excluded] > 0} {
+        set problem "ends on the synchronizer [lindex $excluded 0]"
+      }
+      break
+    }
+    if {[llength $next] + [llength $ends] > 1} {
+      set problem "net [$net getName] forks to [expr {[llength $next] + [llength $ends]}] scan stages"
+      break
+    }
+    lassign [lindex $next 0] kind inst bit
+    set name [$inst getName]
+    if {$kind eq "flop"} {
+      if {[dict exists $chain_of $name]} {
+        set problem "$name is on chain [dict get $chain_of $name] already"
+        break
+      }
+      dict set chain_of $name $chain
+      incr length
+      set output [$inst findITerm QN]
+    } elseif {$kind eq "macro"} {
+      set master [[$inst getMaster] getName]
+      lappend segments [list $name $bit]
+      if {[dict exists $macro_lengths $master $bit]} {
+        incr macro_length [dict get $macro_lengths $master $bit]
+      } else {
+        incr unknown_length
+      }
+      set output [$inst findITerm "$scan_out_port\[$bit\]"]
+    } else {
+      lappend latches [list $inst $previous]
+      set output [$inst findITerm Q]
+    }
+    set previous $kind
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      set problem "$name has no net on its scan output"
+      break
+    }
+    set net [$output getNet]
   }
-  set port "$scan_out_port\[$chain\]"
-  check chains [expr {$port in $ends && $length > 0}] \
-    "chain $chain: $length flops from $scan_in_port\[$chain\] to [expr {$port in $ends ? $port : "no scan output"}]"
   incr chained $length
+
+  # end at the chain's own scan output
+  set port "$scan_out_port\[$chain\]"
+  set reached [expr {$problem eq "" && $port in $ends}]
+  if {!$reached && $problem eq ""} {
+    set problem [expr {[llength $ends] ? "ends at [lindex $ends 0]" : "reaches no scan output"}]
+  }
+  set stages "$length flops"
+  if {[llength $segments] > 0} {
+    set latch_count [expr {[llength $latches] == 1 ? "1 latch" : "[llength $latches] latches"}]
+    set macro_flops [expr {$unknown_length ? "unknown length" : "$macro_length flops"}]
+    set stages "$length own flops, [llength $segments] macro chains of $macro_flops and $latch_count"
+  }
+  check chains [expr {$reached && $length > 0}] \
+    "chain $chain: $stages from $scan_in_port\[$chain\] [expr {$reached ? "to $port" : "that $problem"}]"
+
+  # one tile, its chains in order, then a lockup latch on the clock
+  if {$design eq "aed_top"} {
+    set tile [format [setting scan_thread_instance] $chain]
+    set planned {}
+    foreach mterm [[[ord::get_db] findMaster $tile_master] getMTerms] {
+      if {[regexp "^$scan_in_port\\\[(\\d+)\\\]\$" [$mterm getName] -> bit]} {
+        lappend planned $bit
+      }
+    }
+    set planned [lmap bit [lsort -integer $planned] {list $tile $bit}]
+    check chains [expr {$segments eq $planned}] \
+      "chain $chain: through [expr {[llength $segments] ? [join $segments ", "] : "no tile"}],\
+      planned $tile chains 0 to [expr {[llength $planned] - 1}] in order"
+    set lockup [lsearch -all -inline -index 1 $latches macro]
+    set good [expr {[llength $lockup] == 1 && [llength $latches] == 1}]
+    set detail "no lockup latch after the tile"
+    if {[llength $lockup] > 0} {
+      set latch [lindex $lockup 0 0]
+      set master [[$latch getMaster] getName]
+      set counts [lassign [clock_source [$latch findITerm CLK]] source]
+      dict with counts {
+        set good [expr {$good && $master eq [setting lockup_latch_cell] && $source eq $clock_port \
+          && $inverters % 2 == 0}]
+        set detail "[$latch getName] ($master) after the tile, CLK from $source through $buffers buffers,\
+          $inverters inverters and $gates clock gates"
+      }
+    }
+    if {[llength $latches] != [llength $lockup]} {
+      append detail ", and [expr {[llength $latches] - [llength $lockup]}] other latches on the chain"
+    }
+    check lockup $good "chain $chain: $detail"
+  }
 }
 check chains [expr {$chained == [llength $scan_flops]}] \
   "$chained of [llength $scan_flops] scan flops on the chains"

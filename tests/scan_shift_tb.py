@@ -15,12 +15,17 @@ SCAN_INPUT_PIN = 'SI'
 SCAN_ENABLE_PIN = 'SE'
 MARGIN = 16
 
+# Liberty statetable of a clock gate that latches ENA | SE while CLK is low
+CLOCK_GATE_TABLE = ['L L L : - : L', 'L L H : - : H', 'L H L : - : H', 'L H H : - : H', 'H - - : - : N']
+
 
 class Netlist:
     def __init__(self):
         self.name = None
         self.ports = []
+        self.ranges = {}
         self.instances = []
+        self.assigns = []
 
 
 def net_name(token):
@@ -60,13 +65,20 @@ def read_netlist(path):
             width = 1
             position += 1
             if tokens[position] == '[':
-                width = abs(int(tokens[position + 1]) - int(tokens[position + 3])) + 1
+                first, second = int(tokens[position + 1]), int(tokens[position + 3])
+                width = abs(first - second) + 1
                 position += 5
+                netlist.ranges[net_name(tokens[position])] = (first, second)
             netlist.ports.append((net_name(tokens[position]), token, width))
             position = tokens.index(';', position) + 1
-        elif token in ('wire', 'assign'):
-            if token == 'assign':
-                raise ValueError(f'{path}: assign statements are not read')
+        elif token == 'wire':
+            position = tokens.index(';', position) + 1
+        elif token == 'assign':
+            target, position = parse_bits(tokens, position + 1)
+            source, position = parse_bits(tokens, position + 1)
+            if len(target) != len(source):
+                raise ValueError(f'{path}: assign of {len(source)} bits to {len(target)}')
+            netlist.assigns += zip(source, target)
             position = tokens.index(';', position) + 1
         elif token == 'endmodule':
             position += 1
@@ -90,16 +102,72 @@ def read_netlist(path):
     return netlist
 
 
+INSTANCE_HEADER = re.compile(r'^(\s*)([A-Za-z_][\w$]*)(\s+)(\\\S+|[A-Za-z_][\w$]*)(\s*\()', re.MULTILINE)
+
+
+def write_simulation_copy(path, netlist, out):
+    """Copy of a netlist in which instances that share their name with a net are renamed, because Verilog
+    gives both one namespace; returns the renamed instances"""
+    nets = {bit.split('[')[0] for _master, _name, pins in netlist.instances for bits in pins.values()
+            for bit in bits}
+    nets |= {name for name, _direction, _width in netlist.ports}
+    taken = {name for _master, name, _pins in netlist.instances}
+    renamed = {}
+    for _master, name, _pins in netlist.instances:
+        if name in nets:
+            suffix = 1
+            while f'{name}_cell{suffix}' in taken or f'{name}_cell{suffix}' in nets:
+                suffix += 1
+            renamed[name] = f'{name}_cell{suffix}'
+
+    def rename(match):
+        name = net_name(match.group(4))
+        if match.group(2) in ('module', 'input', 'output', 'inout', 'wire', 'assign') or name not in renamed:
+            return match.group(0)
+        new_name = renamed[name] if not match.group(4).startswith('\\') else f'\\{renamed[name]} '
+        return f'{match.group(1)}{match.group(2)}{match.group(3)}{new_name}{match.group(5)}'
+
+    with open(path) as handle:
+        text = handle.read()
+    with open(out, 'w') as handle:
+        handle.write(INSTANCE_HEADER.sub(rename, text) if renamed else text)
+    return renamed
+
+
 def port_bits(name, width):
     if width == 1:
         return [name]
     return [f'{name}[{bit}]' for bit in range(width)]
 
 
+def pin_bit(netlist, pin, bits, bit):
+    """Net on bit `bit` of a vector pin whose nets are listed most significant first"""
+    first, second = netlist.ranges.get(pin, (len(bits) - 1, 0))
+    offset = first - bit if first >= second else bit - first
+    return bits[offset] if 0 <= offset < len(bits) else None
+
+
+def inversion(cell, output, data_pin, first, second, values):
+    """0 or 1 as the stored value reaches the output as is or inverted, None otherwise"""
+    state_function = liberty_models.parse_function(cell.sequential[0].get('next_state') or
+                                                   cell.sequential[0]['data_in'])
+    function = liberty_models.parse_function(cell.pins[output]['function'])
+    seen = set()
+    for data in (0, 1):
+        stored = liberty_models.evaluate(state_function, dict(values, **{data_pin: data}))
+        seen.add((data, liberty_models.evaluate(function, {first: stored, second: 1 - stored})))
+    if seen == {(0, 0), (1, 1)}:
+        return 0
+    if seen == {(0, 1), (1, 0)}:
+        return 1
+    return None
+
+
 def classify_cells(cells):
-    """Buffers and inverters by their inversion, and scan flops by output pin and inversion"""
+    """Buffers and inverters by their inversion, scan flops and latches by output pin and inversion"""
     through = {}
     scan_flops = {}
+    latches = {}
     for name, cell in cells.items():
         inputs, outputs = cell.inputs(), cell.outputs()
         if len(outputs) != 1:
@@ -112,34 +180,50 @@ def classify_cells(cells):
                 through[name] = (inputs[0], output, 0)
             elif values == [1, 0]:
                 through[name] = (inputs[0], output, 1)
-        elif SCAN_INPUT_PIN in inputs and SCAN_ENABLE_PIN in inputs and len(cell.sequential) == 1:
-            group = cell.sequential[0]
-            if group['kind'] != 'ff':
-                continue
-            state = liberty_models.parse_function(group['next_state'])
-            function = liberty_models.parse_function(cell.pins[output]['function'])
-            first, second = group['variables']
-            seen = set()
-            for data in (0, 1):
-                for scan_in in (0, 1):
-                    values = {pin: 0 for pin in inputs}
-                    values.update({'D': data, SCAN_INPUT_PIN: scan_in, SCAN_ENABLE_PIN: 1})
-                    stored = liberty_models.evaluate(state, values)
-                    value = liberty_models.evaluate(function, {first: stored, second: 1 - stored})
-                    seen.add((scan_in, value))
-            if seen == {(0, 0), (1, 1)}:
-                scan_flops[name] = (output, 0)
-            elif seen == {(0, 1), (1, 0)}:
-                scan_flops[name] = (output, 1)
-    return through, scan_flops
+            continue
+        if len(cell.sequential) != 1 or 'function' not in cell.pins[output]:
+            continue
+        group = cell.sequential[0]
+        first, second = (group['variables'] + [''])[:2]
+        if group['kind'] == 'ff' and SCAN_INPUT_PIN in inputs and SCAN_ENABLE_PIN in inputs:
+            values = {pin: 0 for pin in inputs}
+            values.update({'D': 0, SCAN_ENABLE_PIN: 1})
+            inverted = inversion(cell, output, SCAN_INPUT_PIN, first, second, values)
+            if inverted is not None:
+                scan_flops[name] = (output, inverted)
+        elif group['kind'] == 'latch' and group.get('data_in') == 'D' and len(inputs) == 2:
+            inverted = inversion(cell, output, 'D', first, second, {pin: 0 for pin in inputs})
+            if inverted is not None:
+                latches[name] = ('D', output, inverted)
+    return through, scan_flops, latches
 
 
-def trace_chains(netlist, cells, chains, scan_in_port, scan_out_port):
-    """Length, inversion count and end of every chain, or the place where its trace stops, and the scan
-    flops on no chain"""
-    through, scan_flops = classify_cells(cells)
+class Chain:
+    def __init__(self):
+        self.length = 0
+        self.own = 0
+        self.inversions = 0
+        self.latches = []
+        self.segments = []
+        self.problem = None
+
+
+def trace_chains(netlist, cells, scan_in_port, scan_out_port, macros):
+    """Every chain from its scan input to its scan output, through scan flops, latches and the chains of
+    macros, and the scan flops on no chain"""
+    through, scan_flops, latches = classify_cells(cells)
+    chains = dict((name, width) for name, _direction, width in netlist.ports).get(scan_in_port, 0)
     loads = {}
+    for source, target in netlist.assigns:
+        loads.setdefault(source, []).append((None, target))
     for index, (master, _name, pins) in enumerate(netlist.instances):
+        if master in macros:
+            macro = macros[master]
+            for chain in range(len(macro['chains'])):
+                net = pin_bit(macro['netlist'], scan_in_port, pins.get(scan_in_port, []), chain)
+                if net:
+                    loads.setdefault(net, []).append((index, (scan_in_port, chain)))
+            continue
         cell = cells.get(master)
         if cell is None:
             continue
@@ -149,59 +233,87 @@ def trace_chains(netlist, cells, chains, scan_in_port, scan_out_port):
     output_ports = {bit for name, direction, width in netlist.ports if direction == 'output'
                     for bit in port_bits(name, width)}
 
-    # follow buffers and inverters from a net to the scan inputs and scan outputs that it reaches
+    # follow buffers and inverters from a net to the scan stages and scan outputs that it reaches
     def endpoints(start):
         found = []
         queue = [(start, 0)]
         seen = {start}
         while queue:
             net, inversions = queue.pop()
-            if net in output_ports and net.startswith(scan_out_port + '['):
+            if net in output_ports and (net == scan_out_port or net.startswith(scan_out_port + '[')):
                 found.append(('port', net, inversions))
             for index, pin in loads.get(net, []):
-                master, name, pins = netlist.instances[index]
-                if master in through and pin == through[master][0]:
-                    for output in pins.get(through[master][1], []):
-                        if output not in seen:
-                            seen.add(output)
-                            queue.append((output, inversions + through[master][2]))
-                elif master in scan_flops and pin == SCAN_INPUT_PIN:
-                    found.append(('flop', index, inversions))
+                outputs = []
+                if index is None:
+                    outputs = [(pin, 0)]
+                else:
+                    master, name, pins = netlist.instances[index]
+                    if master in through and pin == through[master][0]:
+                        outputs = [(output, through[master][2]) for output in pins.get(through[master][1], [])]
+                    elif master in scan_flops and pin == SCAN_INPUT_PIN:
+                        found.append(('flop', index, inversions))
+                    elif master in latches and pin == latches[master][0]:
+                        found.append(('latch', index, inversions))
+                    elif master in macros and isinstance(pin, tuple):
+                        found.append(('macro', (index, pin[1]), inversions))
+                for output, inverted in outputs:
+                    if output not in seen:
+                        seen.add(output)
+                        queue.append((output, inversions + inverted))
         return found
 
     results = []
     chained = set()
     for chain in range(chains):
-        net = f'{scan_in_port}[{chain}]'
-        target = f'{scan_out_port}[{chain}]'
-        length = 0
-        inversions = 0
+        net = f'{scan_in_port}[{chain}]' if chains > 1 else scan_in_port
+        target = f'{scan_out_port}[{chain}]' if chains > 1 else scan_out_port
+        result = Chain()
         visited = set()
-        problem = None
         while True:
             found = endpoints(net)
             if len(found) != 1:
-                problem = f'net {net} reaches {len(found)} scan inputs or outputs'
+                result.problem = f'net {net} reaches {len(found)} scan inputs or outputs'
                 break
-            kind, target_found, stage_inversions = found[0]
-            inversions += stage_inversions
+            kind, stage, stage_inversions = found[0]
+            result.inversions += stage_inversions
             if kind == 'port':
-                if target_found != target:
-                    problem = f'chain ends at {target_found}'
+                if stage != target:
+                    result.problem = f'chain ends at {stage}'
                 break
-            if target_found in visited:
-                problem = f'chain loops at {netlist.instances[target_found][1]}'
+            if stage in visited:
+                result.problem = f'chain loops at {netlist.instances[stage[0] if kind == "macro" else stage][1]}'
                 break
-            visited.add(target_found)
-            master, name, pins = netlist.instances[target_found]
-            output, flop_inversion = scan_flops[master]
-            length += 1
-            inversions += flop_inversion
+            visited.add(stage)
+            if kind == 'macro':
+                index, macro_chain = stage
+                master, name, pins = netlist.instances[index]
+                macro = macros[master]
+                inner = macro['chains'][macro_chain]
+                if inner.problem:
+                    result.problem = f'{name} chain {macro_chain} is broken: {inner.problem}'
+                    break
+                result.length += inner.length
+                result.inversions += inner.inversions
+                result.segments.append((name, macro_chain, inner.length))
+                net = pin_bit(macro['netlist'], scan_out_port, pins.get(scan_out_port, []), macro_chain)
+                if not net:
+                    result.problem = f'{name} {scan_out_port}[{macro_chain}] is open'
+                    break
+                continue
+            master, name, pins = netlist.instances[stage]
+            if kind == 'flop':
+                output, stage_inversion = scan_flops[master]
+                result.length += 1
+                result.own += 1
+            else:
+                _data, output, stage_inversion = latches[master]
+                result.latches.append(name)
+            result.inversions += stage_inversion
             if not pins.get(output):
-                problem = f'{name} has no output net'
+                result.problem = f'{name} has no output net'
                 break
             net = pins[output][0]
-        results.append((length, inversions, problem))
+        results.append(result)
         chained |= visited
     unchained = [name for index, (master, name, _pins) in enumerate(netlist.instances)
                  if master in scan_flops and index not in chained]
@@ -218,28 +330,41 @@ def read_report(path):
     return [lengths[chain] for chain in sorted(lengths)] if sorted(lengths) == list(range(len(lengths))) else []
 
 
-def stub_module(name, netlist):
-    """A black box with every pin an input, so that it drives nothing"""
-    widths = {}
-    for master, _instance, pins in netlist.instances:
-        if master == name:
-            for pin, bits in pins.items():
-                widths[pin] = max(widths.get(pin, 1), len(bits))
-    lines = [f'module {name} ({", ".join(sorted(widths))});']
-    for pin in sorted(widths):
-        width = widths[pin]
-        lines.append(f'  input {f"[{width - 1}:0] " if width > 1 else ""}{pin};')
-    lines.append('endmodule')
-    return '\n'.join(lines) + '\n'
+def clock_gate_model(cell):
+    """Model of an integrated clock gate, written here because its Liberty statetable has no generated
+    model"""
+    table = []
+    for group in cell.sequential:
+        if group['kind'] == 'statetable' and group['variables'] == ['CLK ENA SE', 'IQ']:
+            table = [' '.join(row.split()) for row in group.get('table', '').split(',')]
+    function = cell.pins.get('GCLK', {}).get('state_function', '')
+    if table != CLOCK_GATE_TABLE or function.replace(' ', '') != 'CLK&IQ':
+        raise ValueError(f'{cell.name} is not a clock gate that latches ENA | SE while CLK is low')
+    return f'''module {cell.name} (GCLK, CLK, ENA, SE);
+  output GCLK;
+  input CLK;
+  input ENA;
+  input SE;
+  reg enable_latch;
+
+  always @(CLK or ENA or SE) begin
+    if (CLK === 1'b0) begin
+      enable_latch = ENA | SE;
+    end else if (CLK !== 1'b1 && enable_latch !== (ENA | SE)) begin
+      enable_latch = 1'bx;
+    end
+  end
+
+  // An unknown enable passes no edge, where CLK & enable_latch would give 0-to-x edges that a four-state
+  // simulator takes as rising edges.
+  assign GCLK = CLK & (enable_latch === 1'b1);
+endmodule
+'''
 
 
-def scan_masters(cells):
-    return classify_cells(cells)[1]
-
-
-def bench(netlist, lengths, traces, unchained, arguments):
-    chains = len(lengths)
-    maximum = max(lengths)
+def bench(netlist, traces, report_lengths, unchained, arguments):
+    chains = len(traces)
+    maximum = max([trace.length for trace in traces] + [1])
     fixed = {arguments.clock: 'clk', arguments.test_mode: "1'b1", arguments.scan_enable: "1'b1",
              arguments.scan_in: 'scan_in', arguments.scan_out: 'scan_out'}
     connections = []
@@ -252,14 +377,17 @@ def bench(netlist, lengths, traces, unchained, arguments):
             connections.append(f'.{name}({value})')
         else:
             connections.append(f'.{name}()')
-    settings = '\n'.join(
-        f'    report_length[{chain}] = {lengths[chain]};\n'
-        f'    traced_length[{chain}] = {traces[chain][0] if traces[chain][2] is None else -1};\n'
-        f'    traced_parity[{chain}] = {traces[chain][1] % 2 if traces[chain][2] is None else -1};'
-        for chain in range(chains))
+    settings = []
+    for chain, trace in enumerate(traces):
+        report = report_lengths[chain] if report_lengths else trace.own
+        settings.append(f'    expected_length[{chain}] = {-1 if trace.problem else trace.length};\n'
+                        f'    expected_parity[{chain}] = {-1 if trace.problem else trace.inversions % 2};\n'
+                        f'    report_match[{chain}] = {int(bool(trace.problem) or report == trace.own)};')
+    settings = '\n'.join(settings)
     instance = ',\n    '.join(connections)
-    return f'''// Generated by tests/scan_shift_tb.py from {arguments.netlist}
-// and {arguments.report}. Do not edit.
+    sources = ' and '.join([arguments.netlist] + ([arguments.report] if arguments.report else []))
+    return f'''// Generated by tests/scan_shift_tb.py from {sources}.
+// Do not edit.
 
 `timescale 1ns / 1ps
 
@@ -270,7 +398,7 @@ module scan_shift_tb;
   localparam int MAX_LENGTH = {maximum};
   localparam int FLUSH = MAX_LENGTH + MARGIN;
   localparam int TOTAL = FLUSH + 2 * (MAX_LENGTH + MARGIN);
-  localparam int PROGRESS = 500;
+  localparam int PROGRESS = 1000;
   localparam int UNCHAINED = {unchained};
 
   logic clk;
@@ -279,9 +407,9 @@ module scan_shift_tb;
   logic [CHAINS-1:0] stimulus [TOTAL];
   logic [CHAINS-1:0] observed [TOTAL];
   logic [31:0] random_state [CHAINS];
-  int report_length [CHAINS];
-  int traced_length [CHAINS];
-  int traced_parity [CHAINS];
+  int expected_length [CHAINS];
+  int expected_parity [CHAINS];
+  bit report_match [CHAINS];
 
   {netlist.name} dut (
     {instance}
@@ -306,7 +434,7 @@ module scan_shift_tb;
     bit same;
     string found_text;
     string polarity_text;
-    string trace_text;
+    string expected_text;
 
 {settings}
 
@@ -353,23 +481,24 @@ module scan_shift_tb;
           end
         end
       end
-      if (polarity >= 0 && match_count == 1 && found == report_length[chain] && traced_length[chain] == found
-          && traced_parity[chain] == polarity) begin
-        $display("scan_shift: chain %0d: length found %0d, report %0d, trace %0d flops with inversion parity %0d, PASS",
-                 chain, found, report_length[chain], traced_length[chain], traced_parity[chain]);
+      if (polarity >= 0 && match_count == 1 && found == expected_length[chain]
+          && polarity == expected_parity[chain] && report_match[chain]) begin
+        $display("scan_shift: chain %0d: length found %0d, inversion parity %0d, as traced, PASS",
+                 chain, found, polarity);
       end else begin
         failures++;
         found_text = "no length found";
         polarity_text = "unknown";
-        trace_text = "trace stopped";
+        expected_text = "trace stopped";
         if (found >= 0) found_text = $sformatf("length found %0d", found);
         if (polarity >= 0) polarity_text = $sformatf("%0d", polarity);
-        if (traced_length[chain] >= 0) begin
-          trace_text = $sformatf("trace %0d flops with inversion parity %0d", traced_length[chain],
-                                 traced_parity[chain]);
+        if (expected_length[chain] >= 0) begin
+          expected_text = $sformatf("trace %0d with inversion parity %0d", expected_length[chain],
+                                    expected_parity[chain]);
         end
-        $display("scan_shift: chain %0d: %s, %0d matching delays, output %s after zeros, report %0d, %s, FAIL",
-                 chain, found_text, match_count, polarity_text, report_length[chain], trace_text);
+        if (!report_match[chain]) expected_text = {{expected_text, ", report differs from trace"}};
+        $display("scan_shift: chain %0d: %s, %0d matching delays, output %s after zeros, %s, FAIL",
+                 chain, found_text, match_count, polarity_text, expected_text);
       end
     end
 
@@ -390,14 +519,28 @@ endmodule
 '''
 
 
+def describe(trace):
+    parts = [f'{trace.length} flops']
+    if trace.segments:
+        names = sorted({name for name, _chain, _length in trace.segments})
+        order = ' '.join(str(chain) for _name, chain, _length in trace.segments)
+        parts.append(f'{trace.own} own and {trace.length - trace.own} in {" ".join(names)} chains {order}')
+    if trace.latches:
+        parts.append(f'{len(trace.latches)} latch {" ".join(trace.latches)}')
+    parts.append(f'{trace.inversions} inversions')
+    return ', '.join(parts)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--netlist', required=True)
-    parser.add_argument('--report', required=True, help='scan_chains.rpt of the same run')
+    parser.add_argument('--macro', nargs='*', default=[], metavar='MODULE=NETLIST',
+                        help='netlist of each macro, whose chains the design threads')
+    parser.add_argument('--report', help='scan_chains.rpt of the same run, whose flop counts the trace must match')
     parser.add_argument('--liberty', nargs='+', required=True)
-    parser.add_argument('--black-box', nargs='*', default=[], help='macros modelled as stubs that drive nothing')
     parser.add_argument('--bench', required=True, help='testbench to write')
-    parser.add_argument('--stubs', required=True, help='stub modules to write')
+    parser.add_argument('--clock-gates', required=True, help='clock gate models to write')
+    parser.add_argument('--copies', required=True, help='folder for the netlists to simulate')
     parser.add_argument('--clock', default='clk')
     parser.add_argument('--test-mode', default='test_mode')
     parser.add_argument('--scan-enable', default='scan_en')
@@ -405,39 +548,93 @@ def main():
     parser.add_argument('--scan-out', default='scan_out')
     arguments = parser.parse_args()
 
+    # read the netlists and the cells they use
     netlist = read_netlist(arguments.netlist)
-    lengths = read_report(arguments.report)
-    if not lengths:
-        print(f'scan_shift_tb: no chains read from {arguments.report}', file=sys.stderr)
+    netlists = {}
+    for entry in arguments.macro:
+        module, _, path = entry.partition('=')
+        print(f'scan_shift_tb: reading {module} from {path}')
+        netlists[module] = read_netlist(path)
+        if netlists[module].name != module:
+            print(f'scan_shift_tb: {path} holds {netlists[module].name}, not {module}', file=sys.stderr)
+            return 1
+    masters = {master for design in [netlist, *netlists.values()] for master, _name, _pins in design.instances}
+    missing = {master for master, _name, _pins in netlist.instances if master in netlists} ^ set(netlists)
+    if missing:
+        print(f'scan_shift_tb: macros given and instantiated differ: {" ".join(sorted(missing))}', file=sys.stderr)
         return 1
-    widths = {name: width for name, _direction, width in netlist.ports}
-    if widths.get(arguments.scan_in) != len(lengths) or widths.get(arguments.scan_out) != len(lengths):
-        print(f'scan_shift_tb: {len(lengths)} chains in the report, but {netlist.name} has scan ports of '
-              f'{widths.get(arguments.scan_in)} and {widths.get(arguments.scan_out)} bits', file=sys.stderr)
-        return 1
-
-    masters = {master for master, _name, _pins in netlist.instances}
     cells = liberty_models.read_liberty(arguments.liberty, masters)
-    traces, unchained = trace_chains(netlist, cells, len(lengths), arguments.scan_in, arguments.scan_out)
-    for chain, (length, inversions, problem) in enumerate(traces):
-        if problem:
-            print(f'scan_shift_tb: chain {chain}: trace stops after {length} flops: {problem}')
-        else:
-            print(f'scan_shift_tb: chain {chain}: trace {length} flops, {inversions} inversions, '
-                  f'report {lengths[chain]}')
+    unknown = {master for design in [netlist, *netlists.values()] for master, _name, pins in design.instances
+               if pins and master not in cells and master not in netlists}
+    if unknown:
+        print(f'scan_shift_tb: no Liberty cell or netlist for {" ".join(sorted(unknown))}', file=sys.stderr)
+        return 1
 
-    scan = scan_masters(cells)
-    plain = sum(1 for master, _name, _pins in netlist.instances
+    # trace the macros' chains, then the design's through them
+    macros = {}
+    unchained = []
+    for module, design in netlists.items():
+        traces, inner_unchained = trace_chains(design, cells, arguments.scan_in, arguments.scan_out, {})
+        for chain, trace in enumerate(traces):
+            print(f'scan_shift_tb: {module} chain {chain}: '
+                  + (f'trace stops after {trace.length} flops: {trace.problem}' if trace.problem else describe(trace)))
+        instances = sum(1 for master, _name, _pins in netlist.instances if master == module)
+        unchained += [f'{module}/{name}' for name in inner_unchained] * instances
+        macros[module] = {'netlist': design, 'chains': traces}
+    traces, own_unchained = trace_chains(netlist, cells, arguments.scan_in, arguments.scan_out, macros)
+    unchained = own_unchained + unchained
+    widths = {name: width for name, _direction, width in netlist.ports}
+    if not traces or widths.get(arguments.scan_out) != len(traces):
+        print(f'scan_shift_tb: {netlist.name} has scan ports of {widths.get(arguments.scan_in)} and '
+              f'{widths.get(arguments.scan_out)} bits', file=sys.stderr)
+        return 1
+
+    # compare with the flow's report
+    lengths = []
+    if arguments.report:
+        lengths = read_report(arguments.report)
+        if len(lengths) != len(traces):
+            print(f'scan_shift_tb: {len(lengths)} chains in {arguments.report}, {len(traces)} in the netlist',
+                  file=sys.stderr)
+            return 1
+    for chain, trace in enumerate(traces):
+        report = f', report {lengths[chain]} own flops' if lengths else ''
+        if trace.problem:
+            print(f'scan_shift_tb: chain {chain}: trace stops after {trace.length} flops: {trace.problem}{report}')
+        else:
+            print(f'scan_shift_tb: chain {chain}: trace {describe(trace)}{report}')
+
+    scan = classify_cells(cells)[1]
+    plain = sum(1 for design in [netlist, *netlists.values()] for master, _name, _pins in design.instances
                 if master in cells and master not in scan
                 and any(group['kind'] == 'ff' for group in cells[master].sequential))
     print(f'scan_shift_tb: {len(unchained)} scan flops on no chain{": " + " ".join(unchained[:10]) if unchained else ""}, '
           f'{plain} flops without scan')
 
+    # write the bench and the clock gate models
+    gates = sorted(name for name, cell in cells.items() if any(group['kind'] == 'statetable' for group in cell.sequential))
+    try:
+        models = [clock_gate_model(cells[name]) for name in gates]
+    except ValueError as error:
+        print(f'scan_shift_tb: {error}', file=sys.stderr)
+        return 1
+    with open(arguments.clock_gates, 'w') as handle:
+        handle.write('// Generated by tests/scan_shift_tb.py from the Liberty statetables. Do not edit.\n\n')
+        handle.write('\n'.join(models))
     with open(arguments.bench, 'w') as handle:
-        handle.write(bench(netlist, lengths, traces, len(unchained), arguments))
-    with open(arguments.stubs, 'w') as handle:
-        handle.write('// Generated by tests/scan_shift_tb.py: macros that drive nothing. Do not edit.\n\n')
-        handle.write('\n'.join(stub_module(name, netlist) for name in arguments.black_box))
+        handle.write(bench(netlist, traces, lengths, len(unchained), arguments))
+    print(f'scan_shift_tb: wrote {arguments.bench} and {len(models)} clock gate models')
+
+    # copy the netlists for simulation
+    os.makedirs(arguments.copies, exist_ok=True)
+    paths = [(netlist, arguments.netlist)] + [(netlists[entry.partition('=')[0]], entry.partition('=')[2])
+                                              for entry in arguments.macro]
+    for design, path in paths:
+        out = os.path.join(arguments.copies, f'{design.name}.v')
+        renamed = write_simulation_copy(path, design, out)
+        if renamed:
+            print(f'scan_shift_tb: {len(renamed)} instances of {path} share their names with nets and are renamed '
+                  f'in {out}, for example {next(iter(renamed))}')
     return 0
 
 

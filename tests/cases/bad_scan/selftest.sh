@@ -5,9 +5,8 @@ set -u
 cd "$(dirname "$0")/../../.."
 
 cases=tests/cases/bad_scan
-out=${1:-build/scan_shift_selftest}
-design=aed_tile
-chain=2
+design=${1:-aed_tile}
+out=${2:-build/scan_shift_selftest/$design}
 failures=0
 
 fail() {
@@ -15,47 +14,66 @@ fail() {
   failures=$((failures + 1))
 }
 
+# The tile loses the SI of chain 2's last flop. The top loses the D of chain 4's lockup latch, so that
+# chain stops where it leaves its tile, and chain 6's lockup latch has its CLK tied high, which the trace
+# does not see and only the simulation can find.
+case "$design" in
+  aed_tile)
+    break_arguments=(--report "build/$design/reports/scan_chains.rpt" --chain 2)
+    expected=$cases/expected.txt
+    ;;
+  aed_top)
+    break_arguments=(--tie scan_lockup_4/D=0 scan_lockup_6/CLK=1)
+    expected=$cases/expected_top.txt
+    ;;
+  *)
+    echo "usage: $0 [aed_tile|aed_top] [OUT]"
+    exit 2
+    ;;
+esac
+
 rm -rf "$out"
 mkdir -p "$out" || exit 1
 
 # write the placed netlist and break one chain
-echo "selftest: breaking chain $chain of build/$design/4_place.odb"
+echo "selftest: breaking a chain of build/$design/4_place.odb"
 echo "read_db build/$design/4_place.odb; write_verilog $out/placed.v" > "$out/write_netlist.tcl"
 if ! openroad -exit -no_init -no_splash "$out/write_netlist.tcl" > "$out/openroad.log" 2>&1 \
-    || ! python3 "$cases/break_chain.py" --netlist "$out/placed.v" --report "build/$design/reports/scan_chains.rpt" \
-      --chain "$chain" --out "$out/broken.v"; then
+    || ! python3 "$cases/break_chain.py" --netlist "$out/placed.v" "${break_arguments[@]}" --out "$out/broken.v"; then
   echo "selftest: FAIL the broken netlist could not be made, see $out/openroad.log"
   exit 1
 fi
 
 # shift through the broken netlist, which must fail on that chain alone
 log=$out/scan_shift.log
-scripts/scan_shift.sh "$design" --netlist "$out/broken.v" --out "$out/run" > "$log" 2>&1
+echo "selftest: simulating, see $log"
+scripts/scan_shift.sh "$design" --netlist "$out/broken.v" --report "build/$design/reports/scan_chains.rpt" \
+  --out "$out/run" > "$log" 2>&1
 status=$?
-grep '^scan_shift: chain' "$log"
+grep -E '^scan_shift(_tb)?: (chain|compiled|simulated)' "$log"
 if [ $status -eq 0 ]; then
   fail "the broken netlist passed, see $log"
 fi
 
 # look for the expected lines
 lines=0
-while read -r expected; do
-  case "$expected" in
+while read -r line; do
+  case "$line" in
     ''|'#'*) continue ;;
   esac
   lines=$((lines + 1))
-  if grep -Eqx "$expected" "$log"; then
-    echo "selftest: found '$expected'"
+  if grep -Eqx "$line" "$log"; then
+    echo "selftest: found '$line'"
   else
-    fail "did not find '$expected' in $log"
+    fail "did not find '$line' in $log"
   fi
-done < "$cases/expected.txt"
+done < "$expected"
 
 if [ $lines -eq 0 ]; then
-  fail "no lines were read from $cases/expected.txt"
+  fail "no lines were read from $expected"
 fi
 if [ $failures -gt 0 ]; then
   echo "selftest: $failures failed"
   exit 1
 fi
-echo "selftest: the scan shift simulation failed on the broken chain as expected"
+echo "selftest: the scan shift simulation of $design failed on its broken chains as expected"
