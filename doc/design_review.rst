@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before the RTL was written, by wo
 it: area and pin counts against the floorplan, timing budgets across the boundaries and corners, the clock and
 power plans, and the design's own hazards. Each row below is a fault that a case showed, with the fix that the
 plan now carries and the test or run in this repository that covers it. Rows S1 to S3 come from a second
-reading of the plan.
+reading of the plan, and S4 from the tile-level bench.
 
 ====  ==============================================================  ========  ==========================================  ==============================
 ID    Failing case                                                    Severity  Fix                                         Covered by
@@ -54,6 +54,11 @@ S3    No time was given from reset release to the first syndrome.     medium    
       The syndrome port has no ready, so a round sent right after               16th clk edge after the first edge that     syndrome at exactly that edge,
       ``rst_n`` rose was lost without a count, and blocks could                 samples ``rst_n`` high; the integration     and one earlier
       disagree.                                                                 notes state it.
+S4    The plan said that a tile's outputs hold until the next         low       The plan states that a reset abandons the   tile bench run reset (outputs
+      ``done``. A reset held through a decode cleared them and then             decode without a ``done`` and that the      judged from two edges after
+      let ``corr`` and ``weight`` change while ``rst_n`` was still              outputs carry no defined value until the    release); run reset_hold shows
+      low. The top reads them only at ``done``, so nothing reaches              next ``done``. The RTL is unchanged.        the behaviour and stays out of
+      the ports.                                                                                                            the default list
 ====  ==============================================================  ========  ==========================================  ==============================
 
 Cases that were worked through and held: the twelve conflict offsets, partitions with a trivial stabilizer at

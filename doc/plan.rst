@@ -121,7 +121,9 @@ and ``prior``. Edge m + 1 loads the posteriors and the shifted syndrome. Layer g
 all iterations) writes back at edge m + 4g + 5. The finish takes two edges, and the output registers load at
 edge m + 3456/N + 3 (m + 387 at N = 9). ``done`` is high for the one cycle after that edge, and ``corr``,
 ``consistent`` and ``weight`` hold their values until the next ``done``. A ``start`` that arrives while the tile
-is busy is ignored; the top never sends one.
+is busy is ignored; the top never sends one. A reset during a decode abandons it without a ``done``, and the three
+outputs carry no defined value from the reset until the next ``done``, because the top reads them only at
+``done``.
 
 The layer state selects every posterior read multiplexer and every posterior write select, which is several
 hundred loads. It is held in replicated registers, each copy driving at most 24 sink pins counted through
@@ -238,9 +240,13 @@ Scan
 ----
 
 Full scan covers every flip-flop but the reset synchronizers and the aclk enable. Every clock gate takes its
-test enable from ``scan_en``, except the aclk gate, which takes ``test_mode``. Each tile has six chains, and the
-top has twelve, which thread the tiles' chains and the top's own flip-flops. The scan ports stand in the RTL of
-both levels, their outputs tied low until stitching, so that LEF and RTL agree.
+test enable from ``scan_en``, except the aclk gate, which takes ``test_mode``. Each tile has six chains of 556
+flip-flops, stitched by location. The top has twelve chains. Chain k enters tile k at ``scan_in[k]``, runs
+through the tile's six chains in series, and returns to the top through a lockup latch (DLLx1, open while clk is
+low), because the chain changes from the tile's clock branch to the top's there. It then runs through about 168
+of the top's own flip-flops to ``scan_out[k]``, about 3,500 stages in all, so a full load takes about 35 us at
+100 MHz. The scan ports stand in the RTL of both levels, their outputs tied low until stitching, so that LEF and
+RTL agree.
 
 Floorplan
 ---------
