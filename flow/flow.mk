@@ -47,6 +47,16 @@ repair_corners_aed_top := ss
 repair_more_aed_top := ff
 final_corners := ss tt ff
 
+# Detailed routing stops after this many iterations. The top's first route reached one marker at
+# its 21st iteration and then spent 9 minutes an iteration on it on one thread, so the top stops
+# at 22 and leaves what remains to the ECO's route.
+route_end_aed_tile := 64
+route_end_aed_top := 22
+
+# The top's routed database gets a timing ECO on its extracted wires before finishing.
+route_result_aed_tile := 6_route
+route_result_aed_top := 6_2_eco
+
 # run_openroad DESIGN SCRIPT LOG [ENVIRONMENT]
 run_openroad = set -o pipefail; mkdir -p $(FLOW_BUILD)/$1/logs; \
   $4 DESIGN=$1 BUILD_DIR=$(FLOW_BUILD)/$1 $(OPENROAD) -no_init -no_splash -exit $2 2>&1 \
@@ -133,21 +143,34 @@ $(FLOW_BUILD)/$1/6_1_global_route.odb: $(FLOW_BUILD)/$1/stamps/global_route $(FL
 
 # detailed route
 $(FLOW_BUILD)/$1/stamps/route: flow-force
-	@$(STAMP) $$@ "" $(FLOW_COMMON) flow/$1/settings.tcl flow/$1/closure_settings.tcl \
+	@$(STAMP) $$@ "end=$(route_end_$1)" $(FLOW_COMMON) flow/$1/settings.tcl flow/$1/closure_settings.tcl \
 	  flow/common/detail_route.tcl
 
 $(FLOW_BUILD)/$1/6_route.odb: $(FLOW_BUILD)/$1/stamps/route $(FLOW_BUILD)/$1/6_1_global_route.odb
 	@echo "routing $1 in detail"
-	$$(call run_openroad,$1,flow/common/detail_route.tcl,6_route,THREADS=$(ROUTE_THREADS))
+	$$(call run_openroad,$1,flow/common/detail_route.tcl,6_route,THREADS=$(ROUTE_THREADS) \
+	  ROUTE_END_ITERATION=$(route_end_$1))
+
+# timing ECO on the routed wires, at the slow corner and then the fast one
+$(FLOW_BUILD)/$1/stamps/eco: flow-force
+	@$(STAMP) $$@ "" $(FLOW_COMMON) $(sdc_$1) flow/$1/settings.tcl flow/$1/closure_settings.tcl \
+	  flow/common/eco.tcl
+
+$(FLOW_BUILD)/$1/6_2_eco.odb: $(FLOW_BUILD)/$1/stamps/eco $(FLOW_BUILD)/$1/6_route.odb
+	@echo "repairing timing of $1 on its routed wires"
+	$$(call run_openroad,$1,flow/common/eco.tcl,6_2_eco_ss,THREADS=$(ROUTE_THREADS) SOURCE=6_route \
+	  TARGET=6_2_eco CORNERS=ss)
+	$$(call run_openroad,$1,flow/common/eco.tcl,6_2_eco_ff,THREADS=$(ROUTE_THREADS) SOURCE=6_2_eco \
+	  TARGET=6_2_eco CORNERS=ff)
 
 # fill, outputs and the routed timing
 $(FLOW_BUILD)/$1/stamps/final: flow-force
 	@$(STAMP) $$@ "" $(FLOW_COMMON) $(sdc_$1) flow/$1/settings.tcl flow/$1/closure_settings.tcl \
 	  flow/common/finish.tcl flow/common/corner_timing.tcl
 
-$(FLOW_BUILD)/$1/6_final.odb: $(FLOW_BUILD)/$1/stamps/final $(FLOW_BUILD)/$1/6_route.odb
+$(FLOW_BUILD)/$1/6_final.odb: $(FLOW_BUILD)/$1/stamps/final $(FLOW_BUILD)/$1/$(route_result_$1).odb
 	@echo "finishing $1"
-	$$(call run_openroad,$1,flow/common/finish.tcl,6_final)
+	$$(call run_openroad,$1,flow/common/finish.tcl,6_final,ROUTE_STAGE=$(route_result_$1))
 	$$(foreach corner,$(final_corners),($$(call run_openroad,$1,flow/common/corner_timing.tcl,6_final_$$(corner),\
 	  STAGE=6_final CORNER=$$(corner))) && ) true
 
@@ -172,7 +195,7 @@ $(FLOW_BUILD)/$1/$1_%.lib: $(FLOW_BUILD)/$1/stamps/views $(FLOW_BUILD)/$1/$(VIEW
 	@echo "writing the $$* timing view of $1"
 	$$(call run_openroad,$1,flow/common/views.tcl,views_$$*,VIEW=$$*)
 
-.PHONY: synth-$1 floorplan-$1 pdn-$1 place-$1 cts-$1 global-route-$1 route-$1 final-$1 gds-$1 \
+.PHONY: synth-$1 floorplan-$1 pdn-$1 place-$1 cts-$1 global-route-$1 route-$1 eco-$1 final-$1 gds-$1 \
   views-$1 clean-$1
 synth-$1: $(FLOW_BUILD)/$1/1_synth.v
 floorplan-$1: $(FLOW_BUILD)/$1/2_floorplan.odb
@@ -181,6 +204,7 @@ place-$1: $(FLOW_BUILD)/$1/4_place.odb
 cts-$1: $(FLOW_BUILD)/$1/5_cts.odb
 global-route-$1: $(FLOW_BUILD)/$1/6_1_global_route.odb
 route-$1: $(FLOW_BUILD)/$1/6_route.odb
+eco-$1: $(FLOW_BUILD)/$1/6_2_eco.odb
 final-$1: $(FLOW_BUILD)/$1/6_final.odb $(FLOW_BUILD)/$1/6_final.gds
 gds-$1: $(FLOW_BUILD)/$1/6_final.gds
 views-$1: $(FLOW_BUILD)/$1/$1.lef $(FLOW_BUILD)/$1/$1_SS.lib $(FLOW_BUILD)/$1/$1_TT.lib \

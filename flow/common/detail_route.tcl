@@ -9,6 +9,9 @@ if {![grt::have_routes]} {
 }
 
 # route
+if {[info exists ::env(ROUTE_END_ITERATION)]} {
+  set route_end_iteration $::env(ROUTE_END_ITERATION)
+}
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 detailed_route -output_drc $report_dir/6_route_drc.rpt -output_maze $build_dir/logs/6_route_maze.log \
   -droute_end_iter $route_end_iteration -drc_report_iter_step 10 -verbose 1

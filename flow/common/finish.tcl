@@ -3,7 +3,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/$design/closure_settings.tcl
 
-read_db $build_dir/6_route.odb
+# The top finishes its ECO database, the tile its routed one.
+read_db $build_dir/[expr {[info exists ::env(ROUTE_STAGE)] ? $::env(ROUTE_STAGE) : "6_route"}].odb
 
 # fill the rows
 # Only the plain fillers are used, because the decap cells carry M1 obstructions that can
