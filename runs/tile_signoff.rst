@@ -30,8 +30,11 @@ lines                      100%       branches                   100%
 
 The run before it, on commit 88cc77f with the earlier top-level bench, failed only on the pending list: the rows
 for the tile's mutants and its record no longer failed, so they were removed. The mutant figures count the
-tile-level bench, which the command does not count at a release; the command's own note gives 100% and 95% for
-the design's own bench alone in the earlier run.
+tile-level bench, which the command does not count at a release. For the top-level bench alone, which binds at a
+release, P009 notes 86.7% of all mutants and 60% in control logic, against bars of 85% and 70%::
+
+    note: control: 60.0% by the design's own bench alone, which is what binds at a release
+    note: survivor 91 (control): rtl/aed_tile.sv:88: u_input.start inverted in 'busy | start', in the logic of u_idle_gate.enable
 
 Not checked here: the tile's antenna rules (the kit has none), and the DRC deck ran on 36 of the die's 64
 windows, as the command draws them.
