@@ -112,21 +112,21 @@ keep their values. During its own reset (``axi_rst_n``) the slave raises no read
 Registers
 ---------
 
-=============  ======  ======  ==================================================  ===========
-Name           Offset  Access  Fields                                              Reset
-=============  ======  ======  ==================================================  ===========
-ID             0x00    RO      [7:0] lanes (12), [15:8] N, [23:16] iterations (12)  0x000C090C
-                                                                                    at N = 9
-CONTROL        0x04    WO      [0] CLEAR: write 1 to clear every counter; reads 0  0
-STATUS         0x08    RO      [0] BUSY: a syndrome sampled now would be dropped   0
-PRIOR          0x0C    RW      [3:0] prior, 0 to 15                                4
-SHIFT_k        0x10+4k RW      [3:0] x (0 to 11), [6:4] y (0 to 5), k = 0 to 11    (k, k mod 6)
-WIN_k          0x40+4k RO      corrections won by lane k with ``cor_fail`` = 0      0
-LANE_FAIL_k    0x70+4k RO      decodes in which lane k was not consistent          0
-DECODES        0xA0    RO      corrections returned                                0
-FAILURES       0xA4    RO      corrections returned with ``cor_fail`` = 1          0
-OVERRUNS       0xA8    RO      syndromes dropped by the overrun guard              0
-=============  ======  ======  ==================================================  ===========
+=============  =======  ======  ===================================================  ===========
+Name           Offset   Access  Fields                                               Reset
+=============  =======  ======  ===================================================  ===========
+ID             0x00     RO      [7:0] lanes (12), [15:8] N, [23:16] iterations (12)   0x000C090C
+                                                                                      at N = 9
+CONTROL        0x04     WO      [0] CLEAR: write 1 to clear every counter; reads 0   0
+STATUS         0x08     RO      [0] BUSY: a syndrome sampled now would be dropped    0
+PRIOR          0x0C     RW      [3:0] prior, 0 to 15                                 4
+SHIFT_k        0x10+4k  RW      [3:0] x (0 to 11), [6:4] y (0 to 5), k = 0 to 11     (k, k mod 6)
+WIN_k          0x40+4k  RO      corrections won by lane k with ``cor_fail`` = 0       0
+LANE_FAIL_k    0x70+4k  RO      decodes in which lane k was not consistent           0
+DECODES        0xA0     RO      corrections returned                                 0
+FAILURES       0xA4     RO      corrections returned with ``cor_fail`` = 1           0
+OVERRUNS       0xA8     RO      syndromes dropped by the overrun guard               0
+=============  =======  ======  ===================================================  ===========
 
 CONTROL reads as 0 and answers OKAY. Addresses 0xAC to 0xFC are undefined.
 
@@ -156,3 +156,4 @@ Scan and test
 In func mode ``test_mode`` and ``scan_en`` must be 0. In shift mode both are 1, the clock runs at 100 MHz, and
 every scan flip-flop shifts from ``scan_in`` toward ``scan_out`` on ``clk``. The chains are stitched after
 placement; until then ``scan_out`` is 0.
+

@@ -261,7 +261,8 @@ M6 straps, and its supply pins are the M6 straps.
 
 The tile outline is fixed at RTL freeze. Scan, clones, the clock tree, hold buffers and repair add 8 to 24% of
 cell area after first placement on ASAP7, so the side is sqrt(1.17 A / 0.62) for a first placed cell area A,
-which puts the routed tile at 62% utilization.
+which puts the routed tile at 62% utilization. The routed full-size tile came out at 61.85% on a side of
+72.9 um, and that outline is now fixed.
 
 Channels between tiles in a row are plain and at most 10 um wide. The spine holds all top logic. Syndrome,
 AXI4-Lite, ``axi_phase``, clock, resets and scan inputs enter at its west end, and corrections and scan outputs
@@ -276,3 +277,10 @@ top's tree allows for the insertion delay that the tile views give.
 The static IR-drop limit of 3% is shared as 0.5% inside a tile and 2.5% in the top, since the drops of the two
 levels add. The top is fed from a bump array on M9 with each rail's bumps at most 50 um apart, modelled as
 pads.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c243a52, the last change to ``rtl/``, with the tile outline at 72.9 um square. The
+routed tile, the whole sign-off run of the tile and the top's routing all use that RTL. From here on, an RTL
+change needs a reason from a report, a review finding or a failing test, and is recorded with it.

@@ -152,8 +152,8 @@ Number  Mutant                                      Why the top cannot show it
                                                     during a reset, and the top reads them only with a done.
 91      ``start`` inverted in the idle gate's       The gate stays open while idle and closes at the start
         enable                                      edge, where no register that the decode uses loads.
-8, 105, ``running`` held at 1 after the last        The control counts on in the few cycles before the gate
-106     write-back                                  closes and at the next start. The load one edge later clears
+8       ``running`` held at 1 after the last        The control counts on in the few cycles before the gate
+        write-back (also 105 and 106)               closes and at the next start. The load one edge later clears
                                                     the counters, posteriors and messages. The top never starts
                                                     a tile sooner than the interval.
 103     ``reset`` stuck at 0 in ``~reset`` of       Only a reset that begins at the last write-back and lasts

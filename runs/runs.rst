@@ -23,7 +23,17 @@ P006   df15efe      aed_tile  routed,    9         +31.5   0       +1.3  0      
        and flow                signoff
        scripts
 P007   55b739b      aed_top   clock      9         +221.8  0       --    see       --   1,818.1     13,574 + 663 taps
-                                tree                                   note
+                                tree                                     note
+P008   c5ee400      aed_top   placement  9         +84.8   0       --    --        --   --          chains threaded
+G002   c5ee400      aed_top   global     9         -129.8  -366.6  -5.9  0 after   --   --          14,080 placed
+                              route                                      34 extra
+                                                                         passes
+G003   c5ee400 at   aed_top   global     9         +35.1   0       --    stopped   --   --          stopped in the
+       density                route                after                                            extra passes
+       0.45                                        tree
+R001   c5ee400      aed_top   detailed   9         --      --      --    --        1    --          one marker from
+                              route                                                                 iteration 21 on
+P009   c980289      aed_tile  signoff    9         +31.5   0       +1.3  0         0    3,214.9     SIGNOFF PASS
 =====  ===========  ========  =========  ========  ======  ======  ====  ========  ===  ==========  ================
 
 Function runs of the sign-off command, at the top level:
@@ -41,10 +51,17 @@ M003   lanes.hex    bench, mutants          27 of 30, 19 of 20 control; pass
 G001   bench with   gatesim (synthesised    12 of 12 runs pass on the synthesised top; the final netlist
        the power-   netlist)                was not there yet
        up window
+C001   5d2c697      coverage                100% of lines and branches at both levels, before the bench
+                                            changes (C001, C002) and after them (C003, C004)
+M006   c980289      mutants                 28 of 30 general, 20 of 20 control; pass
+M007   c980289      tile mutants            27 of 30, 15 of 20 control with the tile-level bench
 =====  ===========  ======================  ==============================================================
 
-Hold in P006 is the worst hold slack over the corners (FF). P007 is in the flow's mode with the tree built; its
-first global route ran the router's extra iterations to remove overflow and had not finished when this table
-was last written, so the top has no routed figures yet. Records: the routed tile and its sign-off run
+Hold in P006 is the worst hold slack over the corners (FF). P007 is in the flow's mode with the tree built.
+G002 is at SS after repair and the incremental route of the moved nets; at FF it had +134.3 ps of setup and
++3.9 ps of hold. G003 gives the slack after the tree, since its global route was stopped. R001's marker is an M3
+spacing to VDD; its route was still iterating on it when this table was last written. The top's routing runs
+are recorded in ``top_routing.rst``, the tile's whole sign-off (P009) in ``tile_signoff.rst``, and the coverage
+and mutant runs C001 to C004, M006 and M007 in ``coverage.rst``. Records: the routed tile and its sign-off run
 (P006) in ``tile_routed.rst``, the mutant runs (M001 to M003) in ``mutants.rst``, the sizing of the tile (S003) in ``sizing.rst``, the scan-enable paths of the top in flow mode (P002)
 in ``top_scan_enable.rst``, and the first placement at N = 9 (P004, P005) in ``placement_n9.rst``.
