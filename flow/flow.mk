@@ -47,15 +47,15 @@ repair_corners_aed_top := ss
 repair_more_aed_top := ff
 final_corners := ss tt ff
 
-# Detailed routing stops after this many iterations. The top's first route reached one marker at
-# its 21st iteration and then spent 9 minutes an iteration on it on one thread, so the top stops
-# at 22 and leaves what remains to the ECO's route.
+# Detailed routing stops after this many iterations. The top's route reached one marker at its
+# 21st iteration and cleared it at the 43rd, after 2 hours 50 minutes on 8 threads.
 route_end_aed_tile := 64
-route_end_aed_top := 22
+route_end_aed_top := 64
 
-# The top's routed database gets a timing ECO on its extracted wires before finishing.
+# Database that each level finishes. The timing ECO (make eco-aed_top) is not yet in the chain,
+# because its route has not yet run on the top.
 route_result_aed_tile := 6_route
-route_result_aed_top := 6_2_eco
+route_result_aed_top := 6_route
 
 # run_openroad DESIGN SCRIPT LOG [ENVIRONMENT]
 run_openroad = set -o pipefail; mkdir -p $(FLOW_BUILD)/$1/logs; \

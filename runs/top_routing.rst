@@ -2,7 +2,7 @@ First routing of the top
 ========================
 
 These runs took ``aed_top`` from a new placement, with the scan chains threaded through the tiles, to a routed
-database. The tile's views come from the routed tile of P006, with its obstruction on M6 left out of the LEF.
+and finished database and its GDS. The tile's views come from the routed tile of P006, with its obstruction on M6 left out of the LEF.
 
 Obstruction on the tiles' supply layer (P007)
 ---------------------------------------------
@@ -43,7 +43,43 @@ registers spread along a third of the spine, and the scan input of the farthest 
     result_valid -> win_count[254]          -25.8 ps
 
 The rerouted nets detour around the crowded gcells, so the re-routed slack is worse than the slack that repair
-saw. Detailed routing started from this database, and a timing ECO on the extracted wires follows it.
+saw.
+
+Detailed route (R001) and the routed timing
+-------------------------------------------
+
+Detailed routing of G002 on 8 threads went from 18,318 markers after the first iteration to 10 at the 19th and
+to one at the 21st, an M3 spacing between a signal and VDD::
+
+    violation type: Metal Spacing
+        srcs: net:_02847_ net:VDD
+        bbox = (132.3540, 79.6330) - (132.3630, 79.6670) on Layer M3
+
+The later iterations ran on one thread, several minutes each, and the 43rd cleared the marker after 2 hours 50
+minutes in all. A rerun that stopped at iteration 22 (R002) was started as a fallback and stopped once R001 had
+finished. The extracted wires then gave far better timing than the global-route estimate:
+
+=======  ==========  ==========  ========  ========
+Corner   Setup WNS   Setup TNS   Hold WNS  Hold TNS
+=======  ==========  ==========  ========  ========
+SS       -15.7 ps    -15.7 ps    +16.9 ps  0
+TT       +141.0 ps   0           +11.3 ps  0
+FF       +196.9 ps   0           +9.5 ps   0
+=======  ==========  ==========  ========  ========
+
+The one failing endpoint is the enable of the counters' clock gate, from the last flip-flop of the core reset
+synchronizer. That flip-flop is clocked at the registers' target (about 500 ps), while the gate sits on a
+column tap (about 330 ps), so the enable path loses the tree below the gate, about 180 ps.
+
+Timing ECO (not in the chain)
+-----------------------------
+
+``flow/common/eco.tcl`` repairs on the extracted wires, legalizes only new and resized cells, frees the wires of
+the nets whose pins changed or moved, and routes them again. It was tried on the routed tile with a hold margin
+of 35 ps, which added 28 hold buffers and freed 56 nets. The detailed router then routed every net again over
+the wires already there, with 466,781 markers at 60% of the first iteration with every guide kept, and
+288,230 at 30% with the guides of the untouched nets cleared. The stage is therefore left out of the chain,
+and the top finishes its routed database directly.
 
 Spreading the spine (attempt B, not kept)
 -----------------------------------------

@@ -50,6 +50,11 @@ foreach net [$block getNets] {
 # repair on the extracted wires
 # Setup is repaired with the margin of the earlier stages and hold without one, so that the
 # routed slack is what the router leaves after this round.
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set eco_hold_margin $::env(ECO_HOLD_MARGIN)
+} elseif {![info exists eco_hold_margin]} {
+  set eco_hold_margin 0
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
@@ -79,6 +84,7 @@ foreach inst [$block getInsts] {
   }
 }
 set touched 0
+set kept_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
@@ -96,11 +102,27 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
   incr touched $changed
+  if {!$changed} {
+    lappend kept_nets $net
+  }
 }
 puts "eco: [dict size $moved] cells new, moved or resized, $touched nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/${label}_congestion.rpt
 
+# Keep the guides of the freed nets only. With guides on every net, the router routed every net
+# again over the wires already there.
+foreach net $kept_nets {
+  $net clearGuides
+}
+
 # route the freed nets
+if {$touched == 0} {
+  puts "eco: nothing to route"
+  load_parasitics extracted
+  report_corners $label
+  save_stage $target_stage
+  exit
+}
 detailed_route -output_drc $report_dir/${target_stage}_drc.rpt -droute_end_iter $route_end_iteration \
   -verbose 1
 set violations [drt::detailed_route_num_drvs]

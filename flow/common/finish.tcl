@@ -6,6 +6,16 @@ source $flow_dir/$design/closure_settings.tcl
 # The top finishes its ECO database, the tile its routed one.
 read_db $build_dir/[expr {[info exists ::env(ROUTE_STAGE)] ? $::env(ROUTE_STAGE) : "6_route"}].odb
 
+# rename nets that share a name with an instance
+# Such a net is illegal in the Verilog netlist, and OpenSTA's SPEF reader takes its node NAME:N for
+# a pin of the instance and drops the net's resistors. The top's clock buffers name nets so.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
 # fill the rows
 # Only the plain fillers are used, because the decap cells carry M1 obstructions that can
 # break spacing to wires already routed.
