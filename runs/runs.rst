@@ -6,35 +6,39 @@ setup uncertainty, in func mode unless the row says otherwise, with ideal clocks
 global-route overflow and DRC are not measured before routing, and the table says so with a dash. Areas are
 standard-cell area without taps.
 
-=====  ===========  ========  =========  ========  ======  ======  ====  ========  ===  ==========  ================
-Run    Commit       Level     Stage      N         WNS ps  TNS ps  Hold  Overflow  DRC  Area um2    Cells
-=====  ===========  ========  =========  ========  ======  ======  ====  ========  ===  ==========  ================
-P001   before       aed_tile  placement  8         +92.8   0       --    --        --   2,884.4     19,182 + 794 taps
+=====  ===========  ========  =========  ========  ======  ======  =====  ========  =====  ==========  =================
+Run    Commit       Level     Stage      N         WNS ps  TNS ps  Hold   Overflow  DRC    Area um2    Cells
+=====  ===========  ========  =========  ========  ======  ======  =====  ========  =====  ==========  =================
+P001   before       aed_tile  placement  8         +92.8   0       --     --        --     2,884.4     19,182 + 794 taps
        d10cc48
-P002   before       aed_top   placement  8         -444.7  -31700  --    --        --   1,665.3     12,333 + 663 taps
+P002   before       aed_top   placement  8         -444.7  -31700  --     --        --     1,665.3     12,333 + 663 taps
        d10cc48                           (flow
                                          mode)
-S003   before       aed_tile  synthesis  6, 8, 9   --      --      --    --        --   2,497 /     18,161 / 19,771 /
-       d10cc48                                                                          2,685 /     20,377
-                                                                                        2,767
-P004   f95d9ff      aed_tile  placement  9         +98.4   0       --    --        --   3,022.4     19,944 + 806 taps
-P005   f95d9ff      aed_top   placement  9         +101.0  0       --    --        --   1,673.2     12,342 + 663 taps
-P006   df15efe      aed_tile  routed,    9         +31.5   0       +1.3  0         0    3,214.9     21,535 + 806 taps
-       and flow                signoff
+S003   before       aed_tile  synthesis  6, 8, 9   --      --      --     --        --     2,497 /     18,161 / 19,771 /
+       d10cc48                                                                             2,685 /     20,377
+                                                                                           2,767
+P004   f95d9ff      aed_tile  placement  9         +98.4   0       --     --        --     3,022.4     19,944 + 806 taps
+P005   f95d9ff      aed_top   placement  9         +101.0  0       --     --        --     1,673.2     12,342 + 663 taps
+P006   df15efe      aed_tile  routed,    9         +31.5   0       +1.3   0         0      3,214.9     21,535 + 806 taps
+       and flow               signoff
        scripts
-P007   55b739b      aed_top   clock      9         +221.8  0       --    see       --   1,818.1     13,574 + 663 taps
-                                tree                                     note
-P008   c5ee400      aed_top   placement  9         +84.8   0       --    --        --   --          chains threaded
-G002   c5ee400      aed_top   global     9         -129.8  -366.6  -5.9  0 after   --   --          14,080 placed
-                              route                                      34 extra
-                                                                         passes
-G003   c5ee400 at   aed_top   global     9         +35.1   0       --    stopped   --   --          stopped in the
-       density                route                after                                            extra passes
+P007   55b739b      aed_top   clock      9         +221.8  0       --     see       --     1,818.1     13,574 + 663 taps
+                              tree                                        note
+P008   c5ee400      aed_top   placement  9         +84.8   0       --     --        --     --          chains threaded
+G002   c5ee400      aed_top   global     9         -129.8  -366.6  -5.9   0 after   --     --          14,080 placed
+                              route                                       34 extra
+                                                                          passes
+G003   c5ee400 at   aed_top   global     9         +35.1   0       --     stopped   --     --          stopped in the
+       density                route                after                                               extra passes
        0.45                                        tree
-R001   c5ee400      aed_top   detailed   9         --      --      --    --        1    --          one marker from
-                              route                                                                 iteration 21 on
-P009   c980289      aed_tile  signoff    9         +31.5   0       +1.3  0         0    3,214.9     SIGNOFF PASS
-=====  ===========  ========  =========  ========  ======  ======  ====  ========  ===  ==========  ================
+R001   c5ee400      aed_top   detailed   9         -15.7   -15.7   +9.5   0         0      1,887.5     0 markers at
+                              route                                                                    iteration 43
+R002   c04c3ae      aed_top   detailed   9         --      --      --     --        --     --          stopped once
+                              route                                                                    R001 ended
+P009   c980289      aed_tile  signoff    9         +31.5   0       +1.3   0         0      3,214.9     SIGNOFF PASS
+P010   6b0eaf1      aed_top   signoff    9         -15.7   -15.7   -26.3  0         13318  1,887.5     SIGNOFF FAIL
+                                                                                                       14,199 + 663 taps
+=====  ===========  ========  =========  ========  ======  ======  =====  ========  =====  ==========  =================
 
 Function runs of the sign-off command, at the top level:
 
@@ -59,9 +63,11 @@ M007   c980289      tile mutants            27 of 30, 15 of 20 control with the 
 
 Hold in P006 is the worst hold slack over the corners (FF). P007 is in the flow's mode with the tree built.
 G002 is at SS after repair and the incremental route of the moved nets; at FF it had +134.3 ps of setup and
-+3.9 ps of hold. G003 gives the slack after the tree, since its global route was stopped. R001's marker is an M3
-spacing to VDD; its route was still iterating on it when this table was last written. The top's routing runs
-are recorded in ``top_routing.rst``, the tile's whole sign-off (P009) in ``tile_signoff.rst``, and the coverage
++3.9 ps of hold. G003 gives the slack after the tree, since its global route was stopped. R001's figures are
+the flow's own at SS and FF on the extracted wires; P010's hold is shift mode at FF, and its DRC count is the
+sign-off deck's V6 spacing markers. The top's routing runs
+are recorded in ``top_routing.rst``, the top's whole sign-off (P010) in ``top_signoff.rst``, the tile's whole
+sign-off (P009) in ``tile_signoff.rst``, and the coverage
 and mutant runs C001 to C004, M006 and M007 in ``coverage.rst``. Records: the routed tile and its sign-off run
 (P006) in ``tile_routed.rst``, the mutant runs (M001 to M003) in ``mutants.rst``, the sizing of the tile (S003) in ``sizing.rst``, the scan-enable paths of the top in flow mode (P002)
 in ``top_scan_enable.rst``, and the first placement at N = 9 (P004, P005) in ``placement_n9.rst``.

@@ -6,52 +6,53 @@ shift of the 12x6 qubit torus, and the top (`aed_top`) returns the lowest-weight
 hard block on ASAP7 at 1,060 MHz with no SRAM. The specification is `doc/plan.rst`, and the ports and registers
 are in `doc/interface.rst`.
 
-![aed_top after placement: twelve tiles around the spine](doc/images/aed_top_placed.png)
+![aed_top routed: twelve tiles around the spine](doc/images/aed_top_routed.png)
 
-*`aed_top` after placement (run P005), with the tiles in R0 below the spine and MX above it.*
+*`aed_top` routed and filled (run P010), with the tiles in R0 below the spine and MX above it.*
 
 ## Status
 
 The design is not signed off. The tile (`aed_tile`) is signed off: its whole `signoff run` ends in SIGNOFF PASS
-(run P009, `runs/tile_signoff.rst`, figures in `runs/signoff.csv`). The top (`aed_top`) is placed, has its clock
-tree and is being routed. RTL freeze is declared at commit c243a52, the last change to `rtl/`, with the tile
-outline at 72.9 um square.
+(run P009, `runs/tile_signoff.rst`). The top (`aed_top`) is routed, streamed to GDS with the tiles' GDS merged,
+and its first whole `signoff run` (P010, `runs/top_signoff.rst`) passed 25 checks and failed four, three of
+which stay open. RTL freeze is declared at commit c243a52, the last change to `rtl/`, with the tile outline at
+72.9 um square. Figures from both whole runs are in `runs/signoff.csv`.
 
-- `aed_tile`: routed and streamed to GDS; timing at every corner in both modes, DRC, LVS, IR drop, coverage
-  (100% of lines and branches), mutants (with the tile-level bench), gate-level simulation, equivalence and the
-  layout checks pass.
-- `aed_top`: scan chains threaded through the tiles with lockup latches (P008, +84.8 ps placed). Global routing
-  (G002) ends at -129.8 ps at SS after repair, because the nets that repair moves detour round a few crowded
-  gcells on the spine's centre line. Its first detailed route reached one marker at its 21st iteration and then
-  ran on one thread for 9 minutes an iteration (R001); the rerun that ends at iteration 22 (R002) had not
-  finished when this was written. The timing ECO, the GDS and the top's whole sign-off run have not run
-  (`runs/top_routing.rst`).
-- The project's own checks of the final top wait for its final database. Until then: flat timing ran on an
-  earlier global-route database with estimated parasitics (failed, -40.4 ps on one scan input) and on a
-  clock-tree database (passed), and its self-test failed on all five bad inputs (`runs/flat_timing.rst`); the
-  scan shift simulation shifted all twelve top chains on the placed and clock-tree tops with every tile's final
-  netlist (`runs/scan_chains.rst`); the targets check passed on G002.
+Open at the top, each in `signoff/pending` with its cause:
+
+- setup -15.7 ps at SS on the counters' clock-gate enable (one endpoint);
+- hold -26.3 ps in shift mode at FF on 21 AXI4-Lite input paths, which the flow never timed with shift-mode port
+  budgets;
+- slew 0.376 ns against 0.32 ns on 40 scan-enable pins of the counters;
+- 13,318 V6 spacing markers in the top grid's via stacks (DRC).
+
+The fourth failure, 32 AXI4-Lite inputs that no register reads and two constant response bits, is now listed
+with its reasons, and the structure check passes. The project's own checks on the final top: the targets check
+and the scan shift simulation of all twelve threaded chains pass; flat timing fails on two setup endpoints at SS
+(-32.2 ps on a scan input that func mode does not use, and the gate enable) and one shift-mode hold endpoint at
+FF (-1.5 ps) (`runs/top_signoff.rst`). The timing ECO stage (`flow/common/eco.tcl`) rerouted every net over the
+existing wires when tried on the tile, so it is kept out of the chain (`runs/top_routing.rst`).
 
 Figures below come from the runs in `runs/runs.rst`, whose table names the commit of each run. `make ci` passed
 in CI_MINUTES minutes on a clean clone of commit CI_COMMIT.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 943 ps at SS with OCV, 30 ps setup uncertainty | tile +31.5 ps routed and signed; top -129.8 ps at global route | P006, G002 | tile met, top open |
-| Hold at FF, 8 ps uncertainty | tile +1.3 ps; top +3.9 ps at FF, -5.9 ps at SS at global route | P006, G002 | tile met, top open |
-| AXI4-Lite clock 1,886 ps, divided from clk | the worst top paths at global route are AXI4-Lite reads | G002 | open |
-| Scan shift at 100 MHz | tile +6.6 ns setup in shift mode; all 12 top chains (3,503 and 3,504 stages) shift through the tiles' final netlists | P006, P008 | tile met, top open |
-| Port budgets (425, 470, 755 ps) | in the SDC; early sign-off passes | `make early` | open: top not routed |
+| Core clock 943 ps at SS with OCV, 30 ps setup uncertainty | tile +31.5 ps; top -15.7 ps (one endpoint) | P009, P010 | tile met, top open |
+| Hold at FF, 8 ps uncertainty | tile +1.3 ps; top +9.5 ps in func mode, -26.3 ps in shift mode | P009, P010 | tile met, top open |
+| AXI4-Lite clock 1,886 ps, divided from clk | timed as a generated clock; its paths meet setup in func mode | P010 | met in func mode |
+| Scan shift at 100 MHz | setup +6.6 ns (tile) and +465.8 ps (top) in shift mode; all 12 top chains (3,503 and 3,504 stages) shift in the final netlists | P009, P010 | met, hold open |
+| Port budgets (425, 470, 755 ps) | in the SDC; the top's port paths meet them in func mode | P010 | met in func mode |
 | Tile utilization 62% | 61.85% routed | P006 | met |
-| Channels at most 10 um | 8.316 um, no cell in a channel | G002, `make check-targets-aed_top` | met at global route |
-| Routing layers: tile M1-M5, top M1-M7 | tile passes the routing check | P006 | tile met, top open |
-| Static IR drop 3% (0.5% tile, 2.5% top) | tile 0.27% from its pins; top bump array set, not run | P006 | tile met, top open |
-| SLVT at most 28% of cells | 0% at both levels | P006, G002 | met so far |
-| Hold buffers under 8% of cell area | tile 1.86%; top 4.56% at global route | P006, G002 | tile met, top open |
+| Channels at most 10 um | 8.316 um, no cell in a channel | P010, `make check-targets-aed_top` | met |
+| Routing layers: tile M1-M5, top M1-M7 | both pass the routing check | P009, P010 | met |
+| Static IR drop 3% (0.5% tile, 2.5% top) | tile 0.27% from its pins; top 1.98% from bumps at most 43.2 um apart; 2.25% in all | P009, P010 | met |
+| SLVT at most 28% of cells | 0% at both levels | P006, P010 | met |
+| Hold buffers under 8% of cell area | tile 1.86%; top 4.56% | P006, P010 | met |
 | Latency at most 3456/N + 12 = 396 cycles, the same every decode | 394 in every run | B001, P009 | met |
 | Decode interval 3456/N + 8 = 392 cycles | 392 | B001, P009 | met |
 | Register fanout at most 24 sink pins in a tile | 24 (23 data pins and one scan input) | P006, `make check-targets-aed_tile` | met |
-| Size: tile about 25,000 cells, top 16,000; about 316,000 in all | tile 21,535 + 806 taps; top 14,199 + 663 taps at global route; 272,619 in all without taps | P006, G002 | estimate |
+| Size: tile about 25,000 cells, top 16,000; about 316,000 in all | tile 21,535 + 806 taps; top 14,199 + 663 taps; 272,619 in all without taps | P009, P010 | estimate |
 
 `CHECK_UNITS` is 9, the size among 6, 8 and 9 that comes nearest the tile estimate at first synthesis (run S003).
 The locked limits plan 50,000 cells for the tile and 32,000 for the top, twice the specification's estimates, so
