@@ -54,3 +54,21 @@ all twelve chains; flat timing failed on two setup endpoints in func mode at SS 
 the first flip-flop of tile 11's chain, and -16.8 ps on the counters' gate enable) and one hold endpoint in
 shift mode at FF (-1.5 ps on ``scan_in[1]`` to tile 1), with every net annotated. The scan input's setup path
 is false in func mode, but the scan flip-flop's SI check carries no condition on SE, so flat timing keeps it.
+
+Clock arrival across the hierarchy
+----------------------------------
+
+Flat timing reports the clock's arrival at every register, the tiles' included, in each session. In func mode
+(late arrivals with derates, ps)::
+
+    region     clock  registers   SS min   SS max   SS mean   FF min   FF max   FF mean
+    aed_top    clk         1900    476.5    516.3     500.7    293.3    325.3     311.3
+    aed_top    aclk         131    507.3    592.2     528.2    318.0    381.0     336.0
+    u_tile_0   clk         3336    481.3    509.9     493.7    307.6    334.5     317.2
+    u_tile_6   clk         3336    455.2    483.6     467.6
+
+Over the top's clk registers and all twelve tiles the arrivals at SS lie between 455.1 and 516.3 ps, so the
+top's registers, balanced against the insertion delay that the tile's view gives, sit within 33 ps of the
+tiles' mean arrivals (467.5 to 494.0 ps). Only u_tile_0's FF row and u_tile_6's SS row are shown here; the
+reports in ``build/flat_timing/*/register_latency.rpt`` hold every region.
+
