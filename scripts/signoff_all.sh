@@ -4,6 +4,10 @@
 set -u
 cd "$(dirname "$0")/.."
 threads=${THREADS:-4}
+
+# The flow's stages stamp their thread count, since runs repeat exactly only at a fixed count, so
+# the build keeps the flow's own counts and only the checks take THREADS.
+flow_threads=${FLOW_THREADS:-4}
 route_threads=${ROUTE_THREADS:-8}
 log_dir=build/signoff_all
 mkdir -p "$log_dir"
@@ -25,9 +29,9 @@ step() {
 }
 
 # build both levels to GDS and write their views
-step build-aed_tile make final-aed_tile views-aed_tile THREADS="$threads" ROUTE_THREADS="$route_threads"
-step build-aed_top make final-aed_top views-aed_top THREADS="$threads" ROUTE_THREADS="$route_threads"
-step handoff make handoff THREADS="$threads"
+step build-aed_tile make final-aed_tile views-aed_tile THREADS="$flow_threads" ROUTE_THREADS="$route_threads"
+step build-aed_top make final-aed_top views-aed_top THREADS="$flow_threads" ROUTE_THREADS="$route_threads"
+step handoff make handoff THREADS="$flow_threads" ROUTE_THREADS="$route_threads"
 
 # sign-off command at each level
 step signoff-aed_tile signoff run signoff/aed_tile.toml -j "$threads" --out build/signoff/aed_tile

@@ -72,6 +72,12 @@ Open items with their figures stand in `signoff/pending`. Known weaknesses of th
   default list.
 - The scan shift simulation runs without delays, so it cannot see a lockup latch's phase; the chain check
   covers the latch's place and clock.
+- The top's LEF comes from the same view script as the tile's, which drops the obstruction on the level's supply
+  layer. The top's LEF therefore leaves M9 open between its supply pins, although the integration notes ask the
+  chip not to route over the block on M8 and M9.
+- `make signoff` was not run in one call this session. Its steps were run one by one: the flow to GDS at both
+  levels, `make handoff`, `signoff run` whole at each level, flat timing, the scan shift simulation of the final
+  top and the targets check of the final top.
 
 ## Tools
 
