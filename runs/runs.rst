@@ -38,6 +38,7 @@ R002   c04c3ae      aed_top   detailed   9         --      --      --     --    
 P009   c980289      aed_tile  signoff    9         +31.5   0       +1.3   0         0      3,214.9     SIGNOFF PASS
 P010   6b0eaf1      aed_top   signoff    9         -15.7   -15.7   -26.3  0         13318  1,887.5     SIGNOFF FAIL
                                                                                                        14,199 + 663 taps
+P011   8345b03      aed_top   signoff    9         -15.7   -15.7   -26.3  0         13318  1,887.5     SIGNOFF OPEN
 =====  ===========  ========  =========  ========  ======  ======  =====  ========  =====  ==========  =================
 
 Function runs of the sign-off command, at the top level:

@@ -37,6 +37,13 @@ response, which is always 0. They are now listed under ``[[allow]]`` with those 
 ``signoff run --only structure`` passes. The IR drop of the top, 1.98% with each bump as a source, and the
 tile's own 0.27% add up to 2.25%, within the 3% limit and the 2.5% share of the top.
 
+Run P011 repeated the whole run at commit 8345b03 (same layout, the ``[[allow]]`` entries and the pending list
+in place), without ``--record``::
+
+    SIGNOFF OPEN aed_top (not signed off): 27 passed; open: drc, slack, electrical; not applicable: frozen,
+      antenna, rebuilt, faults
+    PASS  record       21 of 21 items passed
+
 What stays open, each in ``signoff/pending``:
 
 * The counters' gate enable misses setup by 15.7 ps. Its launching flip-flop is clocked at the registers'

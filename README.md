@@ -14,8 +14,9 @@ are in `doc/interface.rst`.
 
 The design is not signed off. The tile (`aed_tile`) is signed off: its whole `signoff run` ends in SIGNOFF PASS
 (run P009, `runs/tile_signoff.rst`). The top (`aed_top`) is routed, streamed to GDS with the tiles' GDS merged,
-and its first whole `signoff run` (P010, `runs/top_signoff.rst`) passed 25 checks and failed four, three of
-which stay open. RTL freeze is declared at commit c243a52, the last change to `rtl/`, with the tile outline at
+and its first whole `signoff run` (P010, `runs/top_signoff.rst`) passed 25 checks and failed four. With the
+unread AXI4-Lite inputs listed, the second whole run (P011) ends in SIGNOFF OPEN: 27 checks pass, and drc,
+slack and electrical stay open. RTL freeze is declared at commit c243a52, the last change to `rtl/`, with the tile outline at
 72.9 um square. Figures from both whole runs are in `runs/signoff.csv`.
 
 Open at the top, each in `signoff/pending` with its cause:
@@ -26,15 +27,17 @@ Open at the top, each in `signoff/pending` with its cause:
 - slew 0.376 ns against 0.32 ns on 40 scan-enable pins of the counters;
 - 13,318 V6 spacing markers in the top grid's via stacks (DRC).
 
-The fourth failure, 32 AXI4-Lite inputs that no register reads and two constant response bits, is now listed
-with its reasons, and the structure check passes. The project's own checks on the final top: the targets check
+The fourth failure of P010, 32 AXI4-Lite inputs that no register reads and two constant response bits, is now
+listed with its reasons, and the structure check passes in P011. The project's own checks on the final top: the targets check
 and the scan shift simulation of all twelve threaded chains pass; flat timing fails on two setup endpoints at SS
 (-32.2 ps on a scan input that func mode does not use, and the gate enable) and one shift-mode hold endpoint at
 FF (-1.5 ps) (`runs/top_signoff.rst`). The timing ECO stage (`flow/common/eco.tcl`) rerouted every net over the
 existing wires when tried on the tile, so it is kept out of the chain (`runs/top_routing.rst`).
 
 Figures below come from the runs in `runs/runs.rst`, whose table names the commit of each run. `make ci` passed
-in CI_MINUTES minutes on a clean clone of commit CI_COMMIT.
+in 41 minutes on a clean clone of commit 6b0eaf1, run by `.ci/run` with `THREADS=4` and an empty `HOME` while
+layout runs shared the machine; later commits change documents, records, the pending list and
+`scripts/signoff_all.sh` only.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
