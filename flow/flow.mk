@@ -49,9 +49,11 @@ final_corners := ss tt ff
 
 # Sessions in a sign-off mode, MODE:CORNER. The top repairs hold in shift mode as well, with the
 # shift mode's port budgets, and reports both modes at both corners after each stage from the
-# clock tree on.
+# clock tree on. Its last session repairs slew at the slow corner, because the fast corner's
+# sessions before it add hold buffers and move the gate enables, and in run P015 that left 50
+# pins over the slew limit at the slow corner, which a fast-corner repair does not see.
 repair_modes_aed_tile :=
-repair_modes_aed_top := shift:ff
+repair_modes_aed_top := shift:ff func:ss
 mode_reports_aed_tile :=
 mode_reports_aed_top := func:ss func:ff shift:ss shift:ff
 mode_scripts_aed_tile :=

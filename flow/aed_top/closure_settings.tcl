@@ -16,9 +16,12 @@ set setup_margin 10
 set hold_margin 12
 set eco_hold_margin 5
 
-# Routed wires raised the scan enable's slew 18% over its estimate (run P010), so the
-# sign-off mode's repair keeps that much margin under the limit.
-set mode_slew_margin 20
+# Routed wires raised slew 18% over the estimate on the scan enable (run P010) and 29 to 36% on
+# the nets that broke the limit in run P015, so the sign-off mode's repair keeps 30% under the
+# limit. Those nets were 108 to 172 um long with x1 and x2 drivers, and one of them kept 289 ps
+# at global route through a margin of 20%, so no wire over 100 um is left unbuffered either.
+set mode_slew_margin 30
+set mode_max_wire_length 100
 
 # routing
 set layer_adjustment 0.25

@@ -162,7 +162,10 @@ foreach {iterm net} $inner_gates {
 # split long leaves
 # The register file's flops spread along a third of the spine, and one leaf of its tree reached
 # 115 um, which gave 73 ps of clock slew at the slow corner. The loads of such a leaf are cut into
-# spans of the limit, and each span away from the driver gets a buffer of its own.
+# spans of the limit, and every span gets a buffer of its own. Run P015 gave the span beside the
+# driver none: its four registers then shared the driver's net with the 81 um wire to a far span's
+# buffer, and read 63.3 ps of clock slew at TT against 60. The builder's dummy loads (clkload*)
+# stay on the driver, since they stand for its net's load.
 estimate_parasitics -placement
 set leaf_count 0
 set moved_count 0
@@ -170,17 +173,20 @@ foreach net [$block getNets] {
   if {![string match clknet_* [$net getName]]} continue
   set driver_x ""
   set loads {}
+  set dummy_loads {}
   foreach iterm [$net getITerms] {
     lassign [centre_of $iterm] x y
     if {[$iterm isOutputSignal]} {
       set driver_x $x
       set driver [$iterm getInst]
+    } elseif {[string match clkload* [[$iterm getInst] getName]]} {
+      lappend dummy_loads [list $x $y $iterm]
     } else {
       lappend loads [list $x $y $iterm]
     }
   }
   set loads [lsort -real -index 0 $loads]
-  if {$driver_x eq ""} continue
+  if {$driver_x eq "" || [llength $loads] == 0} continue
 
   # A leaf buffer that the builder left far from its loads is moved to their centre.
   if {[lindex $loads end 0] - [lindex $loads 0 0] <= $leaf_span} {
@@ -207,7 +213,7 @@ foreach net [$block getNets] {
   }
   lappend spans $span
   foreach span $spans {
-    if {$driver_x >= [lindex $span 0 0] && $driver_x <= [lindex $span end 0]} continue
+    if {[llength $spans] == 1} continue
     set pins {}
     set total_x 0.0
     set total_y 0.0

@@ -37,7 +37,11 @@ report_corners ${label}_before_repair
 # repair slew with a margin for the routed wires, then hold with this mode's port budgets
 # The flow's own mode times the ports with func budgets only, so hold misses that only the
 # shift budgets show are repaired here.
-repair_design -slew_margin $mode_slew_margin
+set wire_limit {}
+if {[info exists mode_max_wire_length]} {
+  set wire_limit [list -max_wire_length $mode_max_wire_length]
+}
+repair_design -slew_margin $mode_slew_margin {*}$wire_limit
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 # legalize
