@@ -53,46 +53,37 @@ early: build/aed_tile/4_place.odb build/aed_top/1_synth.v
 signoff:
 	THREADS=$(THREADS) scripts/signoff_all.sh
 
-# hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of each level
-HANDOFF_FILES = 6_final.gds $$level.lef $${level}_SS.lib $${level}_TT.lib $${level}_FF.lib 6_final.v 6_final.spef
+# hand-off views of both levels, from the final databases
+# Each Liberty corner comes from a session of its own, and the SDC of each mode is written as plain
+# SDC by OpenSTA. The top's LEF gets obstructions on M8 and M9 and is checked against them.
+HANDOFF_FILES = 6_final.gds $$level.lef $${level}_SS.lib $${level}_TT.lib $${level}_FF.lib 6_final.v \
+  parasitics_ss.spef parasitics_tt.spef parasitics_ff.spef
 handoff: final-aed_tile views-aed_tile final-aed_top views-aed_top
+	rm -rf build/handoff
 	for level in aed_tile aed_top; do \
 	  mkdir -p build/handoff/$$level; \
 	  for file in $(HANDOFF_FILES); do cp build/$$level/$$file build/handoff/$$level/ || exit 1; done; \
-	  cp constraints/$$level.sdc build/handoff/$$level/; \
+	  cp constraints/$$level.sdc build/handoff/$$level/ || exit 1; \
+	  for mode in func shift; do \
+	    DESIGN=$$level BUILD_DIR=build/$$level THREADS=1 MODE=$$mode OUT_DIR=build/handoff/$$level \
+	      $(OPENROAD) -no_init -no_splash -exit scripts/handoff_sdc.tcl > build/handoff/$$level/sdc_$$mode.log 2>&1 \
+	      || { tail -n 20 build/handoff/$$level/sdc_$$mode.log; exit 1; }; \
+	  done; \
 	done
+	$(MAKE) handoff-lef-aed_top check-handoff-lef
+	mkdir -p build/handoff/model/vectors
+	cp model/*.py model/partition.json build/handoff/model/
+	cp tests/cases/*.hex tests/cases/tile_vectors.svh build/handoff/model/vectors/
+	cd build/handoff && find . -type f ! -name '*.log' ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	ls -l build/handoff/*
 
-# what CI runs: model, vectors, the tile bench, the checks' bad inputs, sign-off function checks and coverage,
-# both levels through placement, early sign-off at both levels, the floorplan, chain and target checks, and the
-# reset and scan simulations
+# what CI runs, step by step with the time of each: the model and vectors, the project's checks on their bad
+# inputs, the sign-off function checks with coverage and the top's mutants, the tile through placement,
+# early sign-off of the placed tile and the synthesised top, and the floorplan, chain and target checks
 # CI places the top against views of the placed tile, so that it needs no routed tile.
 ci: export VIEW_SOURCE = 4_place
 ci:
-	@echo "== reference model"
-	$(MAKE) model-test
-	@echo "== vectors against their generator"
-	$(MAKE) vectors-check tile-vectors-check
-	@echo "== tile-level bench"
-	$(MAKE) tile-bench
-	@echo "== project checks on bad inputs"
-	$(MAKE) check-floorplan-bad
-	$(MAKE) check-targets-selftest
-	@echo "== sign-off function checks, coverage and the top's mutants"
-	$(MAKE) bench
-	$(MAKE) coverage
-	$(MAKE) mutants
-	@echo "== both levels through placement"
-	$(MAKE) place-aed_tile views-aed_tile place-aed_top THREADS=$(THREADS)
-	@echo "== early sign-off"
-	$(MAKE) early
-	@echo "== floorplan and chain checks on both levels, target checks on the placed tile"
-	$(MAKE) check-floorplan scan-chains-selftest
-	$(MAKE) check-targets-aed_tile TARGETS_STAGE=4_place
-	@echo "== four-state reset simulation and scan shift simulation, with their bad inputs"
-	$(MAKE) reset-xcheck reset-xcheck-selftest
-	$(MAKE) scan-shift-aed_tile scan-shift-selftest
-	@echo "CI PASS"
+	THREADS=$(THREADS) scripts/ci.sh
 
 -include flow/flow.mk
 -include scripts/checks.mk
@@ -100,3 +91,4 @@ ci:
 -include scripts/sims.mk
 -include scripts/flat.mk
 -include tb/tile_bench.mk
+-include scripts/handoff.mk
