@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before the RTL was written, by wo
 it: area and pin counts against the floorplan, timing budgets across the boundaries and corners, the clock and
 power plans, and the design's own hazards. Each row below is a fault that a case showed, with the fix that the
 plan now carries and the test or run in this repository that covers it. Rows S1 to S3 come from a second
-reading of the plan, S4 from the tile-level bench, and N1 to N3 from a review of the change to N = 12.
+reading of the plan, S4 from the tile-level bench, N1 to N3 from a review of the change to N = 12, and I1 to I4
+from a reading of the RTL against the plan for the interface guide.
 
 ====  ==============================================================  ========  ==========================================  ==============================
 ID    Failing case                                                    Severity  Fix                                         Covered by
@@ -70,6 +71,30 @@ N2    The top-level bench's start-up accepted only N = 6, 8 or 9      medium    
 N3    The 72.9 um outline, derived for N = 9, would hold N = 12 at    high      The side is derived again from the          routed tile's utilization and
       67 to 68%, and the top's die and bump array follow from it.               synthesised area and the growth measured    the outline goal; the top's
                                                                                 on the routed N = 9 tile (16%): 76.41 um.   floorplan and bump report
+I1    The plan said that the slave completes no handshake while a     low       The plan states that such a transfer        ``make plan-points``: rst_n
+      reset that blocks it lasts. A ready raised at the aclk edge at            completes, with its response under          falling one and two clk cycles
+      which the synchronized ``rst_n`` rises completes its handshake            ``rst_n`` and without one under             into a write, axi_rst_n before
+      at the next aclk edge, up to three clk cycles later and inside            ``axi_rst_n``. The RTL is unchanged.        a read; bench run reset_core
+      the reset, and the transfer ends with its response. Under                                                             (rst_n in each cycle of a
+      ``axi_rst_n`` such a handshake gets no response.                                                                      write and of a read)
+I2    The plan said that every synchronous reset comes from the       low       The plan states the two extra edges. A      ``make plan-points``: all
+      synchronizer's last plain flip-flop. The tiles take the core              ``done`` in those edges meets a selector    twelve tile resets two edges
+      reset through two more registers, one a column in the top and             already in reset, and the top opens its     behind the top's at both ends;
+      one in the tile's input stage, so they enter and leave reset              syndrome input 11 edges after its own       bench run reset_core (syndrome
+      two clk edges after the top.                                              reset ends. The RTL is unchanged.           at the 16th edge decoded)
+I3    The plan said that the tag travels in two registers, loaded at  low       The plan names one tag register copied at   ``make plan-points``: three
+      start and at finish. ``cor_tag`` copies the start register at             every edge and gives the edge of the        syndromes 296 edges apart,
+      every edge, so it changes between corrections. At the peak                earliest reload. This replaces the fix of   each tag right; bench run
+      rate the next start reloads that register at the edge that                R6. The RTL is unchanged.                   workload (24 tags at the peak
+      raises ``cor_valid``, which still copies the old tag.                                                                 rate)
+I4    The plan said that the core reset ends at most 6 clk edges      low       The plan gives the last edge at which each  ``make plan-points``: four
+      after the first edge that samples ``rst_n`` high, and the                 reset acts, in the top and in the tiles.    release phases, waiting write
+      slave's own reset at most 6 aclk edges after the first aclk               The RTL is unchanged.                       at the 6th or 8th edge after
+      edge that samples ``axi_rst_n`` high. The core reset acts for                                                         the release, waiting read at
+      the last time at the 3rd such edge, or the 4th when the                                                               the 6th aclk edge; bench run
+      synchronizer resolves late, and in the tiles two edges later.                                                         reset_core
+      The slave's own reset acts for the last time at the 3rd aclk
+      edge.
 ====  ==============================================================  ========  ==========================================  ==============================
 
 Cases that were worked through and held: the twelve conflict offsets, partitions with a trivial stabilizer at

@@ -141,7 +141,7 @@ Unit                Contents
 ==================  =============================================================================================
 syndrome input      input register at the west end, then one broadcast register that drives all twelve tiles
 overrun guard       drops and counts a syndrome that arrives before the tiles are free, from the fixed occupancy
-tag pipeline        the tag travels with its decode, in one register loaded at start and one loaded at finish
+tag pipeline        one tag register, loaded at start and copied to ``cor_tag`` at every edge
 selector            two-stage compare tree over (consistent, weight, lane), then a one-hot AND-OR multiplexer of
                     the 144-bit corrections along the spine, registered at the spine's centre and at the output
 AXI4-Lite slave     8-bit byte address, 32-bit data, one write and one read in flight
@@ -174,8 +174,9 @@ against the specification's 3456/N + 12 (300). It is the same for every decode.
 A decode occupies the tiles for 3456/N + 8 cycles (296 at N = 12). The top accepts a syndrome sampled at edge n
 when the previous accepted syndrome was sampled at edge n - 3456/N - 8 or earlier. It drops an earlier one, which does not
 disturb the decode in flight, and counts it in OVERRUNS. Because the latency exceeds the interval, two decodes
-overlap in the top for two cycles, and each top register that belongs to a decode, the tag among them, travels
-with it.
+overlap in the top for two cycles, and each top register that belongs to a decode travels with it. The tag is
+held in a single register instead, which the next accepted syndrome reloads at edge n + 3456/N + 9 (n + 297) at
+the earliest. That is the edge at which ``cor_tag`` copies the old tag for the correction.
 
 A decode uses the prior and shift values that the register file holds after edge n. A register write that
 takes effect at edge n or earlier is used, and one that takes effect later is not.
@@ -207,11 +208,13 @@ Resets
 ------
 
 ``rst_n`` and ``axi_rst_n`` are asynchronous inputs. Each enters a synchronizer of two flip-flops with an
-asynchronous reset, clocked by its own domain's clock, followed by two plain flip-flops on the same clock. Every
-synchronous reset, ready block and gate enable is taken from the last plain flip-flop, so that the assertion is
-timed as well as the release. A reset therefore reaches the logic two or three edges after the pin falls and
-four or five edges after it rises. The synchronizers and the aclk enable are outside the scan chains. The
-flip-flops behind them use synchronous resets, since no ASAP7 scan flip-flop has an asynchronous one.
+asynchronous reset, clocked by its own domain's clock, followed by two plain flip-flops on the same clock. In the
+top, every synchronous reset, ready block and gate enable is taken from the last plain flip-flop, so that the
+assertion is timed as well as the release. A reset therefore reaches the top's logic two or three edges after the
+pin falls and four or five edges after it rises. The tiles take the core reset through two more registers, one
+for each column in the top and one in the tile's input stage, so they enter and leave reset two clk edges after
+the top. The synchronizers and the aclk enable are outside the scan chains. The flip-flops behind them use
+synchronous resets, since no ASAP7 scan flip-flop has an asynchronous one.
 
 Each domain's synchronized reset is ORed into every clock-gate enable of that domain, and the counter clear
 into the counters' gate enable, so that no register misses a reset behind a closed gate.
@@ -221,7 +224,8 @@ Reset          Minimum low time       What it does
 =============  =====================  ==============================================================================
 ``rst_n``      8 clk cycles           clears the tiles, the guard, the selector, the tag pipeline and the counters,
                                       and sets the aclk enable; a decode in flight is abandoned without a
-                                      correction. The slave raises no ready while it lasts, and owed B and R
+                                      correction. The slave raises no ready while it lasts, but a transfer whose
+                                      ready rose just before it completes with its response, and owed B and R
                                       responses complete. Prior and shifts keep their values.
 ``axi_rst_n``  10 clk cycles          resets the AXI4-Lite slave, the prior and the shifts; outstanding transfers
                                       are abandoned, with the master reset alongside. Decoding goes on with the
@@ -233,21 +237,27 @@ cycles at the core reset's edges.
 
 After ``rst_n`` rises, the first syndrome may be sampled at the 16th clk edge after the first edge that
 samples ``rst_n`` high. A syndrome sampled at the 14th edge or earlier is ignored and not counted, and one at
-the 15th edge is accepted or ignored, depending on the edge at which the reset synchronizer resolves. The AXI4-Lite slave completes no
-handshake while a reset that blocks it lasts. The core reset ends at most 6 clk edges after the first edge that
-samples ``rst_n`` high, and the slave's own reset at most 6 aclk edges after the first aclk edge that samples
-``axi_rst_n`` high. A request that the master presents earlier simply waits for ready.
+the 15th edge is accepted or ignored, depending on the edge at which the reset synchronizer resolves.
+
+The AXI4-Lite slave raises no ready while a reset that blocks it lasts. A ready that it raised at the last aclk
+edge before the reset took hold still completes its handshake at the next aclk edge, inside the reset. Under
+``rst_n`` that edge comes at most three clk cycles later, and the transfer ends with its response like any other.
+Under ``axi_rst_n`` the handshake gets no response, like the other outstanding transfers. The core reset acts for
+the last time at the 3rd clk edge after the first edge that samples ``rst_n`` high, or at the 4th when the
+synchronizer resolves an edge late, and in the tiles two edges later. The slave's own reset acts for the last
+time at the 3rd aclk edge after the first aclk edge that samples ``axi_rst_n`` high, or at the 4th. A request
+that the master presents earlier simply waits for ready.
 
 Scan
 ----
 
 Full scan covers every flip-flop but the reset synchronizers and the aclk enable. Every clock gate takes its
-test enable from ``scan_en``, except the aclk gate, which takes ``test_mode``. Each tile has six chains of 556
-flip-flops, stitched by location. The top has twelve chains. Chain k enters tile k at ``scan_in[k]``, runs
+test enable from ``scan_en``, except the aclk gate, which takes ``test_mode``. Each tile has six chains of 593
+or 594 flip-flops at N = 12 (3,561 in all), stitched by location. The top has twelve chains. Chain k enters tile k at ``scan_in[k]``, runs
 through the tile's six chains in series, and returns to the top through a lockup latch (DLLx1, open while clk is
 low), because the chain changes from the tile's clock branch to the top's there. It then runs through about 168
-of the top's own flip-flops to ``scan_out[k]``, about 3,500 stages in all, so a full load takes about 35 us at
-100 MHz. The scan ports stand in the RTL of both levels, their outputs tied low until stitching, so that LEF and
+of the top's own flip-flops to ``scan_out[k]``, 3,728 or 3,729 stages in all at N = 12, so a full load takes
+about 37.3 us at 100 MHz. The scan ports stand in the RTL of both levels, their outputs tied low until stitching, so that LEF and
 RTL agree.
 
 Floorplan
@@ -257,7 +267,7 @@ Twelve square tiles stand in two rows of six on either side of a horizontal spin
 west, holds lane 2k in the lower row in R0 and lane 2k + 1 in the upper row mirrored about the x axis (MX), so
 that every tile's pin edge faces the spine. Instances are named ``u_tile_0`` to ``u_tile_11`` by lane.
 
-All tile pins are on its spine edge, on M5 with M3 where needed, inputs on the west half, outputs on the east
+All tile pins are on its spine edge, on M5, inputs on the west half, outputs on the east
 half and ``clk`` at the centre. The tile routes signals on M1 to M5. Its grid has M1 and M2 followpins, M5 and
 M6 straps, and its supply pins are the M6 straps.
 

@@ -1,6 +1,6 @@
 # Reset and scan simulations
 
-.PHONY: reset-xcheck reset-xcheck-selftest scan-shift-aed_tile scan-shift-aed_top scan-shift-final-aed_tile \
+.PHONY: plan-points reset-xcheck reset-xcheck-selftest scan-shift-aed_tile scan-shift-aed_top scan-shift-final-aed_tile \
   scan-shift-final-aed_top scan-shift-selftest scan-shift-selftest-aed_top scan-chains-selftest
 
 # four-state reset simulation of the RTL
@@ -35,3 +35,7 @@ scan-shift-selftest-aed_top: build/aed_top/4_place.odb build/aed_tile/6_final.od
 # show that the floorplan check fails on broken top chains
 scan-chains-selftest: build/aed_top/4_place.odb
 	tests/cases/bad_scan/chains_selftest.sh
+
+# directed simulation of the plan's reset, handshake and tag points on the top's RTL
+plan-points:
+	scripts/plan_points.sh
