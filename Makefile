@@ -77,9 +77,10 @@ handoff: final-aed_tile views-aed_tile final-aed_top views-aed_top
 	cd build/handoff && find . -type f ! -name '*.log' ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	ls -l build/handoff/*
 
-# what CI runs, step by step with the time of each: the model and vectors, the project's checks on their bad
-# inputs, the sign-off function checks with coverage and the top's mutants, the tile through placement,
-# early sign-off of the placed tile and the synthesised top, and the floorplan, chain and target checks
+# what CI runs, step by step with the time of each: the project's checks on their bad inputs, the sign-off
+# function checks with coverage and the top's mutants, the tile through placement, early sign-off of the
+# placed tile and the synthesised top, and the floorplan, chain and target checks; make signoff runs the
+# model tests, the vector checks and the positive reset and scan simulations
 # CI places the top against views of the placed tile, so that it needs no routed tile.
 ci: export VIEW_SOURCE = 4_place
 ci:

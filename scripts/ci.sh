@@ -24,14 +24,12 @@ step() {
 }
 
 set -o pipefail
-step model-test make model-test
-step vectors make vectors-check tile-vectors-check
 step bad-inputs make check-floorplan-bad check-targets-selftest reset-xcheck-selftest THREADS="$threads"
 step bench make bench THREADS="$threads"
 step coverage make coverage THREADS="$threads"
 step mutants make mutants THREADS="$threads"
 step place-aed_tile make place-aed_tile THREADS="$threads"
-step synth-aed_top make build/aed_tile/aed_tile_SS.lib synth-aed_top THREADS="$threads"
+step synth-aed_top make views-aed_tile synth-aed_top THREADS="$threads"
 step early make early THREADS="$threads"
 step place-aed_top make place-aed_top THREADS="$threads"
 step floorplan-checks make check-floorplan scan-chains-selftest THREADS="$threads"

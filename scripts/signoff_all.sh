@@ -38,6 +38,9 @@ step signoff-aed_tile signoff run signoff/aed_tile.toml -j "$threads" --out buil
 step signoff-aed_top signoff run signoff/aed_top.toml -j "$threads" --out build/signoff/aed_top
 
 # the project's own checks
+step model-test make model-test
+step vectors make vectors-check tile-vectors-check
+step plan-points make plan-points
 step flat-timing make flat-timing
 step reset-xcheck make reset-xcheck
 step scan-shift-aed_tile make scan-shift-final-aed_tile
