@@ -84,6 +84,9 @@ M008   5fcd41a      tile mutants            28 of 30, 18 of 20 control with the 
                                             bench (binds at a release); the top-level bench alone gave 26 and 12
 F002   19af6dd      flat timing             pass in func and shift at SS and FF on the final N = 12 top: setup +11.1 ps,
                                             hold +9.6 ps
+L001   19af6dd      liberty against flat    3000 tile pins of P015 in func mode, the view less flat: setup at
+                                            SS +50.86 ps at u_tile_10/shift_y[1], hold at FF +21.73 ps at
+                                            u_tile_5/scan_in[3]; no pin fails in either view
 =====  ===========  ======================  ==============================================================
 
 Hold in P006 is the worst hold slack over the corners (FF). P007 is in the flow's mode with the tree built.

@@ -13,3 +13,28 @@ flat-timing:
 # show that flat timing fails on each bad input
 flat-timing-selftest:
 	scripts/flat_timing_selftest.sh $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)
+
+# The tile's timing views against flat timing, setup at SS and hold at FF
+LIBERTY_FLAT_OUT ?= build/liberty_flat
+
+.PHONY: liberty-vs-flat liberty-vs-flat-selftest
+
+# compare the slack through every tile pin, four sessions at once
+liberty-vs-flat:
+	scripts/liberty_flat.sh --out $(LIBERTY_FLAT_OUT) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)
+
+# show that the comparison fails on a missing tile SPEF
+liberty-vs-flat-selftest:
+	@mkdir -p $(LIBERTY_FLAT_OUT)_selftest
+	@echo "liberty against flat self-test: a missing tile SPEF must fail"
+	@if scripts/liberty_flat.sh --out $(LIBERTY_FLAT_OUT)_selftest \
+	    --tile-spef-ss $(LIBERTY_FLAT_OUT)_selftest/missing.spef $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) \
+	    > $(LIBERTY_FLAT_OUT)_selftest/missing_spef.log 2>&1; then \
+	  echo "liberty against flat self-test: the run passed on a missing tile SPEF"; exit 1; \
+	fi
+	@grep -q "^FAIL: missing file $(LIBERTY_FLAT_OUT)_selftest/missing.spef" \
+	    $(LIBERTY_FLAT_OUT)_selftest/missing_spef.log || \
+	  { echo "liberty against flat self-test: failed for another reason"; \
+	    cat $(LIBERTY_FLAT_OUT)_selftest/missing_spef.log; exit 1; }
+	@echo "liberty against flat self-test: failed as expected on the missing tile SPEF"
+	@echo "LIBERTY AGAINST FLAT SELFTEST PASS"
