@@ -205,8 +205,8 @@ level's SDC into ``build/handoff``.
 Against flat timing with every tile's netlist and SPEF, the tile's Liberty views are optimistic by up to
 50.9 ps for setup at SS, on paths into the tile's inputs, and 21.7 ps for hold at FF, on paths through its
 outputs (run L001, on P015 in func mode). The views take their setup and hold checks with a sharp input edge and
-no derate inside the tile, and their clock-to-output arcs carry the tile SDC's 10 fF output load. Time the
-block flat for sign-off, or keep that much margin where you time it with the views.
+no derate inside the tile, and their clock-to-output arcs carry one arrival for both checks. Time the block
+flat for sign-off, or keep that much margin where you time it with the views.
 
 The SDC sources the sign-off tool's ``sdc.tcl`` for ``at_mean_arrival``. To read it in another tool, you need
 that procedure or budgets rewritten against a fixed clock arrival.

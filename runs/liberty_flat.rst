@@ -125,6 +125,15 @@ the tiles' clock pins about 2 ps earlier than flat (``u_tile_5/clk`` at SS: 300.
 registers move with it, and the port budgets count from ``cor_bits[8]`` (528.95 ps late) in the view and from
 ``overrun_count[4]`` (531.59 ps) flat.
 
+Three further tries, each on the same inputs, changed nothing. Views written by ``flow/common/views.tcl`` with
+``set_load 0 [all_outputs]`` after the SDC, and views written with every derate at 1.0, were byte for byte the
+hand-off views apart from their date. Derating the tile's cell at the top (``set_timing_derate -cell_delay`` on
+``*/aed_tile``, 0.95 early and 1.05 late, in a scratch copy of the SDC) left every one of the 3,000 slacks of
+each check as it was, and the flat sessions then failed on the two unmatched objects, as the script requires.
+Settings made after the SDC therefore do not reach ``write_timing_model`` here, and the load that shortened the
+arcs above was removed from the SDC itself. The view script is unchanged, and flat timing stays the top's
+reference.
+
 Not checked
 -----------
 

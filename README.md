@@ -106,8 +106,11 @@ inputs changes.
 | `make place-aed_tile`, `make place-aed_top` | the flow through placement (synthesis, floorplan, grid, placement) |
 | `make cts-NAME`, `make route-NAME`, `make eco-NAME`, `make final-NAME` | clock tree, routing, the timing ECO on the routed wires, and the final database, netlist, DEF and GDS |
 | `make signoff` | both levels to GDS, `signoff run` at each level and the project's own checks |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner and SDC per mode of both levels, the reference model and its vectors, in `build/handoff` with checksums |
 | `make flat-timing` | flat timing of the routed top with every tile's netlist and SPEF, func and shift at SS and FF |
+| `make liberty-vs-flat` | the top timed with the tile's Liberty views against flat timing, pin by pin through every tile pin |
+| `make handoff-lef-aed_top`, `make check-handoff-lef` | the top's hand-off LEF with M8 and M9 obstructed, and its check against the integration notes |
+| `make plan-points` | directed simulation of the plan's reset, handshake and tag points on the top's RTL |
 | `make views-NAME` | a level's LEF and Liberty at SS, TT and FF, each corner in a session of its own |
 | `make early` | early sign-off of constraints and taps at both levels |
 | `make check-floorplan`, `make check-targets-aed_tile` | the project's floorplan and target checks |
@@ -115,7 +118,7 @@ inputs changes.
 | `make grid-drc` | the top's power grid alone through the kit's DRC deck |
 | `make eco-wires-NAME` | every net's wires before and after the timing ECO, against the nets it routed again |
 | `make reset-xcheck`, `make scan-shift-NAME`, `make scan-shift-final-NAME` | four-state reset simulation, scan shift simulation of the placed or final netlist |
-| `make reset-xcheck-selftest`, `make scan-shift-selftest`, `make scan-shift-selftest-aed_top`, `make scan-chains-selftest`, `make check-targets-selftest`, `make check-floorplan-bad`, `make flat-timing-selftest`, `make grid-drc-selftest`, `make eco-wires-selftest` | the project's checks on their bad inputs |
+| `make reset-xcheck-selftest`, `make scan-shift-selftest`, `make scan-shift-selftest-aed_top`, `make scan-chains-selftest`, `make check-targets-selftest`, `make check-floorplan-bad`, `make flat-timing-selftest`, `make grid-drc-selftest`, `make eco-wires-selftest`, `make check-handoff-lef-selftest`, `make liberty-vs-flat-selftest` | the project's checks on their bad inputs |
 
 Use `THREADS=N` to pin the thread count; runs repeat exactly at a fixed count.
 
