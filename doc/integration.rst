@@ -51,8 +51,8 @@ Routing over the block
 
 The block routes its signals on M1 to M7 (P015's routing check found none above M7), and its supply grid covers
 the whole die on M7, M8 and M9. Keep chip routing off M8 and M9 over the block, and route chip signals around
-it. The hand-off LEF obstructs M1 to M8 over the whole die, and M9 between the supply pins is to be obstructed
-too.
+it. The hand-off LEF obstructs M1 to M8 over the whole die and M9 everywhere but on the supply straps, and
+``make check-handoff-lef`` holds it to that (run H001 on P015's layout).
 
 Supply and bumps
 ----------------
@@ -166,8 +166,8 @@ left half. The reference model tests this wiring against H_Z on random errors.
 Views
 -----
 
-``make handoff`` builds both levels to their final databases, writes the views and copies them with each
-level's SDC into ``build/handoff``.
+``make handoff`` builds both levels to their final databases, writes the views and copies them, with each
+level's SDC by mode, the reference model and its vectors, into ``build/handoff``, with a SHA256SUMS list.
 
 .. list-table::
    :header-rows: 1
@@ -180,8 +180,10 @@ level's SDC into ``build/handoff``.
      - ``flow/common/finish.tcl``, then ``flow/common/stream.py`` in KLayout with the tile's GDS
      - sign-off DRC and LVS at each level (P012, P015)
    * - LEF of ``aed_top`` and ``aed_tile``
-     - ``flow/common/views.tcl``, an abstract with the occupied layers blocked over the die
-     - the tile's by the top's macros check (P015), the top's by none
+     - ``flow/common/views.tcl``, an abstract with the occupied layers blocked over the die; for the top,
+       ``scripts/handoff_lef.py`` then closes M9 between the supply straps
+     - the tile's by the top's macros check (P015); the top's by ``make check-handoff-lef`` (H001), which fails
+       the view script's own LEF
    * - Liberty of ``aed_tile`` at SS, TT and FF
      - ``flow/common/views.tcl``, one session a corner with that corner alone loaded, flow-mode SDC without
        ``set_driving_cell``, routed parasitics
@@ -196,11 +198,13 @@ level's SDC into ``build/handoff``.
      - ``flow/common/finish.tcl``, one extraction with the kit's single RC rule set for every corner
      - sign-off parasitics check at each level (P012, P015), flat timing (F002)
    * - SDC of each level
-     - one file a level, with the mode (func or shift) chosen by the Tcl variable ``mode``
-     - sign-off SDC, constraint and exception checks at each level (P012, P015)
+     - the project's SDC, which chooses its mode (func or shift) by the Tcl variable ``mode``, and a plain SDC
+       for each mode written by OpenSTA from the final database (``scripts/handoff_sdc.tcl``)
+     - the project's SDC by sign-off's SDC, constraint and exception checks at each level (P012, P015); the plain
+       files by no check
    * - Reference model and bench vectors
-     - in the repository, vectors from ``make vectors``, not copied by ``make handoff``
-     - model unit tests and vector check in CI, top-level bench (P015)
+     - ``model/`` and ``tests/cases/``, copied by ``make handoff``; the vectors come from ``make vectors``
+     - model unit tests and vector checks in ``make signoff``, top-level bench (P015)
 
 Against flat timing with every tile's netlist and SPEF, the tile's Liberty views are optimistic by up to
 50.9 ps for setup at SS, on paths into the tile's inputs, and 21.7 ps for hold at FF, on paths through its
@@ -208,8 +212,8 @@ outputs (run L001, on P015 in func mode). The views take their setup and hold ch
 no derate inside the tile, and their clock-to-output arcs carry one arrival for both checks. Time the block
 flat for sign-off, or keep that much margin where you time it with the views.
 
-The SDC sources the sign-off tool's ``sdc.tcl`` for ``at_mean_arrival``. To read it in another tool, you need
-that procedure or budgets rewritten against a fixed clock arrival.
+The project's SDC sources the sign-off tool's ``sdc.tcl`` for ``at_mean_arrival``. Read the plain SDC of each
+mode in another tool: its port budgets are written against a fixed reference pin.
 
 What was not checked
 --------------------
@@ -217,11 +221,9 @@ What was not checked
 * The block is not signed off. P015 ends in SIGNOFF OPEN, with 50 pins on 13 nets (six input-port buffers
   among them) over the 0.32 ns slew limit at SS, worst 0.507 ns, and two aclk clock pins at 63.3 ps against the
   60 ps clock slew limit at TT.
-* ``make handoff`` has not been run on the N = 12 layouts. The top's LEF and Liberty beside P015's layout come
-  from the N = 9 top (478.98 x 161.46 um), so the pin map above is read from P015's final layout. Take views
-  only from a ``make handoff`` run on the final databases.
-* No check compares the top's LEF with these notes until the hand-off LEF check lands. The current view script
-  leaves M9 open between the top's supply pins.
+* ``make handoff`` has not been run whole on the N = 12 layouts. Run H001 wrote the top's LEF, Liberty and plain
+  SDC from P015's final database in a scratch folder and passed the LEF check; the pin map above is read from
+  P015's final layout. Take views only from a ``make handoff`` run on the final databases.
 * The kit has no antenna rules, so sign-off's antenna check did not apply at either level. No other antenna
   check was run.
 * The Liberty views were written with an ideal edge at every input and vary with output load only. They were

@@ -57,6 +57,12 @@ P014   19af6dd      aed_top   signoff    12        +11.1   0       +9.9   0     
                                                                                                        crossing entry)
 P015   19af6dd      aed_top   signoff    12        +11.1   0       +9.9   0         0      1,910.7     SIGNOFF OPEN
                                                                                                        14,641 placed
+G005   be8dc77      aed_top   global     12        +10.3   0       +12.0  0 after   --     2,084.0     14,948 placed
+                              route                                       16 extra
+                                                                          passes
+P017   e5f54ac,     aed_tile  signoff    12        +25.8   0       +10.0  0         0      3,559.6     SIGNOFF PASS
+       layout of              --release                                                                (a try on the
+       P012                                                                                            P012 build)
 =====  ===========  ========  =========  ========  ======  ======  =====  ========  =====  ==========  =================
 
 Function runs of the sign-off command, at the top level:
@@ -87,6 +93,11 @@ F002   19af6dd      flat timing             pass in func and shift at SS and FF 
 L001   19af6dd      liberty against flat    3000 tile pins of P015 in func mode, the view less flat: setup at
                                             SS +50.86 ps at u_tile_10/shift_y[1], hold at FF +21.73 ps at
                                             u_tile_5/scan_in[3]; no pin fails in either view
+H001   e5f54ac      hand-off views of the   the view script's LEF, Liberty at SS, TT and FF and the plain SDC
+                    top from P015, in a     of each mode from P015's final database; scripts/handoff_lef.py
+                    scratch folder          added 49 lines (M9 between the straps), and make
+                                            check-handoff-lef passed 4 of 4 (371 signal pins on M1 to M7,
+                                            23 M9 straps a rail); make handoff itself was not run
 =====  ===========  ======================  ==============================================================
 
 Hold in P006 is the worst hold slack over the corners (FF). P007 is in the flow's mode with the tree built.
@@ -95,7 +106,8 @@ G002 is at SS after repair and the incremental route of the moved nets; at FF it
 the flow's own at SS and FF on the extracted wires; P010's hold is shift mode at FF, and its DRC count is the
 sign-off deck's V6 spacing markers. G004 gives func-mode setup at SS and the worst hold over func and shift at FF
 from the mode reports after every repair session. S004 is in ``sizing.rst``, P012 in ``tile_signoff.rst``,
-M008 in ``tile_mutants_release.rst``, and P013 to P015, G004, R003, E005 and F002 in ``top_n12.rst``. R003's
+M008 in ``tile_mutants_release.rst``, P013 to P015, G004, G005, R003, R004, E005 and F002 in ``top_n12.rst``, and P017 in
+``tile_signoff.rst``. R003's
 slack is from the mode reports after routing; E005's and later are the ECO's and sign-off's. The top's routing runs
 are recorded in ``top_routing.rst``, the top's whole sign-off (P010) in ``top_signoff.rst``, the tile's whole
 sign-off (P009) in ``tile_signoff.rst``, and the coverage

@@ -73,3 +73,14 @@ release, P009 notes 86.7% of all mutants and 60% in control logic, against bars 
 
 Not checked here: the tile's antenna rules (the kit has none), and the DRC deck ran on 36 of the die's 64
 windows, as the command draws them.
+
+Release bars on the P012 build (P017)
+-------------------------------------
+
+``signoff run signoff/aed_tile.toml --release -j 4`` on the same build folder as P012 (not a clean build), with
+the configuration of commit e5f54ac, passed every release bar::
+
+    SIGNOFF PASS aed_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The figures equal P012's (setup +25.8 ps at SS, hold +10.0 ps at FF, outline ratio 1.0169, 6.87 mW). This run is
+a check of the bars before the release, not the release record, which needs a clean build.

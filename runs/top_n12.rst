@@ -144,3 +144,63 @@ Open
 - Clock slew: 63.3 ps at TT against 60 ps on two register clock pins of the aclk domain (69.5 ps at SS, under the
   ECO's 72 ps limit for the slow corner).
 - The two mode reports after detailed routing and the ECO's extraction disagree by a few picoseconds.
+
+Slew and clock slew at their causes (G005, R004)
+------------------------------------------------
+
+Reading P015's routed top at SS showed the cause of both open items.
+
+- Slew. Each stage of the top ended with two fast-corner sessions (the flow's repair at FF, then the shift-mode
+  hold session at FF). They add hold buffers and move the clock-gate enables, and no slow-corner repair followed
+  them. At the end of P015's global route the same nets already read 359 to 387 ps at SS on the global routes,
+  and a plain ``repair_design -slew_margin 20`` at SS on that database cleared all 87 violations. The worst nets
+  were 108 to 172 um long behind x1 and x2 drivers: six input-port buffers (``input3507``, BUFx2, 12 loads from
+  x = 0.1 to 137 um), one repair buffer and the register file's gate enable (AO21x1, one load 108 um away, where
+  a 20% margin left 289 ps at global route). Routed, these read 29 to 36% over their global-route estimate.
+- Clock slew. The leaf ``clknet_2_3_0_aclk`` kept four ``s_axi_rdata`` registers beside its driver and also
+  carried an 81 um wire to the buffer of a far span, which the leaf split had given a buffer of its own while the
+  span beside the driver got none.
+
+The fixes, in commit be8dc77: the top's last session of each stage now repairs slew in func mode at SS, with a 30%
+margin and no unbuffered wire over 100 um (``mode_slew_margin``, ``mode_max_wire_length``); and every span of a
+split leaf gets a buffer, with the tree builder's dummy loads left on the driver. Placement and the tiles are
+those of P013 and P012.
+
+After the tree the leaf split added 10 buffers (7 before). At global route (G005), with 16 extra overflow passes
+and no overflow left::
+
+    6_1_global_route_shift_ff   RSZ-0037 Found 489 long wires, RSZ-0038 Inserted 521 buffers in 494 nets
+    6_1_global_route_func_ss    RSZ-0034 Found 36 slew violations, RSZ-0038 Inserted 66 buffers in 37 nets
+    6_1_global_route_func_ss    ss clock pin slew ps 61.5 (shift_x[2]$_SDFFE_PN0P_/CLK)
+
+=================================  ==============  ==============
+Global route, mode reports         G004 (P015)     G005
+=================================  ==============  ==============
+setup WNS, func, SS                +21.8 ps        +10.3 ps
+hold WNS, func and shift, FF       +12.0 ps        +12.0 ps
+register clock pin slew, SS        67.7 ps         61.5 ps
+cells, without taps and tiles      14,640          14,948
+cell area                          1,910.4 um2     2,084.0 um2
+=================================  ==============  ==============
+
+The wire limit buffered 905 nets over the tree and global route (411 and 494), and cell area grew 9.1%.
+
+Detailed routing of G005 (R004) did not converge in the session. It started at 20:26 on 12 threads and went
+from 14,377 markers after the first iteration to 76 after the 24th and 91 after the 25th, at 00:05, where R003
+had reached 0 at its 32nd iteration in 1 h 42 min. From the 20th iteration on, the markers are M3 shorts
+between signal nets and VDD or VSS, inside the spine (y from 77 to 91 um) at a few x positions (about 34.6,
+67, 77.5, 78.5, 88.5, 89.5, 121 to 122, 142 and 153 um), where the grid's M2-to-M7 via stacks cross the spine and
+the repair's new buffers crowd the pins around them::
+
+    [INFO DRT-0199]   Number of violations = 88.
+    Viol/Layer          M2     M3
+    EOL                  3      0
+    Metal Spacing        1      2
+    Short                3     70
+    eolKeepOut           9      0
+
+The session ended with the router still in its 26th iteration, so G005's layout has no ECO, final database or
+sign-off run. Its slew and clock-slew fixes are judged at global route only. Before the layout is run again, the
+spine needs room at the via stacks: the wire limit can go (the slow-corner session alone cleared every slew
+violation of P015's global route in the probe above, but it left the gate enable at 289 ps), the limit can rise,
+or the via stacks in the spine can be thinned or given placement blockages.

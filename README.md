@@ -16,35 +16,46 @@ are in `doc/interface.rst`.
 
 ## Status
 
-The design is not signed off. `CHECK_UNITS` is 12, the size in the specification's range that comes nearest the
-tile estimate (run S004), and the RTL is frozen at commit f533d24 with the tile outline at 76.41 um square.
+The design is not signed off, and release 1.0 has not been made. `CHECK_UNITS` is 12, the size in the
+specification's range that comes nearest the tile estimate (run S004), and the RTL is frozen at commit f533d24
+with the tile outline at 76.41 um square. The figures below come from the layouts of commits f533d24 to 19af6dd
+(runs P012 and P015) unless a row names another run.
 
 - `aed_tile` is signed off at N = 12: its whole `signoff run` ends in SIGNOFF PASS, the outline goal included,
-  with its own bench as its main bench (run P012, `runs/tile_signoff.rst`).
-- `aed_top` is routed, repaired by the timing ECO stage on its routed wires, finished and streamed with the tiles'
-  GDS merged. Its whole run P015 ends in SIGNOFF OPEN: setup, hold, DRC (no V6 spacing marker left), LVS, IR,
-  crossings, mutants and the rest pass, and two items stay open in `signoff/pending` (`runs/top_n12.rst`):
-  - slew: 50 pins over 0.32 ns at SS, worst 0.507 ns, on 13 nets. repair_design with a 20% margin held on the
-    estimated and globally routed wires only, and sizing the drivers in the routed ECO left an M3 short;
+  with its own bench as its main bench (run P012, `runs/tile_signoff.rst`). The release bars pass on the same
+  build too (P017, `signoff run --release`, not a clean build).
+- `aed_top` at N = 12 is routed, repaired by the timing ECO stage on its routed wires, finished and streamed with
+  the tiles' GDS merged. Its whole run P015 ends in SIGNOFF OPEN: setup, hold, DRC, LVS, IR, crossings, mutants
+  and the rest pass, and two items stay open in `signoff/pending` (`runs/top_n12.rst`):
+  - slew: 50 pins over 0.32 ns at SS, worst 0.507 ns, on 13 nets;
   - clock slew: 63.3 ps at TT against 60 ps on two clock pins of the aclk domain.
-- The project's own checks pass on the final top: flat timing in func and shift at SS and FF (+11.1 ps setup,
+- Both have a found cause and a fix in the flow (commit be8dc77): a last slow-corner slew session at the tree and
+  global route, and a buffer for every span of a split clock leaf. At global route (G005) the slew repair
+  cleared its 36 nets and the worst register clock pin read 61.5 ps at SS, against 67.7 ps in P015's flow. Its
+  detailed route (R004) did not converge in the session: 91 markers after 25 iterations, M3 shorts to the grid's
+  via stacks in the spine, where the repair's new buffers crowd. So P015's layout is still the best routed top,
+  and G005's fixes are not yet judged on routed wires.
+- The project's own checks pass on P015's top: flat timing in func and shift at SS and FF (+11.1 ps setup,
   +9.6 ps hold), the scan shift simulation of all twelve chains, the targets check and the grid DRC check.
+- The tile's Liberty views are optimistic against flat timing by up to 50.9 ps of setup and 21.7 ps of hold on
+  paths through the tile's pins (L001), so flat timing is the top's timing reference.
 
-The timing ECO stage (`flow/common/eco.tcl`) is in the chain at both levels. It repairs in one of sign-off's modes
-a session, routes only the changed nets with every other net held, and leaves the database as it was when nothing
-fails. `make signoff` has not been run in one call from a clean checkout. The layouts here were built with
-`THREADS=8`, and the top's detailed route with `ROUTE_THREADS=12`.
+The timing ECO stage (`flow/common/eco.tcl`) is in the chain at both levels. `make signoff` has not been run in one
+call from a clean checkout, and `make handoff` has not been run whole at N = 12; the top's hand-off LEF, Liberty
+and SDC by mode were written from P015 in a scratch folder and the LEF passed its check (H001). The layouts were
+built with `THREADS=8`, and the top's detailed route with `ROUTE_THREADS=12`.
 
-Figures below come from the runs in `runs/runs.rst`, whose table names the commit of each run. `make ci` passed in
-38 minutes on a clean clone of commit 19af6dd, run by `.ci/run` with `THREADS=3` and an empty `HOME` while other
-runs shared the machine; later commits change documents, records and two make targets that CI does not run.
+Figures below come from the runs in `runs/runs.rst`, whose table names the commit of each run. CI (`make ci`,
+`.ci/run`, empty `HOME`) passed in 31.6 minutes with `THREADS=3` on a clean clone of commit 9ccd595 while a
+12-thread detailed route shared the machine. Its longest steps were the top's mutants (9.8 min), the sign-off
+bench at both levels (7.7 min) and coverage (7.5 min); `make ci` prints the time of every step.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
 | Core clock 943 ps at SS with OCV, 30 ps setup uncertainty | tile +25.8 ps; top +11.1 ps; flat +11.1 ps | P012, P015, F002 | met |
 | Hold at FF, 8 ps uncertainty | tile +10.0 ps; top +9.9 ps in func and shift mode; flat +9.6 ps | P012, P015, F002 | met |
 | AXI4-Lite clock 1,886 ps, divided from clk | timed as a generated clock; its paths meet setup and hold in func mode | P015 | met |
-| Scan shift at 100 MHz | setup +6.63 ns (tile), +464.4 ps (top); all 12 top chains (3,728 and 3,729 stages) shift in the final netlists | P012, P015 | met |
+| Scan shift at 100 MHz | setup +6.63 ns (tile), +4.66 ns (top), rst_n recovery +464.4 ps (top); all 12 top chains (3,728 and 3,729 stages) shift in the final netlists | P012, P015 | met |
 | Port budgets (425, 470, 755 ps) | in the SDC; met at both levels | P012, P015 | met |
 | Tile utilization 62% | 62.34% routed, die 1.017 times the cell area at 62% (limit 1.03) | P012 | met |
 | Channels at most 10 um | 8.262 um, no cell in a channel | P015, `make check-targets-aed_top` | met |
@@ -72,10 +83,11 @@ Known weaknesses of the verification:
   covers the latch's place and clock.
 - The timing ECO's wire check allows the nets whose M1 or M2 wires cross a new or resized cell to be routed
   again; on the top's ECO 7 of 32 such nets have new wires.
-- The top's LEF comes from the same view script as the tile's, which drops the obstruction on the level's supply
-  layer. The top's LEF therefore leaves M9 open between its supply pins, although the integration notes ask the
-  chip not to route over the block on M8 and M9.
-- `make signoff` has not been run in one call from a clean checkout.
+- The tile's Liberty views take their checks with a sharp input edge and carry one arrival for both checks; they
+  are optimistic against flat timing by up to 50.9 ps of setup and 21.7 ps of hold (L001). Writing them without
+  the output load or without derates left them byte for byte the same.
+- `make signoff` has not been run in one call from a clean checkout, and `make handoff` not whole at N = 12.
+- The plain SDC that `make handoff` writes for each mode is checked by no tool.
 - The grid DRC check leaves M1 and V1 out, and reads the tiles as their abstracts' pins.
 - The routed top's mode reports and the ECO's own extraction of the same wires disagree by a few picoseconds
   (hold at FF -11.3 ps against +9.9 ps); the cause was not traced. Sign-off and flat timing agree with the ECO.
