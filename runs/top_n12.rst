@@ -199,8 +199,8 @@ the repair's new buffers crowd the pins around them::
     Short                3     70
     eolKeepOut           9      0
 
-The session ended with the router still in its 26th iteration, so G005's layout has no ECO, final database or
-sign-off run. Its slew and clock-slew fixes are judged at global route only. Before the layout is run again, the
+The 26th iteration ran on one thread for 50 minutes without ending, and the route was stopped at 00:55 to land,
+so G005's layout has no ECO, final database or sign-off run. Its slew and clock-slew fixes are judged at global route only. Before the layout is run again, the
 spine needs room at the via stacks: the wire limit can go (the slow-corner session alone cleared every slew
 violation of P015's global route in the probe above, but it left the gate enable at 289 ps), the limit can rise,
 or the via stacks in the spine can be thinned or given placement blockages.

@@ -32,7 +32,7 @@ with the tile outline at 76.41 um square. The figures below come from the layout
 - Both have a found cause and a fix in the flow (commit be8dc77): a last slow-corner slew session at the tree and
   global route, and a buffer for every span of a split clock leaf. At global route (G005) the slew repair
   cleared its 36 nets and the worst register clock pin read 61.5 ps at SS, against 67.7 ps in P015's flow. Its
-  detailed route (R004) did not converge in the session: 91 markers after 25 iterations, M3 shorts to the grid's
+  detailed route (R004) did not converge in the session: 91 markers after 25 iterations, stopped in the 26th, M3 shorts to the grid's
   via stacks in the spine, where the repair's new buffers crowd. So P015's layout is still the best routed top,
   and G005's fixes are not yet judged on routed wires.
 - The project's own checks pass on P015's top: flat timing in func and shift at SS and FF (+11.1 ps setup,
@@ -46,9 +46,10 @@ and SDC by mode were written from P015 in a scratch folder and the LEF passed it
 built with `THREADS=8`, and the top's detailed route with `ROUTE_THREADS=12`.
 
 Figures below come from the runs in `runs/runs.rst`, whose table names the commit of each run. CI (`make ci`,
-`.ci/run`, empty `HOME`) passed in 31.6 minutes with `THREADS=3` on a clean clone of commit 9ccd595 while a
-12-thread detailed route shared the machine. Its longest steps were the top's mutants (9.8 min), the sign-off
-bench at both levels (7.7 min) and coverage (7.5 min); `make ci` prints the time of every step.
+`.ci/run`, empty `HOME`) passed in 32.4 minutes with `THREADS=3` on a clean clone of commit d2e5c75 while a
+detailed route shared the machine. Its longest steps were the top's mutants (9.6 min), the sign-off bench at
+both levels (7.7 min) and coverage (7.5 min); `make ci` prints the time of every step. It stays over the
+specification's 20-minute aim.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
