@@ -68,7 +68,8 @@ report_modes = $(foreach entry,$(mode_reports_$1),($(call run_openroad,$1,flow/c
   STAGE=$2 MODE=$(call mode_of,$(entry)) CORNER=$(call corner_of,$(entry)))) && ) true
 
 # Detailed routing stops after this many iterations. The top's route reached one marker at its
-# 21st iteration and cleared it at the 43rd, after 2 hours 50 minutes on 8 threads.
+# 21st iteration and cleared it at the 43rd, after 2 hours 50 minutes on 8 threads (run R001), and
+# reached none at its 32nd in 1 hour 42 minutes on 12 threads (run R003).
 route_end_aed_tile := 64
 route_end_aed_top := 64
 

@@ -1,5 +1,11 @@
 #!/usr/bin/env bash
-# Full sign-off of both levels
+# Full sign-off of both levels, and the release bars
+#
+# Order: the tile is built to GDS and its views written; its whole sign-off run (with --record) and
+# then its release run go on in the background while the top is built, since the top reads only the
+# tile's views. The top's whole run needs the tile's run to have said PASS (check levels), so it
+# waits for it. The top's whole run and its release run then go side by side, with the project's own
+# checks. Every step's log is in build/signoff_all, and the summary lists each step's outcome.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -8,49 +14,91 @@ threads=${THREADS:-4}
 # The flow's stages stamp their thread count, since runs repeat exactly only at a fixed count, so
 # the build keeps the flow's own counts and only the checks take THREADS.
 flow_threads=${FLOW_THREADS:-8}
-route_threads=${ROUTE_THREADS:-8}
+# The top's routes ran on 12 threads in the recorded runs, the tile's on 8.
+tile_route_threads=${TILE_ROUTE_THREADS:-8}
+top_route_threads=${TOP_ROUTE_THREADS:-12}
+# sign-off runs that go side by side with the top's build or with each other
+side_threads=${SIDE_THREADS:-3}
 log_dir=build/signoff_all
 mkdir -p "$log_dir"
-results=()
+rm -f "$log_dir"/*.result
 failed=0
+start=$(date +%s)
 
-# run one step, keep going on a failure, and note the outcome
+# run one step, note its outcome in a file of its own, so that steps in the background report too
 step() {
   local name=$1
   shift
-  echo "== $name"
+  echo "== $name ($(( $(date +%s) - start )) s)"
+  local begin
+  begin=$(date +%s)
   if "$@" > "$log_dir/$name.log" 2>&1; then
-    results+=("pass  $name")
+    echo "pass  $name ($(( $(date +%s) - begin )) s)" > "$log_dir/$name.result"
   else
-    results+=("FAIL  $name (see $log_dir/$name.log)")
-    failed=1
+    echo "FAIL  $name ($(( $(date +%s) - begin )) s, see $log_dir/$name.log)" > "$log_dir/$name.result"
   fi
   tail -n 3 "$log_dir/$name.log"
 }
 
-# build both levels to GDS and write their views
-step build-aed_tile make final-aed_tile views-aed_tile THREADS="$flow_threads" ROUTE_THREADS="$route_threads"
-step build-aed_top make final-aed_top views-aed_top THREADS="$flow_threads" ROUTE_THREADS="$route_threads"
-step handoff make handoff THREADS="$flow_threads" ROUTE_THREADS="$route_threads"
+# the tile to GDS, with its views
+step build-aed_tile make final-aed_tile views-aed_tile THREADS="$flow_threads" ROUTE_THREADS="$tile_route_threads"
 
-# sign-off command at each level
-step signoff-aed_tile signoff run signoff/aed_tile.toml -j "$threads" --out build/signoff/aed_tile
-step signoff-aed_top signoff run signoff/aed_top.toml -j "$threads" --out build/signoff/aed_top
+# the tile's sign-off in the background: the whole run, recorded, then the release bars
+(
+  step signoff-aed_tile signoff run signoff/aed_tile.toml -j "$side_threads" --record \
+    --out build/signoff/aed_tile
+  step release-aed_tile signoff run signoff/aed_tile.toml -j "$side_threads" --release \
+    --out build/signoff/aed_tile_release
+) &
+tile_runs=$!
 
-# the project's own checks
-step model-test make model-test
-step vectors make vectors-check tile-vectors-check
-step plan-points make plan-points
-step flat-timing make flat-timing
-step reset-xcheck make reset-xcheck
-step scan-shift-aed_tile make scan-shift-final-aed_tile
-step scan-shift-aed_top make scan-shift-final-aed_top
-step targets-aed_tile make check-targets-aed_tile TARGETS_STAGE=6_final
-step targets-aed_top make check-targets-aed_top TARGETS_STAGE=6_final
+# the top to GDS, with its views, and the hand-off views of both levels
+step build-aed_top make final-aed_top views-aed_top THREADS="$flow_threads" ROUTE_THREADS="$top_route_threads"
+step handoff make handoff THREADS="$flow_threads" ROUTE_THREADS="$top_route_threads"
+wait "$tile_runs"
 
-# list the outcome
-echo "== summary"
-printf '%s\n' "${results[@]}" | tee "$log_dir/summary.txt"
+# the top's whole run (recorded) and its release run side by side, and the project's own checks
+step signoff-aed_top signoff run signoff/aed_top.toml -j "$threads" --record --out build/signoff/aed_top &
+top_run=$!
+step release-aed_top signoff run signoff/aed_top.toml -j "$threads" --release \
+  --out build/signoff/aed_top_release &
+top_release=$!
+# The own checks name the final databases as make targets: they take the flow's thread counts, or
+# make would see a new placement stamp and build the layouts again.
+flow_counts=(THREADS="$flow_threads")
+(
+  step model-test make model-test
+  step vectors make vectors-check tile-vectors-check "${flow_counts[@]}"
+  step plan-points make plan-points "${flow_counts[@]}"
+  step flat-timing make flat-timing "${flow_counts[@]}"
+  step reset-xcheck make reset-xcheck "${flow_counts[@]}"
+  step scan-shift-aed_tile make scan-shift-final-aed_tile "${flow_counts[@]}"
+  step scan-shift-aed_top make scan-shift-final-aed_top "${flow_counts[@]}"
+  step targets-aed_tile make check-targets-aed_tile TARGETS_STAGE=6_final "${flow_counts[@]}"
+  step targets-aed_top make check-targets-aed_top TARGETS_STAGE=6_final "${flow_counts[@]}"
+) &
+own_checks=$!
+wait "$top_run" "$top_release" "$own_checks"
+
+# list the outcome in the order of the steps
+echo "== summary ($(( $(date +%s) - start )) s)"
+for name in build-aed_tile signoff-aed_tile release-aed_tile build-aed_top handoff signoff-aed_top \
+  release-aed_top model-test vectors plan-points flat-timing reset-xcheck scan-shift-aed_tile \
+  scan-shift-aed_top targets-aed_tile targets-aed_top; do
+  if [ -f "$log_dir/$name.result" ]; then
+    cat "$log_dir/$name.result"
+    grep -q '^pass' "$log_dir/$name.result" || failed=1
+  else
+    echo "FAIL  $name (no outcome)"
+    failed=1
+  fi
+done | tee "$log_dir/summary.txt"
+grep -q '^FAIL' "$log_dir/summary.txt" && failed=1
+# the verdict lines of the sign-off runs
+for name in signoff-aed_tile release-aed_tile signoff-aed_top release-aed_top; do
+  grep -h '^SIGNOFF' "$log_dir/$name.log" 2>/dev/null | sed "s/^/$name: /"
+done | tee -a "$log_dir/summary.txt"
+echo "wall time $(( $(date +%s) - start )) s" | tee -a "$log_dir/summary.txt"
 if [ "$failed" -ne 0 ]; then
   echo "SIGNOFF ALL: FAIL"
   exit 1
