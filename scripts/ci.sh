@@ -23,11 +23,41 @@ step() {
   times+=("$(printf '%-28s %6d s' "$name" $(( $(date +%s) - start )))")
 }
 
+# run steps side by side, print each one's log when all have ended, and stop if any failed
+side_by_side() {
+  local name
+  # three runs share the machine: each takes two thirds of the thread count
+  local side_threads=$(( (2 * threads + 2) / 3 ))
+  for name in "$@"; do
+    rm -f "$log_dir/$name.rc"
+    (
+      begin=$(date +%s)
+      make "$name" THREADS="$side_threads" > "$log_dir/$name.log" 2>&1
+      echo "$? $(( $(date +%s) - begin ))" > "$log_dir/$name.rc"
+    ) &
+  done
+  wait
+  local failed=0 rc seconds
+  for name in "$@"; do
+    echo "== $name"
+    cat "$log_dir/$name.log"
+    read -r rc seconds < "$log_dir/$name.rc" || { rc=1; seconds=0; }
+    times+=("$(printf '%-28s %6d s' "$name" "$seconds")")
+    if [ "$rc" -ne 0 ]; then
+      echo "CI FAIL: step $name failed (see $log_dir/$name.log)"
+      failed=1
+    fi
+  done
+  [ "$failed" -eq 0 ] || exit 1
+}
+
 set -o pipefail
 step bad-inputs make check-floorplan-bad check-targets-selftest reset-xcheck-selftest THREADS="$threads"
-step bench make bench THREADS="$threads"
-step coverage make coverage THREADS="$threads"
-step mutants make mutants THREADS="$threads"
+# The sign-off bench, coverage and the mutants are sign-off runs, each in a folder of its own, that
+# read the sources only; they go side by side, before the flow writes its databases.
+side_start=$(date +%s)
+side_by_side bench coverage mutants
+times+=("$(printf '%-28s %6d s' "bench+coverage+mutants" $(( $(date +%s) - side_start )))")
 step place-aed_tile make place-aed_tile THREADS="$threads"
 step synth-aed_top make views-aed_tile synth-aed_top THREADS="$threads"
 step early make early THREADS="$threads"
