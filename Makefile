@@ -14,7 +14,7 @@ help:
 	@echo "make mutants        mutant runs of the top-level bench"
 	@echo "make early          early sign-off of constraints on the placed tile and synthesised top"
 	@echo "make place-aed_tile flow of the tile through placement (see flow/flow.mk for all stages)"
-	@echo "make signoff        both levels from RTL to GDS, the sign-off command and the project's own checks"
+	@echo "make signoff        both levels from RTL to GDS, the whole sign-off and its release bars at each level, hand-off views and the own checks"
 	@echo "make handoff        hand-off views of both levels in build/handoff"
 	@echo "make ci             what CI runs"
 
