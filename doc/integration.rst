@@ -218,9 +218,11 @@ mode in another tool: its port budgets are written against a fixed reference pin
 What was not checked
 --------------------
 
-* The block is not signed off. P015 ends in SIGNOFF OPEN, with 50 pins on 13 nets (six input-port buffers
-  among them) over the 0.32 ns slew limit at SS, worst 0.507 ns, and two aclk clock pins at 63.3 ps against the
-  60 ps clock slew limit at TT.
+* The block is not signed off, in release 1.0 or before. The tile is (P018 and its release bars, P019, from a
+  clean build). The release's top is P015's layout, which ends in SIGNOFF OPEN, with 50 pins on 13 nets (six
+  input-port buffers among them) over the 0.32 ns slew limit at SS, worst 0.507 ns, and two aclk clock pins at
+  63.3 ps against the 60 ps clock slew limit at TT; the top built from the release's own flow did not finish
+  detailed routing (R005).
 * ``make handoff`` has not been run whole on the N = 12 layouts. Run H001 wrote the top's LEF, Liberty and plain
   SDC from P015's final database in a scratch folder and passed the LEF check; the pin map above is read from
   P015's final layout. Take views only from a ``make handoff`` run on the final databases.

@@ -63,6 +63,29 @@ G005   be8dc77      aed_top   global     12        +10.3   0       +12.0  0 afte
 P017   e5f54ac,     aed_tile  signoff    12        +25.8   0       +10.0  0         0      3,559.6     SIGNOFF PASS
        layout of              --release                                                                (a try on the
        P012                                                                                            P012 build)
+G006   fc64564      aed_top   global     12        -3.0    -5.8    +9.4   0 after   --     2,011.7     14,523 placed
+                              route                                       31 extra
+                                                                          passes
+R005   fc64564      aed_top   detailed   12        --      --      --     0         26     --          26 markers at iteration 32
+                              route
+                              (A001)
+P018   fc64564      aed_tile  signoff    12        +25.8   0       +10.0  0         0      3,559.6     SIGNOFF PASS
+                              (A001)                                                                   clean build
+P019   fc64564      aed_tile  signoff    12        +25.8   0       +10.0  0         0      3,559.6     SIGNOFF PASS
+                              --release                                                                clean build
+                              (A001)
+G007   (outside     aed_top   global     12        -151.1  -225.4  -334   --        --     --          stopped at the
+       the flow)              place and                                                                tree: hold
+                              tree                                                                     buffer limit
+G008   (outside     aed_top   global     12        -67.2   -516.2  +9.4   0 after   --     2,159.4     16,834 cells
+       the flow)              route                                       23 extra                     with taps
+                                                                          passes
+G009   (outside     aed_top   global     12        -216.2  -13413  +8.5   0 after   --     2,163.0     16,958 cells
+       the flow)              route                                       34 extra                     with taps
+                                                                          passes
+P020   cc28d0e,     aed_top   signoff    12        +11.1   0       +9.9   0         0      1,910.7     SIGNOFF FAIL:
+       layout of              --release                                                                clocks and
+       P015                                                                                            electrical only
 =====  ===========  ========  =========  ========  ======  ======  =====  ========  =====  ==========  =================
 
 Function runs of the sign-off command, at the top level:
@@ -110,7 +133,8 @@ M008 in ``tile_mutants_release.rst``, P013 to P015, G004, G005, R003, R004, E005
 ``tile_signoff.rst``. R003's
 slack is from the mode reports after routing; E005's and later are the ECO's and sign-off's. The top's routing runs
 are recorded in ``top_routing.rst``, the top's whole sign-off (P010) in ``top_signoff.rst``, the tile's whole
-sign-off (P009) in ``tile_signoff.rst``, and the coverage
+sign-off (P009) in ``tile_signoff.rst``, release 1.0 (A001, P018 to P020) in ``release_1_0.rst``, R005 and G007
+to G009 in ``top_n12.rst``, and the coverage
 and mutant runs C001 to C004, M006 and M007 in ``coverage.rst``. Records: the routed tile and its sign-off run
 (P006) in ``tile_routed.rst``, the mutant runs (M001 to M003) in ``mutants.rst``, the sizing of the tile (S003) in ``sizing.rst``, the scan-enable paths of the top in flow mode (P002)
 in ``top_scan_enable.rst``, and the first placement at N = 9 (P004, P005) in ``placement_n9.rst``.

@@ -204,3 +204,92 @@ so G005's layout has no ECO, final database or sign-off run. Its slew and clock-
 spine needs room at the via stacks: the wire limit can go (the slow-corner session alone cleared every slew
 violation of P015's global route in the probe above, but it left the gate enable at 289 ps), the limit can rise,
 or the via stacks in the spine can be thinned or given placement blockages.
+
+The wire limit at 120 um (G006)
+-------------------------------
+
+Of the three ways listed above, the first without its gap is the cheapest to judge: a wire limit of 120 um in
+place of 100 (``mode_max_wire_length``, commit fc64564), with the slow-corner session and the leaf split kept.
+By half-perimeter, 413 nets of P015's layout are longer than 100 um, 96 longer than 120 and 34 longer than 140;
+the nets that broke the slew limit in P015 were 108 to 172 um long, and those under 120 um are left to the
+slew session's 30% margin. The flow ran again from the tree on P013's placement, with the tiles of P012::
+
+    5_cts_shift_ff              RSZ-0037 Found 95 long wires, RSZ-0038 Inserted 100 buffers in 97 nets
+    5_cts_func_ss               RSZ-0034 Found 14 slew violations, RSZ-0038 Inserted 9 buffers in 7 nets
+    6_1_global_route_shift_ff   RSZ-0037 Found 323 long wires, RSZ-0038 Inserted 345 buffers in 335 nets
+    6_1_global_route_func_ss    RSZ-0034 Found 43 slew violations, RSZ-0038 Inserted 70 buffers in 38 nets
+    6_1_global_route_func_ss    ss clock pin slew ps 57.4 (shift_x[0]$_SDFFE_PN0P_/CLK)
+
+=================================  ==============  ==============  ==============
+Global route, mode reports         G004 (P015)     G005            G006
+=================================  ==============  ==============  ==============
+setup WNS, func, SS                +21.8 ps        +10.3 ps        -3.0 ps
+hold WNS, func and shift, FF       +12.0 ps        +12.0 ps        +9.4 ps
+register clock pin slew, SS        67.7 ps         61.5 ps         57.4 ps
+cells, without taps and tiles      14,640          14,948          14,523
+cell area                          1,910.4 um2     2,084.0 um2     2,011.7 um2
+nets buffered by the wire limit    none            905             432
+extra global-route passes          17              16              31
+=================================  ==============  ==============  ==============
+
+The limit buffered 432 nets (97 after the tree, 335 at global route, where the routes' detours make more wires
+long than the half-perimeter shows), against 905 in G005; cell area is 5.3% over P015's. Setup at global route
+misses by 3.0 ps on two endpoints, the path from ``u_tile_11/consistent`` to ``lane_fail_count[379]``, which
+the timing ECO on the routed wires is there to repair if detailed routing leaves it (in P015's flow, routing
+left -8.2 ps in the mode reports, R003, and the ECO ended at +11.1 ps, E005). Hold and the clock pins improved. The layout went on to detailed
+routing inside the one-call ``make signoff`` from a clean checkout (below), whose global route is the same as
+G006's report for report.
+
+Detailed route of G006 in the one-call ``make signoff`` (R005)
+--------------------------------------------------------------
+
+The top's detailed route in the one-call run below (A001) started from a global route whose reports equal
+G006's, on 12 threads at 02:40. Markers after each iteration, against R004 (G005's layout)::
+
+    iteration   0      1      3     5     8     10   12   14   16   17   19   20   22   24    26    27    30    32
+    R005        29921  11644  4460  2359  1513  691  240  187  152  335  122  116  110  59    59    29    27    26
+    R004        33675  14377  6049  3879  2704  1420 728  254  160  181  136  117  109  76    --    --    --    --
+
+R004 had 91 markers after its 25th iteration and was stopped in its 26th.
+
+Its markers fell faster than R004's at most iterations, and from the 27th on stayed at 26 to 29. At the 20th (the
+router's own report, ``6_route_drc.rpt-20``) 100 of the 116 markers touch VDD or VSS, 95 of them M3 shorts, at
+x = 66.8, 77.6, 88.4, 99.2 to 100.2, 110.0, 120.8, 142.4 and 153.2 um: the M7 strap pairs (offset 2.0 um, pitch
+10.8 um), where the M2-to-M7 via stacks cross the spine. Shorts lie only between x = 66 and 155 um, where the
+spine's logic is densest. At the 30th iteration all 27 markers touch VDD or VSS (25 M3 shorts and 2 M3
+spacing), 14 of them at the strap pair at x = 88.4 and 89.4 um. The route was stopped at 06:06 to land, in its
+33rd iteration, with 26 markers after the 32nd; its database was not saved, since the stage saves it only at
+the end of its 64 iterations.
+
+Blockages at the via stacks (G007 to G009)
+------------------------------------------
+
+All three tried the next fix that the R004 and R005 markers point to: no cell within 0.2 um of an M7 strap pair in the
+spine's rows, by placement blockages of one row and one strap pair each (2,487 in 47 columns; 145 were left out
+where a tap cell stands, since a tap inside a blockage fails the placement check, DPL-0004 on the first try).
+None went on to detailed routing, and the flow keeps fc64564's placement and tree. The procedure is kept,
+outside the flow, in ``flow/aed_top/stack_blockages.tcl``.
+
+- G007 put the blockages in before global placement. Setup at placement fell from +32.7 ps (P013) to +9.6 ps,
+  the aclk registers' clock latency at SS went from 868 to 1,069 ps (G006) to 1,045 to 1,256 ps after the tree, setup at SS
+  read -151.1 ps and hold -333.9 ps before repair, and hold repair stopped at its buffer limit (RSZ-0060, 2,729
+  buffers).
+- G008 put them in at the start of the tree stage, on P013's placement, and legalized (cells moved 0.3 um on
+  average and 7.2 um at most). After the tree: setup -10.9 ps at SS (G006: -3.6 ps), hold -3.7 ps at FF; at global
+  route with 23 extra passes and no overflow: setup -67.2 ps at SS on ``s_axi_rdata[0]``, whose path from the
+  register file runs through 12 slew and wire buffers and five hold buffers, 16,834 cells against 15,215 and
+  2,159.4 um2 of cell area against 2,011.7.
+
+- G009 put them in the same way as G008 but only over the strap pairs from x = 60 to 160 um, where R005's shorts
+  lie (475 blockages; ``block_via_stacks $dbu 60 160`` in the tree stage). After the tree: setup +8.6 ps before
+  repair and -5.9 ps after it at SS, hold -10.7 ps in shift mode at FF, about as G006 (-3.6 ps and -4.8 ps). At
+  global route, with 34 extra passes and no overflow, setup read -216.2 ps at SS on 265 endpoints, with 16,958
+  cells (taps included) and 2,163.0 um2 of cell area.
+
+In G008 and G009 the tree stage's legalization after the leaf split moved a cell by 54.5 and 53.5 um, against
+1.0 um in G006; whether a clock buffer landing in a blocked column causes the setup loss was not traced.
+The blockages take 18% of the sites of each row they cross. In G008 the AXI4-Lite read path then carried hold
+buffers and missed setup at once; why the tree's latency to those registers moved was not traced. A next try
+should keep the tree's registers where they were (blockages only in x 60 to 160 um, where the shorts are) or
+thin the stacks instead (every other M2 rail joined to M7 in the spine's densest part), and be judged at global
+route against G006 before routing.

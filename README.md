@@ -10,55 +10,19 @@ are in `doc/interface.rst`.
 
 *`aed_top` routed and filled at N = 12 (run P015), with the tiles in R0 below the spine and MX above it.*
 
-![aed_tile placed at N = 12, cells coloured by unit](doc/images/aed_tile_units.png)
-
-*`aed_tile` placed at N = 12 (run P012), cells coloured by unit: `make picture-units-aed_tile`.*
-
-## Status
-
-The design is not signed off, and release 1.0 has not been made. `CHECK_UNITS` is 12, the size in the
-specification's range that comes nearest the tile estimate (run S004), and the RTL is frozen at commit f533d24
-with the tile outline at 76.41 um square. The figures below come from the layouts of commits f533d24 to 19af6dd
-(runs P012 and P015) unless a row names another run.
-
-- `aed_tile` is signed off at N = 12: its whole `signoff run` ends in SIGNOFF PASS, the outline goal included,
-  with its own bench as its main bench (run P012, `runs/tile_signoff.rst`). The release bars pass on the same
-  build too (P017, `signoff run --release`, not a clean build).
-- `aed_top` at N = 12 is routed, repaired by the timing ECO stage on its routed wires, finished and streamed with
-  the tiles' GDS merged. Its whole run P015 ends in SIGNOFF OPEN: setup, hold, DRC, LVS, IR, crossings, mutants
-  and the rest pass, and two items stay open in `signoff/pending` (`runs/top_n12.rst`):
-  - slew: 50 pins over 0.32 ns at SS, worst 0.507 ns, on 13 nets;
-  - clock slew: 63.3 ps at TT against 60 ps on two clock pins of the aclk domain.
-- Both have a found cause and a fix in the flow (commit be8dc77): a last slow-corner slew session at the tree and
-  global route, and a buffer for every span of a split clock leaf. At global route (G005) the slew repair
-  cleared its 36 nets and the worst register clock pin read 61.5 ps at SS, against 67.7 ps in P015's flow. Its
-  detailed route (R004) did not converge in the session: 91 markers after 25 iterations, stopped in the 26th, M3 shorts to the grid's
-  via stacks in the spine, where the repair's new buffers crowd. So P015's layout is still the best routed top,
-  and G005's fixes are not yet judged on routed wires.
-- The project's own checks pass on P015's top: flat timing in func and shift at SS and FF (+11.1 ps setup,
-  +9.6 ps hold), the scan shift simulation of all twelve chains, the targets check and the grid DRC check.
-- The tile's Liberty views are optimistic against flat timing by up to 50.9 ps of setup and 21.7 ps of hold on
-  paths through the tile's pins (L001), so flat timing is the top's timing reference.
-
-The timing ECO stage (`flow/common/eco.tcl`) is in the chain at both levels. `make signoff` has not been run in one
-call from a clean checkout, and `make handoff` has not been run whole at N = 12; the top's hand-off LEF, Liberty
-and SDC by mode were written from P015 in a scratch folder and the LEF passed its check (H001). The layouts were
-built with `THREADS=8`, and the top's detailed route with `ROUTE_THREADS=12`.
-
-Figures below come from the runs in `runs/runs.rst`, whose table names the commit of each run. CI (`make ci`,
-`.ci/run`, empty `HOME`) passed in 32.4 minutes with `THREADS=3` on a clean clone of commit d2e5c75 while a
-detailed route shared the machine. Its longest steps were the top's mutants (9.6 min), the sign-off bench at
-both levels (7.7 min) and coverage (7.5 min); `make ci` prints the time of every step. It stays over the
-specification's 20-minute aim.
+Targets of the specification against measured results, each with the run that measured it (`runs/runs.rst`):
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 943 ps at SS with OCV, 30 ps setup uncertainty | tile +25.8 ps; top +11.1 ps; flat +11.1 ps | P012, P015, F002 | met |
-| Hold at FF, 8 ps uncertainty | tile +10.0 ps; top +9.9 ps in func and shift mode; flat +9.6 ps | P012, P015, F002 | met |
+| Core clock 943 ps at SS with OCV, 30 ps setup uncertainty | tile +25.8 ps; top +11.1 ps; flat +11.1 ps | P018, P015, F002 | met |
+| Hold at FF, 8 ps uncertainty | tile +10.0 ps; top +9.9 ps in func and shift mode; flat +9.6 ps | P018, P015, F002 | met |
+| Slew at most 0.32 ns at SS | tile met; top 0.507 ns on 50 pins of 13 nets | P018, P015 | **open** |
+| Clock slew at most 60 ps at TT | tile met; top 63.3 ps on two aclk clock pins | P018, P015 | **open** |
+| DRC, LVS, IR, mutants, coverage, release bars | tile: release bars pass; top: whole run passes all but the two rows above | P019, P015, P020 | tile met, top open |
 | AXI4-Lite clock 1,886 ps, divided from clk | timed as a generated clock; its paths meet setup and hold in func mode | P015 | met |
 | Scan shift at 100 MHz | setup +6.63 ns (tile), +4.66 ns (top), rst_n recovery +464.4 ps (top); all 12 top chains (3,728 and 3,729 stages) shift in the final netlists | P012, P015 | met |
 | Port budgets (425, 470, 755 ps) | in the SDC; met at both levels | P012, P015 | met |
-| Tile utilization 62% | 62.34% routed, die 1.017 times the cell area at 62% (limit 1.03) | P012 | met |
+| Tile utilization 62% | 62.34% routed, die 1.017 times the cell area at 62% (limit 1.03) | P012, P018 | met |
 | Channels at most 10 um | 8.262 um, no cell in a channel | P015, `make check-targets-aed_top` | met |
 | Routing layers: tile M1-M5, top M1-M7 | both pass the routing check | P012, P015 | met |
 | Static IR drop 3% (0.5% tile, 2.5% top) | tile 0.27% from its pins; top 1.83% from bumps at most 43.2 um apart; 2.10% in all | P012, P015 | met |
@@ -72,6 +36,49 @@ specification's 20-minute aim.
 The locked limits plan 50,000 cells for the tile and 32,000 for the top, twice the specification's estimates, so
 the sign-off's size check allows more than the specification expects; the project compares its cell counts
 with 25,000 and 16,000.
+
+## Release 1.0
+
+Release 1.0 (`runs/release_1_0.rst`) is the RTL frozen at commit f533d24 (`CHECK_UNITS` = 12, tile outline
+76.41 um square), with the tile built and signed off from a clean checkout of commit fc64564 and the top as laid
+out in run P015 (commit 19af6dd's flow), the best routed top. **The design is not signed off**: the tile is,
+and the top is not.
+
+- `aed_tile` is signed off. One call of `make signoff` on a clean checkout of fc64564 with `build/` empty (run
+  A001) built it in 22 minutes and ran its whole sign-off (P018) and its release bars (P019): both end in
+  SIGNOFF PASS, the outline goal included, with the tile's own bench as its main bench. Its database, netlist and
+  views are those of P012's build, byte for byte.
+- `aed_top` is not signed off. In A001 its detailed route (R005) did not converge: its markers fell to 27 by the 30th iteration and then stayed near that floor; it was stopped at 06:06 to land, in its 33rd iteration, with 26 markers after the 32nd. The markers are
+  M3 shorts to VDD and VSS at the grid's M2-to-M7 via stacks in the spine, as in R004, so A001 has no clean
+  routed top. Three tries to keep cells away from the stacks (G007 to G009) broke timing at the tree or at global
+  route and were not routed (`runs/top_n12.rst`).
+- The release's top is therefore the best routed top, P015's layout (flow of commit 19af6dd, same RTL and
+  tiles). Its whole run (P015) ends in SIGNOFF OPEN, 27 passed, with two items pending in `signoff/pending`, and
+  its release bars (P020) end in SIGNOFF FAIL on those two items alone (27 passed, mutants and DRC
+  included):
+  - slew: 50 pins over 0.32 ns at SS, worst 0.507 ns, on 13 nets;
+  - clock slew: 63.3 ps at TT against 60 ps on two clock pins of the aclk domain.
+- Both have a found cause and a fix in the flow (a last slow-corner slew session with a 30% margin and a wire
+  limit, and a buffer for every span of a split clock leaf). At global route they hold: slew repaired, worst
+  register clock pin 57.4 ps at SS in G006 against 67.7 ps in P015's flow. They are not judged on routed wires,
+  since no layout with them has routed.
+- The project's own checks pass on P015's top: flat timing in func and shift at SS and FF (+11.1 ps setup,
+  +9.6 ps hold), the scan shift simulation of all twelve chains, the targets check and the grid DRC check.
+- The tile's Liberty views are optimistic against flat timing by up to 50.9 ps of setup and 21.7 ps of hold on
+  paths through the tile's pins (L001), so flat timing is the top's timing reference.
+- `make handoff` has not run whole, since it needs a final top from the same build; the top's hand-off LEF,
+  Liberty and SDC by mode were written from P015 in a scratch folder and the LEF passed its check (H001).
+
+The figures below come from the runs in `runs/runs.rst`, whose table names the commit of each run: the tile's
+from A001 (commit fc64564) and P012, the top's from P015 (commit 19af6dd). The layouts were built with
+`THREADS=8`, the top's routes with `ROUTE_THREADS=12`, as `make signoff` does by default. The tile's placement
+with cells coloured by unit is `doc/images/aed_tile_units.png` (P012, `make picture-units-aed_tile`).
+
+CI (`make ci`, `.ci/run`, empty `HOME`) runs the sign-off bench, coverage and the mutants side by side. A dry
+run on a clean clone of cc28d0e with `THREADS=3`, while the top's detailed route and the tile's sign-off shared
+the machine, passed in 1,295 s (21.6 minutes; those three runs took 900 s together, against 1,455 s one after
+another in the dry run of fc64564, 1,848 s in all). `make ci` prints the time of every step. It stays just over
+the specification's 20-minute aim on a shared machine.
 
 Known weaknesses of the verification:
 
@@ -87,7 +94,13 @@ Known weaknesses of the verification:
 - The tile's Liberty views take their checks with a sharp input edge and carry one arrival for both checks; they
   are optimistic against flat timing by up to 50.9 ps of setup and 21.7 ps of hold (L001). Writing them without
   the output load or without derates left them byte for byte the same.
-- `make signoff` has not been run in one call from a clean checkout, and `make handoff` not whole at N = 12.
+- `make signoff` ran in one call from a clean checkout (A001) but did not reach the end: the top's detailed route
+  did not converge, so the top's sign-off, release bars and own checks in that call did not run, and
+  `make handoff` has not run whole at N = 12.
+- The top's release bars (P020) ran on an assembled build, P015's final top with P012's tile build, not on a
+  clean one.
+- The one-call run's sign-off runs say `N/A lock`, since the clean clone had no locked limits beside it; the lock
+  check passed on the same `signoff/` files beside them.
 - The plain SDC that `make handoff` writes for each mode is checked by no tool.
 - The grid DRC check leaves M1 and V1 out, and reads the tiles as their abstracts' pins.
 - The routed top's mode reports and the ECO's own extraction of the same wires disagree by a few picoseconds
@@ -118,7 +131,7 @@ inputs changes.
 | `make tile-bench` | the tile-level bench |
 | `make place-aed_tile`, `make place-aed_top` | the flow through placement (synthesis, floorplan, grid, placement) |
 | `make cts-NAME`, `make route-NAME`, `make eco-NAME`, `make final-NAME` | clock tree, routing, the timing ECO on the routed wires, and the final database, netlist, DEF and GDS |
-| `make signoff` | both levels to GDS, `signoff run` at each level and the project's own checks |
+| `make signoff` | both levels to GDS, the whole `signoff run` (with `--record`) and `signoff run --release` at each level, the hand-off views and the project's own checks; the tile's runs go beside the top's build |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner and SDC per mode of both levels, the reference model and its vectors, in `build/handoff` with checksums |
 | `make flat-timing` | flat timing of the routed top with every tile's netlist and SPEF, func and shift at SS and FF |
 | `make liberty-vs-flat` | the top timed with the tile's Liberty views against flat timing, pin by pin through every tile pin |
