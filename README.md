@@ -75,10 +75,11 @@ from A001 (commit fc64564) and P012, the top's from P015 (commit 19af6dd). The l
 with cells coloured by unit is `doc/images/aed_tile_units.png` (P012, `make picture-units-aed_tile`).
 
 CI (`make ci`, `.ci/run`, empty `HOME`) runs the sign-off bench, coverage and the mutants side by side. A dry
-run on a clean clone of cc28d0e with `THREADS=3`, while the top's detailed route and the tile's sign-off shared
-the machine, passed in 1,295 s (21.6 minutes; those three runs took 900 s together, against 1,455 s one after
-another in the dry run of fc64564, 1,848 s in all). `make ci` prints the time of every step. It stays just over
-the specification's 20-minute aim on a shared machine.
+run on a clean clone of commit 9dd608a with `.ci/run`'s default `THREADS=8`, on an otherwise idle machine,
+passed in 812 s (13.5 minutes), within the specification's 20-minute aim: the bad inputs 84 s, the bench,
+coverage and mutants together 410 s (408 to 410 s each), the flow and early sign-off steps 318 s. With
+`THREADS=3` while a detailed route shared the machine it took 1,295 s (cc28d0e), and 1,848 s before the three
+runs went side by side (fc64564). `make ci` prints the time of every step.
 
 Known weaknesses of the verification:
 
