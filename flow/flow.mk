@@ -69,9 +69,11 @@ report_modes = $(foreach entry,$(mode_reports_$1),($(call run_openroad,$1,flow/c
 
 # Detailed routing stops after this many iterations. The top's route reached one marker at its
 # 21st iteration and cleared it at the 43rd, after 2 hours 50 minutes on 8 threads (run R001), and
-# reached none at its 32nd in 1 hour 42 minutes on 12 threads (run R003).
+# reached none at its 32nd in 1 hour 42 minutes on 12 threads (run R003). The route writes its
+# database only at its end, and run R005 was stopped at its 32nd iteration with 26 markers after
+# 3 hours 26 minutes, so the top's route ends at its 40th, and any markers left go to the ECO.
 route_end_aed_tile := 64
-route_end_aed_top := 64
+route_end_aed_top := 40
 
 # Timing ECO sessions on the routed wires, MODE:CORNERS, shift hold first. The top reads one corner a
 # session, for the same reason as its repair.

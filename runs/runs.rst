@@ -86,6 +86,9 @@ G009   (outside     aed_top   global     12        -216.2  -13413  +8.5   0 afte
 P020   cc28d0e,     aed_top   signoff    12        +11.1   0       +9.9   0         0      1,910.7     SIGNOFF FAIL:
        layout of              --release                                                                clocks and
        P015                                                                                            electrical only
+G010   two-cut      aed_top   global     12        +5.4    0       +0.9   0 after   --     2,015.7     14,604 placed
+       stacks on              route                                       16 extra
+       fc64564                                                            passes
 =====  ===========  ========  =========  ========  ======  ======  =====  ========  =====  ==========  =================
 
 Function runs of the sign-off command, at the top level:
@@ -133,8 +136,8 @@ M008 in ``tile_mutants_release.rst``, P013 to P015, G004, G005, R003, R004, E005
 ``tile_signoff.rst``. R003's
 slack is from the mode reports after routing; E005's and later are the ECO's and sign-off's. The top's routing runs
 are recorded in ``top_routing.rst``, the top's whole sign-off (P010) in ``top_signoff.rst``, the tile's whole
-sign-off (P009) in ``tile_signoff.rst``, release 1.0 (A001, P018 to P020) in ``release_1_0.rst``, R005 and G007
-to G009 in ``top_n12.rst``, and the coverage
+sign-off (P009) in ``tile_signoff.rst``, release 1.0 (A001, P018 to P020) in ``release_1_0.rst``, R005, G007
+to G010 and later top runs in ``top_n12.rst``, and the coverage
 and mutant runs C001 to C004, M006 and M007 in ``coverage.rst``. Records: the routed tile and its sign-off run
 (P006) in ``tile_routed.rst``, the mutant runs (M001 to M003) in ``mutants.rst``, the sizing of the tile (S003) in ``sizing.rst``, the scan-enable paths of the top in flow mode (P002)
 in ``top_scan_enable.rst``, and the first placement at N = 9 (P004, P005) in ``placement_n9.rst``.

@@ -293,3 +293,31 @@ buffers and missed setup at once; why the tree's latency to those registers move
 should keep the tree's registers where they were (blockages only in x 60 to 160 um, where the shorts are) or
 thin the stacks instead (every other M2 rail joined to M7 in the spine's densest part), and be judged at global
 route against G006 before routing.
+
+Two-cut via stacks (G010)
+-------------------------
+
+R005's markers sat on the pads of the M2-to-M7 stacks, not on the straps: each stack was seven cuts wide
+(``VIA23_1_7_78_78`` and the same on V3 and V4), so its M3 pad was 0.496 x 0.034 um at every rail under each
+0.544 um M7 strap, and closed 14 M3 tracks there, every 0.54 um down the spine. The shorts' boxes are those pads'
+height (0.034 um) on M3. G010 builds the stacks two cuts wide (``add_pdn_connect -layers {M2 M7} -cut_pitch 0.078
+-max_columns 2``; V5 keeps its single cut, as before), which gives a 0.106 um M3 pad that closes 3 tracks. By the
+platform's extraction rules (17.2 ohm a cut on V2 and V3, 11.8 on V4 and V5, 8.2 on V6) a two-cut stack has about
+36 ohm against about 15 for seven cuts, while the M2 rail has 46 ohm a micrometre and runs up to 5.4 um from a
+strap; sign-off's drop analysis judges it on the routed top. Nothing else changed.
+
+- ``make grid-drc`` (the grid alone through the kit's deck) passes on the new grid; the vias it lists are
+  ``VIA23_1_2_78_78``, ``VIA34_1_2_78_78``, ``VIA45_1_2_78_78``, ``via5_6_24_32_1_1_78_78`` and
+  ``via6_7_544_54_1_2_78_78``.
+- Placement reads the grid through its routability passes, so it moved slightly: HPWL 273,657 um against
+  274,112 um in G006.
+- Global route on 12 threads: no overflow after 16 extra passes (G006: 31); 369,052 um of wire.
+- Setup at SS +5.4 ps in func mode (G006: -3.0 ps), hold at FF +0.9 ps in func and shift mode (G006: +9.4 ps),
+  shift mode's setup +460.9 ps; 1,820 hold buffers (G006: 1,737); 14,604 cells placed without taps, 2,015.7 um2 of
+  cell area (G006: 14,523 and 2,011.7).
+- Worst register clock pin 65.5 ps at SS on ``shift_x[0]`` (G006: 57.4 ps on the same register); the limit of
+  60 ps is judged at TT, and is read on the final database.
+- The whole top build was run twice from the grid on (the second after a comment changed in the grid script):
+  the placement database has the same MD5, and the global route's reports are the same.
+
+The layout went on to detailed routing at 07:06 on 12 threads (R006, below).

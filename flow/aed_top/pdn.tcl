@@ -24,7 +24,11 @@ add_pdn_stripe -grid core -layer M9 {*}[dict_options $m9_strap]
 # Default via arrays break the cut spacing on V6 and V8, so every connection that crosses them gets a
 # cut pitch. Without one, the M2-to-M7 stacks put their V6 cuts 34 nm apart against the 45 nm rule.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
+# The stacks are two cuts wide, not the strap's seven: a seven-cut stack puts a 0.50 um pad on M3,
+# M4 and M5 at every rail under the strap, which closes 14 M3 tracks there, and the top's detailed
+# route (run R005) ended on M3 shorts to those pads alone. Two cuts (one on V5, as before) give a
+# 0.11 um pad that closes 3 tracks; the cuts' resistance is small against the rail's.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078 -max_columns 2
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
