@@ -303,7 +303,7 @@ R005's markers sat on the pads of the M2-to-M7 stacks, not on the straps: each s
 height (0.034 um) on M3. G010 builds the stacks two cuts wide (``add_pdn_connect -layers {M2 M7} -cut_pitch 0.078
 -max_columns 2``; V5 keeps its single cut, as before), which gives a 0.106 um M3 pad that closes 3 tracks. By the
 platform's extraction rules (17.2 ohm a cut on V2 and V3, 11.8 on V4 and V5, 8.2 on V6) a two-cut stack has about
-36 ohm against about 15 for seven cuts, while the M2 rail has 46 ohm a micrometre and runs up to 5.4 um from a
+39 ohm against about 20 for seven cuts (V5's single cut is 11.8 of both), while the M2 rail has 46 ohm a micrometre and runs up to 5.4 um from a
 strap; sign-off's drop analysis judges it on the routed top. Nothing else changed.
 
 - ``make grid-drc`` (the grid alone through the kit's deck) passes on the new grid; the vias it lists are
