@@ -75,6 +75,18 @@ report_modes = $(foreach entry,$(mode_reports_$1),($(call run_openroad,$1,flow/c
 route_end_aed_tile := 64
 route_end_aed_top := 40
 
+# Markers that the route leaves go to flow/common/route_repair.tcl: first with the wires of their
+# nets and of the nets beside them freed, and if the router leaves any, again from the route with the
+# cells beside them moved as well. A route that neither clears is moved aside to 6_route_markers.odb,
+# so that no later stage reads it.
+route_repair_aed_tile :=
+route_repair_aed_top := flow/common/route_repair.tcl
+route_repair = ($(call run_openroad,$1,$(route_repair_$1),6_route_repair,THREADS=$(ROUTE_THREADS) \
+  REPORT=$(FLOW_BUILD)/$1/reports/6_route_drc.rpt ROUTE_END_ITERATION=$(route_end_$1))) \
+  || ($(call run_openroad,$1,$(route_repair_$1),6_route_repair_move,THREADS=$(ROUTE_THREADS) MOVE=1 \
+  REPORT=$(FLOW_BUILD)/$1/reports/6_route_drc.rpt ROUTE_END_ITERATION=$(route_end_$1))) \
+  || { mv $(FLOW_BUILD)/$1/6_route.odb $(FLOW_BUILD)/$1/6_route_markers.odb; false; }
+
 # Timing ECO sessions on the routed wires, MODE:CORNERS, shift hold first. The top reads one corner a
 # session, for the same reason as its repair.
 eco_sessions_aed_tile := shift:ss_ff func:ss_ff
@@ -182,12 +194,13 @@ $(FLOW_BUILD)/$1/6_1_global_route.odb: $(FLOW_BUILD)/$1/stamps/global_route $(FL
 # detailed route
 $(FLOW_BUILD)/$1/stamps/route: flow-force
 	@$(STAMP) $$@ "end=$(route_end_$1)" $(FLOW_COMMON) flow/$1/settings.tcl flow/$1/closure_settings.tcl \
-	  flow/common/detail_route.tcl $(mode_scripts_$1)
+	  flow/common/detail_route.tcl $(mode_scripts_$1) $(route_repair_$1)
 
 $(FLOW_BUILD)/$1/6_route.odb: $(FLOW_BUILD)/$1/stamps/route $(FLOW_BUILD)/$1/6_1_global_route.odb
 	@echo "routing $1 in detail"
 	$$(call run_openroad,$1,flow/common/detail_route.tcl,6_route,THREADS=$(ROUTE_THREADS) \
 	  ROUTE_END_ITERATION=$(route_end_$1))
+	$$(if $(route_repair_$1),$$(call route_repair,$1))
 	$$(call report_modes,$1,6_route)
 
 # timing ECO on the routed wires, at the slow corner and then the fast one
