@@ -1,7 +1,11 @@
 # Physical design flow
 
+# THREADS is the checks' thread count. The flow's own is FLOW_THREADS, which placement stamps, since
+# runs repeat exactly only at a fixed count: a check that names a stage's database as its input,
+# called with any THREADS, then reads the layout as it is instead of placing it again.
 THREADS ?= 4
-ROUTE_THREADS ?= $(THREADS)
+FLOW_THREADS ?= 8
+ROUTE_THREADS ?= $(FLOW_THREADS)
 FLOW_HOME ?= /opt/orfs/flow
 SYNTH_MAPPING ?=
 TILE_SIDE ?=
@@ -105,7 +109,7 @@ route_result_aed_top := 6_2_eco
 
 # run_openroad DESIGN SCRIPT LOG [ENVIRONMENT]
 run_openroad = set -o pipefail; mkdir -p $(FLOW_BUILD)/$1/logs; \
-  $4 DESIGN=$1 BUILD_DIR=$(FLOW_BUILD)/$1 $(OPENROAD) -no_init -no_splash -exit $2 2>&1 \
+  THREADS=$(FLOW_THREADS) $4 DESIGN=$1 BUILD_DIR=$(FLOW_BUILD)/$1 $(OPENROAD) -no_init -no_splash -exit $2 2>&1 \
   | tee $(FLOW_BUILD)/$1/logs/$3.log
 
 .PHONY: flow-force
@@ -146,7 +150,7 @@ $(FLOW_BUILD)/$1/3_pdn.odb: $(FLOW_BUILD)/$1/stamps/pdn $(FLOW_BUILD)/$1/2_floor
 
 # placement
 $(FLOW_BUILD)/$1/stamps/place: flow-force
-	@$(STAMP) $$@ "threads=$(THREADS)" $(FLOW_COMMON) $(sdc_$1) flow/$1/settings.tcl \
+	@$(STAMP) $$@ "threads=$(FLOW_THREADS)" $(FLOW_COMMON) $(sdc_$1) flow/$1/settings.tcl \
 	  flow/$1/place.tcl flow/common/timing.tcl
 
 $(FLOW_BUILD)/$1/4_place.odb: $(FLOW_BUILD)/$1/stamps/place $(FLOW_BUILD)/$1/3_pdn.odb

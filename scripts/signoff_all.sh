@@ -11,8 +11,8 @@ set -u
 cd "$(dirname "$0")/.."
 threads=${THREADS:-4}
 
-# The flow's stages stamp their thread count, since runs repeat exactly only at a fixed count, so
-# the build keeps the flow's own counts and only the checks take THREADS.
+# Placement stamps the flow's thread count (FLOW_THREADS), since runs repeat exactly only at a fixed
+# count; the checks take THREADS.
 flow_threads=${FLOW_THREADS:-8}
 # The top's routes ran on 12 threads in the recorded runs, the tile's on 8.
 tile_route_threads=${TILE_ROUTE_THREADS:-8}
@@ -41,7 +41,7 @@ step() {
 }
 
 # the tile to GDS, with its views
-step build-aed_tile make final-aed_tile views-aed_tile THREADS="$flow_threads" ROUTE_THREADS="$tile_route_threads"
+step build-aed_tile make final-aed_tile views-aed_tile FLOW_THREADS="$flow_threads" ROUTE_THREADS="$tile_route_threads"
 
 # the tile's sign-off in the background: the whole run, recorded, then the release bars
 (
@@ -53,8 +53,8 @@ step build-aed_tile make final-aed_tile views-aed_tile THREADS="$flow_threads" R
 tile_runs=$!
 
 # the top to GDS, with its views, and the hand-off views of both levels
-step build-aed_top make final-aed_top views-aed_top THREADS="$flow_threads" ROUTE_THREADS="$top_route_threads"
-step handoff make handoff THREADS="$flow_threads" ROUTE_THREADS="$top_route_threads"
+step build-aed_top make final-aed_top views-aed_top FLOW_THREADS="$flow_threads" ROUTE_THREADS="$top_route_threads"
+step handoff make handoff FLOW_THREADS="$flow_threads" ROUTE_THREADS="$top_route_threads"
 wait "$tile_runs"
 
 # the top's whole run (recorded) and its release run side by side, and the project's own checks
@@ -63,9 +63,9 @@ top_run=$!
 step release-aed_top signoff run signoff/aed_top.toml -j "$threads" --release \
   --out build/signoff/aed_top_release &
 top_release=$!
-# The own checks name the final databases as make targets: they take the flow's thread counts, or
-# make would see a new placement stamp and build the layouts again.
-flow_counts=(THREADS="$flow_threads")
+# The own checks name the final databases as make targets, so they get the flow's thread count too;
+# the top's route count is not stamped.
+flow_counts=(FLOW_THREADS="$flow_threads" THREADS="$threads")
 (
   step model-test make model-test
   step vectors make vectors-check tile-vectors-check "${flow_counts[@]}"

@@ -131,7 +131,7 @@ inputs changes.
 | `make mutants` | mutant runs of the top-level bench |
 | `make tile-bench` | the tile-level bench |
 | `make place-aed_tile`, `make place-aed_top` | the flow through placement (synthesis, floorplan, grid, placement) |
-| `make cts-NAME`, `make route-NAME`, `make eco-NAME`, `make final-NAME` | clock tree, routing, the timing ECO on the routed wires, and the final database, netlist, DEF and GDS |
+| `make cts-NAME`, `make route-NAME`, `make eco-NAME`, `make final-NAME` | clock tree, routing (at the top with the repair of any markers the route leaves), the timing ECO on the routed wires, and the final database, netlist, DEF and GDS |
 | `make signoff` | both levels to GDS, the whole `signoff run` (with `--record`) and `signoff run --release` at each level, the hand-off views and the project's own checks; the tile's runs go beside the top's build |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner and SDC per mode of both levels, the reference model and its vectors, in `build/handoff` with checksums |
 | `make flat-timing` | flat timing of the routed top with every tile's netlist and SPEF, func and shift at SS and FF |
@@ -147,7 +147,10 @@ inputs changes.
 | `make reset-xcheck`, `make scan-shift-NAME`, `make scan-shift-final-NAME` | four-state reset simulation, scan shift simulation of the placed or final netlist |
 | `make reset-xcheck-selftest`, `make scan-shift-selftest`, `make scan-shift-selftest-aed_top`, `make scan-chains-selftest`, `make check-targets-selftest`, `make check-floorplan-bad`, `make flat-timing-selftest`, `make grid-drc-selftest`, `make eco-wires-selftest`, `make check-handoff-lef-selftest`, `make liberty-vs-flat-selftest` | the project's checks on their bad inputs |
 
-Use `THREADS=N` to pin the thread count; runs repeat exactly at a fixed count.
+The flow's thread count is `FLOW_THREADS` (default 8), which placement stamps, since runs repeat exactly only
+at a fixed count; `ROUTE_THREADS` sets global and detailed routing's (default `FLOW_THREADS`; the recorded top
+routes used 12, as `make signoff` does). `THREADS=N` sets the checks' and sign-off runs' count, so a check called
+with any `THREADS` reads the layouts as they are.
 
 ## Layout of the repository
 
