@@ -74,10 +74,12 @@ report_modes = $(foreach entry,$(mode_reports_$1),($(call run_openroad,$1,flow/c
 # Detailed routing stops after this many iterations. The top's route reached one marker at its
 # 21st iteration and cleared it at the 43rd, after 2 hours 50 minutes on 8 threads (run R001), and
 # reached none at its 32nd in 1 hour 42 minutes on 12 threads (run R003). The route writes its
-# database only at its end, and run R005 was stopped at its 32nd iteration with 26 markers after
-# 3 hours 26 minutes, so the top's route ends at its 40th, and any markers left go to the ECO.
+# database only at its end. With two-cut via stacks (run R006) the top's markers fell to 57 at the
+# 10th iteration (iterations count from 0, and the route runs through the one named here), in 55
+# minutes; the router's next iteration, of its "guides tiles" kind, then took 58 minutes for 8 markers.
+# So the top's route ends after its 10th iteration, and the repair below takes the markers left.
 route_end_aed_tile := 64
-route_end_aed_top := 40
+route_end_aed_top := 10
 
 # Markers that the route leaves go to flow/common/route_repair.tcl: first with the wires of their
 # nets and of the nets beside them freed, and if the router leaves any, again from the route with the

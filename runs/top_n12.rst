@@ -321,3 +321,24 @@ strap; sign-off's drop analysis judges it on the routed top. Nothing else change
   the placement database has the same MD5, and the global route's reports are the same.
 
 The layout went on to detailed routing at 07:06 on 12 threads (R006, below).
+
+Detailed route of G010 (R006)
+-----------------------------
+
+G010's layout routed in detail on 12 threads from 07:06, with the route ending at its 40th iteration. Markers
+after each iteration, against R005 (seven-cut stacks)::
+
+    iteration   0      1      2      3     4     5     6     7     8     9     10
+    R006        24269  8362   5726   1763  1005  737   585   427   389   277   57
+    R005        29921  11644  8765   4460  2944  2359  1994  1818  1513  1182  691
+
+The first ten iterations took 55 minutes. Of the 57 markers after the 10th (the router's own report,
+``6_route_drc.rpt-10``), 8 touch VDD or VSS (R005: 100 of 116 at its 20th); they are M2 and M3 end-of-line,
+spacing and short markers between signal nets, 35 of them at x = 109.4 to 111.2 um and y = 77.5 to 79.1 um, the
+strap pair at x = 109.7 to 111.3 um next to ``u_tile_2``'s pin edge, and the rest at the pairs near x = 77.5,
+89.3, 100.2 and 120.9 um. So the stacks still crowd M2 to M6 at the rails under each strap pair, and the
+spine's first rows beside the tiles' pins are where that binds.
+
+The router then changed its way of working: its 11th iteration was a "guides tiles" iteration, which ran
+58 minutes, most of them on one to four threads, and left 49 markers; its 12th, again of that kind, started at
+about 09:00.
