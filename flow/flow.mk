@@ -81,16 +81,14 @@ report_modes = $(foreach entry,$(mode_reports_$1),($(call run_openroad,$1,flow/c
 route_end_aed_tile := 64
 route_end_aed_top := 10
 
-# Markers that the route leaves go to flow/common/route_repair.tcl: first with the wires of their
-# nets and of the nets beside them freed, and if the router leaves any, again from the route with the
-# cells beside them moved as well. A route that neither clears is moved aside to 6_route_markers.odb,
-# so that no later stage reads it.
+# Markers that the route leaves go to rounds of repair (flow/common/route_repair.sh), in which the
+# router runs again on the routed database. A route that they do not clear is moved aside to
+# 6_route_markers.odb, so that no later stage reads it. Freeing the wires around each marker first
+# (run R008) and moving the cells beside them as well (R009) were tried and are left out of the flow.
 route_repair_aed_tile :=
-route_repair_aed_top := flow/common/route_repair.tcl
-route_repair = ($(call run_openroad,$1,$(route_repair_$1),6_route_repair,THREADS=$(ROUTE_THREADS) \
-  REPORT=$(FLOW_BUILD)/$1/reports/6_route_drc.rpt ROUTE_END_ITERATION=$(route_end_$1))) \
-  || ($(call run_openroad,$1,$(route_repair_$1),6_route_repair_move,THREADS=$(ROUTE_THREADS) MOVE=1 \
-  REPORT=$(FLOW_BUILD)/$1/reports/6_route_drc.rpt ROUTE_END_ITERATION=$(route_end_$1))) \
+route_repair_aed_top := flow/common/route_repair.sh flow/common/route_repair.tcl
+route_repair = set -o pipefail; DESIGN=$1 BUILD_DIR=$(FLOW_BUILD)/$1 OPENROAD=$(OPENROAD) \
+  THREADS=$(ROUTE_THREADS) flow/common/route_repair.sh 2>&1 | tee $(FLOW_BUILD)/$1/logs/6_route_repair.log \
   || { mv $(FLOW_BUILD)/$1/6_route.odb $(FLOW_BUILD)/$1/6_route_markers.odb; false; }
 
 # Timing ECO sessions on the routed wires, MODE:CORNERS, shift hold first. The top reads one corner a

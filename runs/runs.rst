@@ -89,6 +89,12 @@ P020   cc28d0e,     aed_top   signoff    12        +11.1   0       +9.9   0     
 G010   two-cut      aed_top   global     12        +5.4    0       +0.9   0 after   --     2,015.7     14,604 placed
        stacks on              route                                       16 extra
        fc64564                                                            passes
+R006   d8a2984      aed_top   detailed   12        --      --      --     0         49     --          57 markers at the
+                              route                                                                    10th iteration, 49
+                                                                                                       at the 11th; stopped
+A002   e1de934      both      make       12        --      --      --     --        --     --          tile: SIGNOFF PASS,
+       (clean                 signoff                                                                  release PASS; top
+       clone)                                                                                          stopped in routing
 =====  ===========  ========  =========  ========  ======  ======  =====  ========  =====  ==========  =================
 
 Function runs of the sign-off command, at the top level:

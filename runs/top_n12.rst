@@ -341,4 +341,43 @@ spine's first rows beside the tiles' pins are where that binds.
 
 The router then changed its way of working: its 11th iteration was a "guides tiles" iteration, which ran
 58 minutes, most of them on one to four threads, and left 49 markers; its 12th, again of that kind, started at
-about 09:00.
+about 09:00 and was stopped at 09:18, so R006 saved no database. Since the route runs through the iteration
+that ``-droute_end_iter`` names (iterations count from 0), the flow's top route now ends after its 10th, and
+the route repair (``flow/common/route_repair.tcl``) takes the markers left.
+
+One-call ``make signoff`` from a clean checkout of e1de934 (A002)
+------------------------------------------------------------------
+
+``make signoff THREADS=6`` on a clean clone of commit e1de934 beside the project (so that the locked limits lay
+beside it), ``build/`` empty, from 07:42 while R006 ran on 12 threads:
+
+- the tile to GDS with its views in 1,465 s; its database, netlist, LEF and Liberty equal A001's by MD5 (the GDS
+  carries dates);
+- the tile's whole run (``--record``): ``SIGNOFF PASS aed_tile: 27 passed``, the lock check included; its release
+  bars: ``SIGNOFF PASS aed_tile: 28 passed``, record 18 of 18;
+- the top's build reached detailed routing; its global-route database equals G010's by MD5.
+
+It was stopped at 08:56 in the top's 4th routing iteration: its route was R006's (same database, same thread
+count, and 24,269, 8,362, 5,726 and 1,763 markers after iterations 0 to 3, as in R006), so it would have met the
+same slow 11th iteration. A one-call
+run with the route ending after its 10th iteration and the repair after it has not been run.
+
+Route to the 10th iteration and repair of its markers (R007 to R011)
+--------------------------------------------------------------------
+
+R007 ran the route of G010's layout again with the route ending after its 10th iteration (12 threads, from
+08:56): the same markers after each iteration as R006, 57 after the 10th, and its database was written at
+09:55. Four ways to repair those 57 markers then ran on it, each in a session of its own on 12 threads
+(``flow/common/route_repair.tcl``):
+
+- R008, the wires of the markers' 23 nets and of every net with a wire within 1.2 um (across) and 0.6 um (along
+  the rows) of a marker freed, 572 nets: the router's own first check read 8,976 markers and its next iteration
+  2,864. Stopped at 10:11 in its 3rd iteration; no database.
+- R009, the same with the 35 cells that have a pin on a marker's net in those windows moved out of them by the
+  legalizer (others held), 575 nets freed: after the legalization it ran on one thread for over 25 minutes
+  without reaching the router's first iteration, and was stopped at 10:35; the step that held it was not traced.
+- R010, nothing freed or moved, the router running again through its 10th iteration: its first check read 385
+  markers (against the 57 that the route reported on the same database), its iterations 0 to 2 route only what
+  is unrouted and left 385, its 3rd left 31, and its 4th was again of the "guides tiles" kind.
+- R011, the same as R010 but ending after the 3rd iteration, writing the result all the same (``KEEP_AS``), so
+  that further rounds can start from it.

@@ -1,13 +1,14 @@
 # Repair of the markers that the detailed route leaves
 #
 # The route ends at a fixed iteration and lists what it left in 6_route_drc.rpt. This session
-# reads that list from REPORT (a router's DRC report), frees the wires of each marker's signal
-# nets and of every signal net with a wire within a window of it, and routes again on the routed
-# database, in a session of its own: the router keeps every other wire and rips one up only where
-# its markers need it. With MOVE=1 it also moves the standard cells that have a pin on a marker's
-# net within the window out of the window's rows, around every other cell held in place, and frees
-# the wires of their nets. It writes 6_route.odb only when the router ends with no marker, and
-# stops with an error otherwise, leaving the database it read as it was.
+# reads such a list from REPORT (a router's DRC report) and routes again, in a session of its own,
+# on a routed database (SOURCE, by default 6_route): the router keeps every wire and rips one up only
+# where its markers need it. By default it first frees the wires of each marker's signal nets and of
+# every signal net with a wire within a window of it. With MOVE=1 it also moves the standard cells
+# that have a pin on a marker's net within the window out of the window's rows, around every other
+# cell held in place, and frees the wires of their nets. With CONTINUE=1 it frees and moves nothing.
+# It writes 6_route.odb only when the router ends with no marker, and stops with an error otherwise
+# (after writing KEEP_AS, if given), leaving 6_route.odb as it was. LABEL names its logs and reports.
 #
 # With no marker in REPORT it changes nothing.
 
@@ -17,7 +18,17 @@ source $flow_dir/$design/closure_settings.tcl
 set stage 6_route
 set report $::env(REPORT)
 set move [expr {[info exists ::env(MOVE)] ? $::env(MOVE) : 0}]
-set label ${stage}_repair[expr {$move ? "_move" : ""}]
+# With CONTINUE=1 nothing is freed or moved: the router starts again on the routed database, whose
+# markers it then repairs with the costs of a new run.
+set continue_only [expr {[info exists ::env(CONTINUE)] ? $::env(CONTINUE) : 0}]
+if {$continue_only && $move} {
+  error "route repair: CONTINUE and MOVE exclude each other"
+}
+set label ${stage}_repair[expr {$move ? "_move" : ($continue_only ? "_continue" : "")}]
+if {[info exists ::env(LABEL)]} {
+  set label $::env(LABEL)
+}
+set source_stage [expr {[info exists ::env(SOURCE)] ? $::env(SOURCE) : $stage}]
 # window around a marker, um: two rows and a little more than an M7 strap pair
 set window_x 1.2
 set window_y 0.6
@@ -56,11 +67,16 @@ while {[gets $channel line] >= 0} {
 close $channel
 puts "route repair: [llength $markers] markers in $report"
 if {[llength $markers] == 0} {
-  puts "route repair: nothing to repair, $stage.odb kept as it was"
+  if {$source_stage ne $stage} {
+    file copy -force $build_dir/$source_stage.odb $build_dir/$stage.odb
+    puts "route repair: nothing to repair, $source_stage.odb copied to $stage.odb"
+  } else {
+    puts "route repair: nothing to repair, $stage.odb kept as it was"
+  }
   exit
 }
 
-read_db $build_dir/$stage.odb
+read_db $build_dir/$source_stage.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -184,6 +200,7 @@ dict for {name location} $moved {
   }
 }
 foreach net [$block getNets] {
+  if {$continue_only} break
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
   set name [$net getName]
   if {[dict exists $marker_nets $name] || [dict exists $freed $name] || [wire_in_windows [$net getWire]]} {
@@ -221,6 +238,11 @@ close $channel
 puts [join $lines "\n"]
 
 if {$violations > 0} {
+  # KEEP_AS names a database to write the result to all the same, so that a further round can start
+  # from it; the stage's own database is never written with markers.
+  if {[info exists ::env(KEEP_AS)] && $::env(KEEP_AS) ne $stage} {
+    save_stage $::env(KEEP_AS)
+  }
   error "route repair: the router left $violations markers, see ${label}_drc.rpt; $stage.odb kept as it was"
 }
 if {![design_is_routed]} {

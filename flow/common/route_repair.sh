@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# Rounds of route repair on a routed database
+#
+# The route stops after a fixed iteration (flow.mk) and lists its markers in reports/6_route_drc.rpt.
+# Each round is a session of flow/common/route_repair.tcl with CONTINUE=1, in which the router runs
+# again on the database that the round before kept. In a session on a routed database the router's
+# iterations 0 to 2 only route what is unrouted, and its 3rd is the first that rips up at markers
+# (run R010: 57 markers, 385 at its own first check, 31 after its 3rd); at a few dozen markers it then
+# starts iterations of its "guides tiles" kind, one of which took 58 minutes for 8 markers (R006). So
+# each round ends after the 3rd iteration (ROUND_END_ITERATION), and rounds go on, up to REPAIR_ROUNDS,
+# while each leaves fewer markers than the one before.
+set -euo pipefail
+: "${DESIGN:?}" "${BUILD_DIR:?}"
+openroad=${OPENROAD:-openroad}
+rounds=${REPAIR_ROUNDS:-4}
+round_end=${ROUND_END_ITERATION:-3}
+report=$BUILD_DIR/reports/6_route_drc.rpt
+source=6_route
+count_markers() { grep -c "^violation type" "$1" || true; }
+before=$(count_markers "$report")
+rm -f "$BUILD_DIR"/6_route_round*.odb
+mkdir -p "$BUILD_DIR/logs"
+for round in $(seq 1 "$rounds"); do
+  label=6_route_repair_round$round
+  echo "route repair: round $round from $source.odb, $before markers"
+  if SOURCE=$source KEEP_AS=6_route_round$round LABEL=$label CONTINUE=1 REPORT=$report \
+      ROUTE_END_ITERATION=$round_end "$openroad" -no_init -no_splash -exit flow/common/route_repair.tcl 2>&1 \
+      | tee "$BUILD_DIR/logs/$label.log"; then
+    rm -f "$BUILD_DIR"/6_route_round*.odb
+    exit 0
+  fi
+  if [ ! -f "$BUILD_DIR/6_route_round$round.odb" ]; then
+    echo "route repair: round $round kept no database"
+    exit 1
+  fi
+  report=$BUILD_DIR/reports/${label}_drc.rpt
+  after=$(count_markers "$report")
+  if [ "$after" -ge "$before" ]; then
+    echo "route repair: round $round left $after markers, not fewer than $before; stopping"
+    exit 1
+  fi
+  before=$after
+  source=6_route_round$round
+done
+echo "route repair: $before markers left after $rounds rounds"
+exit 1
