@@ -378,6 +378,14 @@ R007 ran the route of G010's layout again with the route ending after its 10th i
   without reaching the router's first iteration, and was stopped at 10:35; the step that held it was not traced.
 - R010, nothing freed or moved, the router running again through its 10th iteration: its first check read 385
   markers (against the 57 that the route reported on the same database), its iterations 0 to 2 route only what
-  is unrouted and left 385, its 3rd left 31, and its 4th was again of the "guides tiles" kind.
-- R011, the same as R010 but ending after the 3rd iteration, writing the result all the same (``KEEP_AS``), so
-  that further rounds can start from it.
+  is unrouted and left 385, its 3rd left 31, its 4th, of the "guides tiles" kind, ran 29.5 minutes and left
+  31, and its 5th was of a "stubborn tiles" kind. Stopped at 11:02; no database.
+- R011, the same as R010 but ending after the 3rd iteration and writing the result all the same
+  (``KEEP_AS``), so that a further round can start from it: the router ended as R010's 3rd iteration did, and
+  the session then stopped on a Tcl error (``invalid command name "lappenets"``) before writing, because the
+  script had been edited while the session was reading it; OpenROAD reads its script as it runs. So no
+  database. Since then each repair run starts from a clone of a commit.
+
+The flow now repairs in rounds (``flow/common/route_repair.sh``): each round is R011's session on the
+database that the round before kept, and rounds go on, up to four, while each leaves fewer markers than the one
+before. R012 runs those rounds on R007's database from a clone of commit e123e87, 12 threads, from 11:02.

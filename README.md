@@ -69,6 +69,37 @@ and the top is not.
 - `make handoff` has not run whole, since it needs a final top from the same build; the top's hand-off LEF,
   Liberty and SDC by mode were written from P015 in a scratch folder and the LEF passed its check (H001).
 
+## After release 1.0: the top's route
+
+Work since release 1.0 (commits d8a2984 to the present; records in `runs/top_n12.rst`):
+
+- The M2-to-M7 via stacks of the top's grid are two cuts wide instead of seven (G010). R005's shorts sat on the
+  stacks' 0.50 um pads, which closed 14 M3 tracks at every rail under each M7 strap; the pads are now 0.11 um.
+  `make grid-drc` passes on the new grid. At global route: setup +5.4 ps at SS, hold +0.9 ps at FF, no
+  overflow after 16 extra passes (G006: -3.0 ps, +9.4 ps, 31 passes).
+- Detailed route of that layout (R006, R007, 12 threads): 57 markers after the 10th iteration, in 55 to 59
+  minutes (R005: 691 at the 10th, 26 at the 32nd after 3 h 26 min). Only 8 of the 57 touch a supply net; 35 lie
+  at the strap pair beside `u_tile_2`'s pin edge (x = 109.4 to 111.2 um, y = 77.5 to 79.1 um). The router's
+  next iteration, of its "guides tiles" kind, took 58 minutes for 8 markers, so the flow's top route now ends
+  after its 10th iteration and a repair stage follows (`flow/common/route_repair.sh`).
+- Repair of those markers: freeing the wires around them (R008) and moving the cells beside them (R009) were
+  stopped without result; running the router again on the routed database cleared them to 31 in one session
+  (R010), whose next iteration was again of the slow kind. The flow repairs in rounds of that session, each
+  ending after the router's 3rd iteration, while the markers fall. On R007's route (R012) its first round left 31 markers, all at the strap pairs near
+  x = 89 and 110 um beside the lower tiles' pin edge, where the syndrome input's registers crowd; further rounds
+  are in `runs/top_n12.rst`.
+- One call of `make signoff` from a clean clone of e1de934 (A002) built the tile, signed it off again (27
+  passed, the lock check included) and passed its release bars (28 passed); its top reproduced G010 to global
+  route byte for byte, and the run was stopped in the top's detailed route, which would have met the same slow
+  iteration.
+- The flow's thread count is now `FLOW_THREADS` (default 8), apart from the checks' `THREADS`, so that a check
+  called with any `THREADS` no longer places the levels again.
+
+So the top still has no routed layout from the current flow, and the release's top stays P015's. Open: a top
+route with no marker, then the timing ECO, the final database, the top's whole sign-off and release bars, the
+pending slew and clock-slew items judged on those routed wires, `make handoff` whole, and one `make signoff`
+that reaches the end.
+
 The figures below come from the runs in `runs/runs.rst`, whose table names the commit of each run: the tile's
 from A001 (commit fc64564) and P012, the top's from P015 (commit 19af6dd). The layouts were built with
 `THREADS=8`, the top's routes with `ROUTE_THREADS=12`, as `make signoff` does by default. The tile's placement
@@ -79,7 +110,9 @@ run on a clean clone of commit 9dd608a with `.ci/run`'s default `THREADS=8`, on 
 passed in 812 s (13.5 minutes), within the specification's 20-minute aim: the bad inputs 84 s, the bench,
 coverage and mutants together 410 s (408 to 410 s each), the flow and early sign-off steps 318 s. With
 `THREADS=3` while a detailed route shared the machine it took 1,295 s (cc28d0e), and 1,848 s before the three
-runs went side by side (fc64564). `make ci` prints the time of every step.
+runs went side by side (fc64564), and 1,650 s on 9d38f22 (`FLOW_THREADS` in place; the bench 800 s, coverage
+634 s and mutants 1,005 s side by side, beside two detailed routes of 12 threads). `make ci` prints the time of
+every step.
 
 Known weaknesses of the verification:
 
@@ -95,9 +128,12 @@ Known weaknesses of the verification:
 - The tile's Liberty views take their checks with a sharp input edge and carry one arrival for both checks; they
   are optimistic against flat timing by up to 50.9 ps of setup and 21.7 ps of hold (L001). Writing them without
   the output load or without derates left them byte for byte the same.
-- `make signoff` ran in one call from a clean checkout (A001) but did not reach the end: the top's detailed route
-  did not converge, so the top's sign-off, release bars and own checks in that call did not run, and
-  `make handoff` has not run whole at N = 12.
+- `make signoff` ran in one call from a clean checkout twice (A001, A002) and reached the end neither time: the
+  top's detailed route did not converge (A001) or would have met the same slow iteration (A002), so the top's
+  sign-off, release bars and own checks in those calls did not run, and `make handoff` has not run whole at
+  N = 12.
+- The route repair's rounds have not been seen to reach zero markers (R012), and a round's first check reads
+  more markers than the route reported on the same database (385 against 57, R010); the cause was not traced.
 - The top's release bars (P020) ran on an assembled build, P015's final top with P012's tile build, not on a
   clean one.
 - The one-call run's sign-off runs say `N/A lock`, since the clean clone had no locked limits beside it; the lock
