@@ -95,6 +95,10 @@ R006   d8a2984      aed_top   detailed   12        --      --      --     0     
 A002   e1de934      both      make       12        --      --      --     --        --     --          tile: SIGNOFF PASS,
        (clean                 signoff                                                                  release PASS; top
        clone)                                                                                          stopped in routing
+R007   fcbad1a      aed_top   detailed   12        --      --      --     0         57     --          route ended after
+                              route                                                                    the 10th iteration
+R012   e123e87      aed_top   route      12        --      --      --     0         31     --          round 1: 57 to 31;
+                              repair                                                                   round 2: the same 31
 =====  ===========  ========  =========  ========  ======  ======  =====  ========  =====  ==========  =================
 
 Function runs of the sign-off command, at the top level:

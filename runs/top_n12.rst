@@ -388,4 +388,21 @@ R007 ran the route of G010's layout again with the route ending after its 10th i
 
 The flow now repairs in rounds (``flow/common/route_repair.sh``): each round is R011's session on the
 database that the round before kept, and rounds go on, up to four, while each leaves fewer markers than the one
-before. R012 runs those rounds on R007's database from a clone of commit e123e87, 12 threads, from 11:02.
+before. R012 ran those rounds on R007's database from a clone of commit e123e87, on 12 threads, from 11:02:
+
+- round 1: the router's first check read 385 markers, iterations 0 to 2 (5.5, 5.5 and 1.8 minutes) left 385,
+  the 3rd (1.7 minutes) left 31; 902 s of routing;
+- round 2, from round 1's database: first check 226, and 31 after the 3rd iteration, the same 31 markers line
+  for line; 984 s of routing. The script stopped, since the markers did not fall, and the flow's recipe would
+  have moved the database aside.
+
+The 31 markers lie at two strap pairs beside the lower tiles' pin edge: 9 at x = 89.1 to 89.5 um and 21 at
+x = 109.9 to 111.3 um, y = 78.2 to 79.8 um (the spine's rows start at y = 76.68 um), and one at x = 77.5 um.
+They are M2 and M3 shorts and end-of-line markers between signal nets, and M4 shorts and M6 spacing against the
+VDD stacks' pads, on ``u_syndrome_input.syndrome_bits`` nets, ``column_syndrome[114]`` and
+``lane_correction[27]`` (pins of ``u_tile_2``) among others. Cell pins in the spine's lowest 4 um are not
+denser there than elsewhere (36 to 47 signal pins per 1.08 um column at x = 109 to 111 um, against 16 to 74
+along x = 65 to 130 um, on round 1's database), so what binds is the wiring that enters the tiles' pins through
+the rows where every rail under a strap pair carries a stack. Next: keep the stacks' pads away from the tiles'
+pin columns in the spine's edge rows (stacks on every other rail there, or the strap pairs moved off the pin
+groups), judged by the route's markers after its 10th iteration (about an hour).

@@ -85,9 +85,9 @@ Work since release 1.0 (commits d8a2984 to the present; records in `runs/top_n12
 - Repair of those markers: freeing the wires around them (R008) and moving the cells beside them (R009) were
   stopped without result; running the router again on the routed database cleared them to 31 in one session
   (R010), whose next iteration was again of the slow kind. The flow repairs in rounds of that session, each
-  ending after the router's 3rd iteration, while the markers fall. On R007's route (R012) its first round left 31 markers, all at the strap pairs near
-  x = 89 and 110 um beside the lower tiles' pin edge, where the syndrome input's registers crowd; further rounds
-  are in `runs/top_n12.rst`.
+  ending after the router's 3rd iteration, while the markers fall. On R007's route (R012) its first round left 31 markers and its second the same 31, all
+  but one at the strap pairs near x = 89 and 110 um beside the lower tiles' pin edge, on nets that enter
+  `u_tile_2`'s pins; so no routed top came from the current flow.
 - One call of `make signoff` from a clean clone of e1de934 (A002) built the tile, signed it off again (27
   passed, the lock check included) and passed its release bars (28 passed); its top reproduced G010 to global
   route byte for byte, and the run was stopped in the top's detailed route, which would have met the same slow
