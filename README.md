@@ -111,8 +111,9 @@ passed in 812 s (13.5 minutes), within the specification's 20-minute aim: the ba
 coverage and mutants together 410 s (408 to 410 s each), the flow and early sign-off steps 318 s. With
 `THREADS=3` while a detailed route shared the machine it took 1,295 s (cc28d0e), and 1,848 s before the three
 runs went side by side (fc64564), and 1,650 s on 9d38f22 (`FLOW_THREADS` in place; the bench 800 s, coverage
-634 s and mutants 1,005 s side by side, beside two detailed routes of 12 threads). `make ci` prints the time of
-every step.
+634 s and mutants 1,005 s side by side, beside two detailed routes of 12 threads). On 1bb7d64 with `.ci/run`'s
+default `THREADS=8`, while a placement of 8 threads shared the machine for part of it, CI passed in 1,059 s
+(bench, coverage and mutants 515 s together). `make ci` prints the time of every step.
 
 Known weaknesses of the verification:
 
