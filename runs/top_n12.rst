@@ -406,3 +406,18 @@ along x = 65 to 130 um, on round 1's database), so what binds is the wiring that
 the rows where every rail under a strap pair carries a stack. Next: keep the stacks' pads away from the tiles'
 pin columns in the spine's edge rows (stacks on every other rail there, or the strap pairs moved off the pin
 groups), judged by the route's markers after its 10th iteration (about an hour).
+
+Single-cut via stacks (G011, outside the flow)
+----------------------------------------------
+
+R012's markers still touch the stacks' pads (M4 shorts and M6 spacing against VDD) or lie beside them, so G011
+builds the M2-to-M7 stacks one cut wide (``-max_columns 1``), in a clone of commit 07963d6 with only that line
+changed and a build of its own. Each layer's connection then has a single cut, as V5 already had; the pads
+shrink to about a cut's width. ``make grid-drc`` passes on that grid.
+
+- Global route: no overflow after 14 extra passes; setup +1.5 ps at SS in func mode, hold +11.2 ps at FF in func
+  mode and +3.0 ps at SS in shift mode; 1,619 hold buffers (G010: 1,820); 15,079 cells with taps and 1,997.0 um2
+  of cell area (G010: 15,308 and 2,015.7); worst register clock pin 68.9 ps at SS on ``shift_y[9]`` (G010:
+  65.5 ps on ``shift_x[0]``).
+- Its detailed route (the flow's, ending after the 10th iteration, then the repair rounds) started at 11:47 on
+  12 threads.
