@@ -419,5 +419,21 @@ shrink to about a cut's width. ``make grid-drc`` passes on that grid.
   mode and +3.0 ps at SS in shift mode; 1,619 hold buffers (G010: 1,820); 15,079 cells with taps and 1,997.0 um2
   of cell area (G010: 15,308 and 2,015.7); worst register clock pin 68.9 ps at SS on ``shift_y[9]`` (G010:
   65.5 ps on ``shift_x[0]``).
-- Its detailed route (the flow's, ending after the 10th iteration, then the repair rounds) started at 11:47 on
-  12 threads.
+- Its detailed route (R013: the flow's, ending after the 10th iteration, then the repair rounds) on 12
+  threads from 11:47: markers after each iteration::
+
+      iteration   0      1      2      3     4     5     6     7     8     9     10
+      R013        24730  8056   5743   1954  1070  687   574   507   317   170   45
+      R007        24269  8362   5726   1763  1005  737   585   427   389   277   57
+
+  Of the 45, 40 lie at x = 109 to 111 um, the same place as before, and 14 touch a supply net; the cluster near
+  x = 89 um is gone. So thinner pads did not clear the place that binds.
+
+What lies there: ``u_tile_2`` (x = 84.672 to 161.082 um, R0) has 254 pins on its top edge, and those at x =
+107.5 to 113.7 um are ``column_syndrome[107]`` to ``[123]``, one every 0.34 to 0.38 um: syndrome bits that the
+syndrome input sends to the two tiles of a column (``column_syndrome`` in the top's RTL). The strap pair at x = 109.7 to 111.3 um stands over
+the middle of that run, so the wires that enter those pins meet the stacks' pads at every rail of the spine's
+first rows. The tiles repeat every 84.672 um and the strap pairs every 10.8 um, so each tile's run of syndrome
+pins meets the straps at another offset; it binds where a pair falls on the run's middle. Next: stagger the
+syndrome pins along the tile's edge, or leave the stacks out of the spine's edge rows over such runs, judged by
+the route's markers after its 10th iteration.
