@@ -88,6 +88,10 @@ Work since release 1.0 (commits d8a2984 to the present; records in `runs/top_n12
   ending after the router's 3rd iteration, while the markers fall. On R007's route (R012) its first round left 31 markers and its second the same 31, all
   but one at the strap pairs near x = 89 and 110 um beside the lower tiles' pin edge, on nets that enter
   `u_tile_2`'s pins; so no routed top came from the current flow.
+- Single-cut stacks (G011, outside the flow) routed to 45 markers after the 10th iteration (R013), 40 of them
+  at the same place: the strap pair at x = 109.7 to 111.3 um stands over the middle of `u_tile_2`'s run of
+  `column_syndrome` pins (x = 107.5 to 113.7 um, one pin every 0.34 to 0.38 um). Next: stagger those pins along
+  the tile's edge, or leave the stacks out of the spine's edge rows over such runs.
 - One call of `make signoff` from a clean clone of e1de934 (A002) built the tile, signed it off again (27
   passed, the lock check included) and passed its release bars (28 passed); its top reproduced G010 to global
   route byte for byte, and the run was stopped in the top's detailed route, which would have met the same slow
