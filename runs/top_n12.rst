@@ -427,7 +427,9 @@ shrink to about a cut's width. ``make grid-drc`` passes on that grid.
       R007        24269  8362   5726   1763  1005  737   585   427   389   277   57
 
   Of the 45, 40 lie at x = 109 to 111 um, the same place as before, and 14 touch a supply net; the cluster near
-  x = 89 um is gone. So thinner pads did not clear the place that binds.
+  x = 89 um is gone. The repair's first round read 343 at its first check and left 51 after its 3rd iteration,
+  more than 45, so the rounds stopped and the recipe moved the database aside (12:56). So thinner pads did not
+  clear the place that binds.
 
 What lies there: ``u_tile_2`` (x = 84.672 to 161.082 um, R0) has 254 pins on its top edge, and those at x =
 107.5 to 113.7 um are ``column_syndrome[107]`` to ``[123]``, one every 0.34 to 0.38 um: syndrome bits that the
