@@ -99,7 +99,7 @@ R007   fcbad1a      aed_top   detailed   12        --      --      --     0     
                               route                                                                    the 10th iteration
 R012   e123e87      aed_top   route      12        --      --      --     0         31     --          round 1: 57 to 31;
                               repair                                                                   round 2: the same 31
-G011   single-cut   aed_top   global     12        +1.5    0       +3.0   0 after   --     1,997.0     15,079 cells
+G011   single-cut   aed_top   global     12        +1.5    0       +11.2  0 after   --     1,997.0     15,079 cells
        stacks on              route                                       14 extra                     with taps
        07963d6                                                            passes
 R013   as G011      aed_top   detailed   12        --      --      --     0         45     --          repair round 1:
