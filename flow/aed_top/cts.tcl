@@ -158,6 +158,13 @@ clock_tree_synthesis -clk_nets [concat $register_nets $gated_nets] -buf_list $cl
 foreach {iterm net} $inner_gates {
   $iterm connect $net
 }
+# The builder may clone a gate to share its loads (clone_N_<gate>). A clone of an inner gate is
+# made while the gate's clock pin is off, so it has no clock and no tree below it (run G013): stop.
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq "NULL"} {
+    error "clock gate [$inst getName] has no clock after the tree was built"
+  }
+}
 
 # split long leaves
 # The register file's flops spread along a third of the spine, and one leaf of its tree reached

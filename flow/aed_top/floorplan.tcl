@@ -9,9 +9,13 @@ source $flow_dir/common/scan.tcl
 set channel_minimum 8.0
 set column_grid 1.728
 
-# The spine carries about 350 wires across its west end on M2, M4 and M6. M2 keeps a fifth of
-# its tracks beside the cells' pins, M4 and M6 half of theirs.
-set spine_crossing_wires 350
+# Wires cross the spine lengthwise on M2, M4 and M6. M2 keeps a fifth of its tracks beside the
+# cells' pins, M4 and M6 half of theirs. Sized for 350 wires, the routed spine carried up to 348 across
+# one cut, at x = 97 um, where the syndrome bits and the corrections of column 1 pass (route R007 of
+# layout G010), and its route kept its last markers there; global route needed 16 extra passes to
+# clear overflow, and one repair of the same layout overflowed again (G015). So it is sized for
+# 400, about 15% over that peak.
+set spine_crossing_wires 400
 set spine_track_share {M2 0.2 M4 0.5 M6 0.5}
 set spine_utilization 0.5
 set spine_keepout 0.27
