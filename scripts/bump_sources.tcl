@@ -2,7 +2,7 @@
 #
 # Writes the power.sources lines of signoff/aed_top.toml. Each rail gets one bump on every
 # second M9 strap of its net and in four rows, so that a rail's bumps stand at most 43.2 um
-# apart in x and 40.4 um in y. VSS takes the straps between VDD's, which staggers the rails.
+# apart in x and 42.7 um in y. VSS takes the straps between VDD's, which staggers the rails.
 # Usage: openroad -exit -no_init scripts/bump_sources.tcl (reads BUMP_DB, default the top's 3_pdn.odb)
 
 set database [expr {[info exists ::env(BUMP_DB)] ? $::env(BUMP_DB) : "build/aed_top/3_pdn.odb"}]

@@ -118,5 +118,5 @@ reason = "scan_in is static in functional operation: scan_en is tied low, so eve
 
 # Bump array: each rail's bumps at most 43.2 um apart on M9, written by scripts/bump_sources.tcl
 [power]
-sources.VDD = [["M9", 7.20, 21.06], ["M9", 7.20, 63.18], ["M9", 7.20, 105.30], ["M9", 7.20, 147.42], ["M9", 50.40, 21.06], ["M9", 50.40, 63.18], ["M9", 50.40, 105.30], ["M9", 50.40, 147.42], ["M9", 93.60, 21.06], ["M9", 93.60, 63.18], ["M9", 93.60, 105.30], ["M9", 93.60, 147.42], ["M9", 136.80, 21.06], ["M9", 136.80, 63.18], ["M9", 136.80, 105.30], ["M9", 136.80, 147.42], ["M9", 180.00, 21.06], ["M9", 180.00, 63.18], ["M9", 180.00, 105.30], ["M9", 180.00, 147.42], ["M9", 223.20, 21.06], ["M9", 223.20, 63.18], ["M9", 223.20, 105.30], ["M9", 223.20, 147.42], ["M9", 266.40, 21.06], ["M9", 266.40, 63.18], ["M9", 266.40, 105.30], ["M9", 266.40, 147.42], ["M9", 309.60, 21.06], ["M9", 309.60, 63.18], ["M9", 309.60, 105.30], ["M9", 309.60, 147.42], ["M9", 352.80, 21.06], ["M9", 352.80, 63.18], ["M9", 352.80, 105.30], ["M9", 352.80, 147.42], ["M9", 396.00, 21.06], ["M9", 396.00, 63.18], ["M9", 396.00, 105.30], ["M9", 396.00, 147.42], ["M9", 439.20, 21.06], ["M9", 439.20, 63.18], ["M9", 439.20, 105.30], ["M9", 439.20, 147.42], ["M9", 482.40, 21.06], ["M9", 482.40, 63.18], ["M9", 482.40, 105.30], ["M9", 482.40, 147.42]]
-sources.VSS = [["M9", 25.60, 21.06], ["M9", 25.60, 63.18], ["M9", 25.60, 105.30], ["M9", 25.60, 147.42], ["M9", 68.80, 21.06], ["M9", 68.80, 63.18], ["M9", 68.80, 105.30], ["M9", 68.80, 147.42], ["M9", 112.00, 21.06], ["M9", 112.00, 63.18], ["M9", 112.00, 105.30], ["M9", 112.00, 147.42], ["M9", 155.20, 21.06], ["M9", 155.20, 63.18], ["M9", 155.20, 105.30], ["M9", 155.20, 147.42], ["M9", 198.40, 21.06], ["M9", 198.40, 63.18], ["M9", 198.40, 105.30], ["M9", 198.40, 147.42], ["M9", 241.60, 21.06], ["M9", 241.60, 63.18], ["M9", 241.60, 105.30], ["M9", 241.60, 147.42], ["M9", 284.80, 21.06], ["M9", 284.80, 63.18], ["M9", 284.80, 105.30], ["M9", 284.80, 147.42], ["M9", 328.00, 21.06], ["M9", 328.00, 63.18], ["M9", 328.00, 105.30], ["M9", 328.00, 147.42], ["M9", 371.20, 21.06], ["M9", 371.20, 63.18], ["M9", 371.20, 105.30], ["M9", 371.20, 147.42], ["M9", 414.40, 21.06], ["M9", 414.40, 63.18], ["M9", 414.40, 105.30], ["M9", 414.40, 147.42], ["M9", 457.60, 21.06], ["M9", 457.60, 63.18], ["M9", 457.60, 105.30], ["M9", 457.60, 147.42]]
+sources.VDD = [["M9", 7.20, 21.33], ["M9", 7.20, 63.99], ["M9", 7.20, 106.65], ["M9", 7.20, 149.31], ["M9", 50.40, 21.33], ["M9", 50.40, 63.99], ["M9", 50.40, 106.65], ["M9", 50.40, 149.31], ["M9", 93.60, 21.33], ["M9", 93.60, 63.99], ["M9", 93.60, 106.65], ["M9", 93.60, 149.31], ["M9", 136.80, 21.33], ["M9", 136.80, 63.99], ["M9", 136.80, 106.65], ["M9", 136.80, 149.31], ["M9", 180.00, 21.33], ["M9", 180.00, 63.99], ["M9", 180.00, 106.65], ["M9", 180.00, 149.31], ["M9", 223.20, 21.33], ["M9", 223.20, 63.99], ["M9", 223.20, 106.65], ["M9", 223.20, 149.31], ["M9", 266.40, 21.33], ["M9", 266.40, 63.99], ["M9", 266.40, 106.65], ["M9", 266.40, 149.31], ["M9", 309.60, 21.33], ["M9", 309.60, 63.99], ["M9", 309.60, 106.65], ["M9", 309.60, 149.31], ["M9", 352.80, 21.33], ["M9", 352.80, 63.99], ["M9", 352.80, 106.65], ["M9", 352.80, 149.31], ["M9", 396.00, 21.33], ["M9", 396.00, 63.99], ["M9", 396.00, 106.65], ["M9", 396.00, 149.31], ["M9", 439.20, 21.33], ["M9", 439.20, 63.99], ["M9", 439.20, 106.65], ["M9", 439.20, 149.31], ["M9", 482.40, 21.33], ["M9", 482.40, 63.99], ["M9", 482.40, 106.65], ["M9", 482.40, 149.31]]
+sources.VSS = [["M9", 25.60, 21.33], ["M9", 25.60, 63.99], ["M9", 25.60, 106.65], ["M9", 25.60, 149.31], ["M9", 68.80, 21.33], ["M9", 68.80, 63.99], ["M9", 68.80, 106.65], ["M9", 68.80, 149.31], ["M9", 112.00, 21.33], ["M9", 112.00, 63.99], ["M9", 112.00, 106.65], ["M9", 112.00, 149.31], ["M9", 155.20, 21.33], ["M9", 155.20, 63.99], ["M9", 155.20, 106.65], ["M9", 155.20, 149.31], ["M9", 198.40, 21.33], ["M9", 198.40, 63.99], ["M9", 198.40, 106.65], ["M9", 198.40, 149.31], ["M9", 241.60, 21.33], ["M9", 241.60, 63.99], ["M9", 241.60, 106.65], ["M9", 241.60, 149.31], ["M9", 284.80, 21.33], ["M9", 284.80, 63.99], ["M9", 284.80, 106.65], ["M9", 284.80, 149.31], ["M9", 328.00, 21.33], ["M9", 328.00, 63.99], ["M9", 328.00, 106.65], ["M9", 328.00, 149.31], ["M9", 371.20, 21.33], ["M9", 371.20, 63.99], ["M9", 371.20, 106.65], ["M9", 371.20, 149.31], ["M9", 414.40, 21.33], ["M9", 414.40, 63.99], ["M9", 414.40, 106.65], ["M9", 414.40, 149.31], ["M9", 457.60, 21.33], ["M9", 457.60, 63.99], ["M9", 457.60, 106.65], ["M9", 457.60, 149.31]]
