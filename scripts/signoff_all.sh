@@ -14,9 +14,9 @@ threads=${THREADS:-4}
 # Placement stamps the flow's thread count (FLOW_THREADS), since runs repeat exactly only at a fixed
 # count; the checks take THREADS.
 flow_threads=${FLOW_THREADS:-8}
-# The top's routes ran on 12 threads in the recorded runs, the tile's on 8.
+# The top's route ran on 7 threads in the recorded run (R015), the tile's on 8.
 tile_route_threads=${TILE_ROUTE_THREADS:-8}
-top_route_threads=${TOP_ROUTE_THREADS:-12}
+top_route_threads=${TOP_ROUTE_THREADS:-7}
 # sign-off runs that go side by side with the top's build or with each other
 side_threads=${SIDE_THREADS:-3}
 log_dir=build/signoff_all
