@@ -22,7 +22,28 @@ for session in "$@"; do
     "$openroad" -no_init -no_splash -exit flow/common/eco.tcl 2>&1 | tee "$BUILD_DIR/logs/6_2_eco_extract_$label.log"
 
   # repair in this mode and route the changed nets
-  SOURCE=$source_stage TARGET=6_2_eco CORNERS="$corners" MODE=$mode ECO_STEP=repair \
-    "$openroad" -no_init -no_splash -exit flow/common/eco.tcl 2>&1 | tee "$BUILD_DIR/logs/6_2_eco_$label.log"
+  # The resizer stops with RSZ-0074 where it cannot build a buffer tree for a net from that net's
+  # global route (run E006: net3344 of the top, seven pins over three gcells, on the routed database
+  # and again after a new global route). The session writes nothing then, so it runs again from the
+  # same database with that net held as it is (dont_touch), up to five nets a session.
+  dont_touch=""
+  log="$BUILD_DIR/logs/6_2_eco_$label.log"
+  for attempt in 1 2 3 4 5 6; do
+    if SOURCE=$source_stage TARGET=6_2_eco CORNERS="$corners" MODE=$mode ECO_STEP=repair \
+      ECO_DONT_TOUCH="$dont_touch" "$openroad" -no_init -no_splash -exit flow/common/eco.tcl 2>&1 | tee "$log"; then
+      break
+    fi
+    net=$(sed -n "s/.*RSZ-0074\] Failed to build tree from global routes for pin '[^']*' and net '\([^']*\)'.*/\1/p" "$log" | tail -n 1)
+    if [ -z "$net" ] || [ "$attempt" -eq 6 ]; then
+      echo "eco: session $session failed (see $log)" >&2
+      exit 1
+    fi
+    case " $dont_touch " in
+      *" $net "*) echo "eco: RSZ-0074 again on $net, which was held" >&2; exit 1 ;;
+    esac
+    cp "$log" "$BUILD_DIR/logs/6_2_eco_${label}_attempt$attempt.log"
+    echo "eco: no buffer tree for $net from its global route (RSZ-0074); session $session runs again with it held"
+    dont_touch="$dont_touch $net"
+  done
   source_stage=6_2_eco
 done

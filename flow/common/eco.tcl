@@ -219,11 +219,29 @@ if {$slew_upsizing && $eco_mode eq "func" && [sta::max_slew_violation_count] > 0
 }
 puts "eco: [llength $upsized] drivers sized up for slew"
 
+# nets that eco.sh holds after RSZ-0074 in an earlier attempt of this session
+set held_nets {}
+if {[info exists ::env(ECO_DONT_TOUCH)]} {
+  foreach name $::env(ECO_DONT_TOUCH) {
+    set net [get_nets -quiet $name]
+    if {[llength $net] != 1} {
+      error "eco: ECO_DONT_TOUCH names $name, which is not one net"
+    }
+    set_dont_touch $net
+    lappend held_nets $net
+    puts "eco: net $name held as it is (RSZ-0074 in an earlier attempt)"
+  }
+}
+lappend report "nets held after RSZ-0074: [expr {[llength $held_nets] ? [join $::env(ECO_DONT_TOUCH) {, }] : {none}}]"
+
 set moves {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
 if {$eco_mode eq "func"} {
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 {*}$moves
 }
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin {*}$moves
+foreach net $held_nets {
+  unset_dont_touch $net
+}
 
 # legalize the new and resized cells around the others
 # A routed macro left PLACED fails the legalizer's padding check, so macros are made FIRM first.
