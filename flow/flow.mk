@@ -94,7 +94,14 @@ route_repair = set -o pipefail; DESIGN=$1 BUILD_DIR=$(FLOW_BUILD)/$1 OPENROAD=$(
 # Timing ECO sessions on the routed wires, MODE:CORNERS, shift hold first. The top reads one corner a
 # session, for the same reason as its repair.
 eco_sessions_aed_tile := shift:ss_ff func:ss_ff
-eco_sessions_aed_top := shift:ff func:ss func:ff
+eco_sessions_aed_top := shift:ff func:ss func:ss func:ff
+
+# Setup margin of the top's ECO (ps). With the flow's 10 ps, the first func session on R015's route
+# left -33.8 ps at SS once its 46 changed nets were routed, where it had estimated 10 ps or more
+# before routing them (run E006): new buffers on the long AXI read paths route longer than the
+# estimate. So the top's sessions repair to 40 ps, and a second func session repairs what the
+# first one's routes left. The tile keeps the flow's margin.
+eco_setup_margin_aed_top := 40
 
 # Slew repair by sizing up drivers in the ECO. On the routed top it sized up 13 drivers and the router
 # then left one M3 short to a VDD via stack that it could not clear with the other nets held, so
@@ -209,14 +216,14 @@ $(FLOW_BUILD)/$1/6_route.odb: $(FLOW_BUILD)/$1/stamps/route $(FLOW_BUILD)/$1/6_1
 
 # timing ECO on the routed wires, at the slow corner and then the fast one
 $(FLOW_BUILD)/$1/stamps/eco: flow-force
-	@$(STAMP) $$@ "sessions=$(eco_sessions_$1) slew=$(eco_slew_upsizing_$1)" $(FLOW_COMMON) $(sdc_$1) flow/$1/settings.tcl \
+	@$(STAMP) $$@ "sessions=$(eco_sessions_$1) slew=$(eco_slew_upsizing_$1)$(if $(eco_setup_margin_$1), margin=$(eco_setup_margin_$1))" $(FLOW_COMMON) $(sdc_$1) flow/$1/settings.tcl \
 	  flow/$1/closure_settings.tcl flow/common/eco.tcl flow/common/eco.sh
 
 $(FLOW_BUILD)/$1/6_2_eco.odb: $(FLOW_BUILD)/$1/stamps/eco $(FLOW_BUILD)/$1/6_route.odb
 	@echo "repairing timing of $1 on its routed wires"
 	DESIGN=$1 BUILD_DIR=$(FLOW_BUILD)/$1 OPENROAD=$(OPENROAD) THREADS=$(ROUTE_THREADS) \
 	  ROUTE_END_ITERATION=$(route_end_$1) ECO_SLEW_UPSIZING=$(eco_slew_upsizing_$1) \
-	  flow/common/eco.sh $(eco_sessions_$1)
+	  $(if $(eco_setup_margin_$1),ECO_SETUP_MARGIN=$(eco_setup_margin_$1)) flow/common/eco.sh $(eco_sessions_$1)
 	$$(call report_modes,$1,6_2_eco)
 
 # fill, outputs and the routed timing
