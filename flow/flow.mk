@@ -94,20 +94,24 @@ route_repair = set -o pipefail; DESIGN=$1 BUILD_DIR=$(FLOW_BUILD)/$1 OPENROAD=$(
 # Timing ECO sessions on the routed wires, MODE:CORNERS, shift hold first. The top reads one corner a
 # session, for the same reason as its repair.
 eco_sessions_aed_tile := shift:ss_ff func:ss_ff
-eco_sessions_aed_top := shift:ff func:ss func:ss func:ff
+eco_sessions_aed_top := shift:ff func:ss func:ss func:ss func:ff
 
 # Setup margin of the top's ECO (ps). With the flow's 10 ps, the first func session on R015's route
 # left -33.8 ps at SS once its 46 changed nets were routed, where it had estimated 10 ps or more
 # before routing them (run E006): new buffers on the long AXI read paths route longer than the
 # estimate. So the top's sessions repair to 40 ps, and a second func session repairs what the
-# first one's routes left. The tile keeps the flow's margin.
+# first one's routes left. A third func session at SS reads the second one's routes and sizes up the
+# drivers of nets over the slew limit (below). The tile keeps the flow's margin.
 eco_setup_margin_aed_top := 40
 
-# Slew repair by sizing up drivers in the ECO. On the routed top it sized up 13 drivers and the router
-# then left one M3 short to a VDD via stack that it could not clear with the other nets held, so
-# the top goes without it.
+# Slew repair by sizing up drivers in the ECO. On P015's routed top it sized up 13 drivers and the
+# router then left one M3 short to a VDD via stack that it could not clear with the other nets held,
+# so the top went without it. On R015's route one net broke the limit after the second func
+# session: the aclk gate's output, a clock net that runs 165 um to the register file's gate,
+# 329.1 ps at SS against 320 ps (run E007). Sizing that gate up from ICGx2 to ICGx4 gives 256 ps,
+# so the top sizes up again, in the third func session.
 eco_slew_upsizing_aed_tile := 1
-eco_slew_upsizing_aed_top := 0
+eco_slew_upsizing_aed_top := 1
 
 # Database that each level finishes: the timing ECO's, which is the routed database unchanged when
 # nothing fails.
