@@ -105,6 +105,34 @@ G011   single-cut   aed_top   global     12        +1.5    0       +11.2  0 afte
 R013   as G011      aed_top   detailed   12        --      --      --     0         45     --          repair round 1:
                               route and                                                                45 to 51, stopped
                               repair
+G012   pin exits    aed_top   grid       12        --      --      --     --        --     --          stopped: rails
+       in the                                                                                          kept 11 of 46
+       grid,                                                                                           stacks
+       0.15 um
+G013   96cf439      aed_top   clock      12        --      --      --     --        --     --          gate cloned by the
+                              tree                                                                     tree builder; hold
+                                                                                                       -389 ps, repair ran
+                                                                                                       out (RSZ-0060)
+G014   G013 and     aed_top   global     12        -83.1   -1541   --     0         --     2,031.1     rejected; its
+       density                route                                                                    route stopped
+       0.5
+G015   a312bc4      aed_top   global     12        --      --      --     after     --     --          GRT-0116 in the
+                              route                                       repair                       incremental route
+G016   c38f988      aed_top   clock      12        --      --      --     --        --     --          gate cloned by the
+                              tree                                                                     tree builder;
+                                                                                                       stage stopped
+G017   196f2ab      aed_top   global     12        -30.6   -87.1   +3.6   0 after   --     1,983.1     15,287 cells
+                              route                                       7 extra                      with 788 taps
+                                                                          passes
+R015   196f2ab      aed_top   detailed   12        --      --      --     0         0      --          0 markers after
+                              route                                                                    the 9th iteration,
+                                                                                                       7 threads
+G018   3723908      aed_top   global     12        -23.4   --      +2.5   0 after   --     1,962.2     pin exits cleared
+                              route                                       5 extra                      after the tree
+                                                                          passes
+R016   3723908      aed_top   detailed   12        --      --      --     0         67     --          repair round 1
+                              route and                                                                stopped on
+                              repair                                                                   DRT-1231
 =====  ===========  ========  =========  ========  ======  ======  =====  ========  =====  ==========  =================
 
 Function runs of the sign-off command, at the top level:

@@ -439,3 +439,95 @@ first rows. The tiles repeat every 84.672 um and the strap pairs every 10.8 um, 
 pins meets the straps at another offset; it binds where a pair falls on the run's middle. Next: stagger the
 syndrome pins along the tile's edge, or leave the stacks out of the spine's edge rows over such runs, judged by
 the route's markers after its 10th iteration.
+
+Pin exits and the spine's height (G012 to G018)
+-----------------------------------------------
+
+Each tile's 254 signal pins lie on M5 along the edge that faces the spine, and a pin leaves the tile on M5
+straight into the spine's edge rows. Where an M7 strap's column of M2-to-M7 stacks stands over a pin, the
+stacks' M5 pads (0.124 um wide, one at every rail of the strap's net) close that exit, and the wire must turn
+within the 0.27 um between the tile and the first rail. At both places where R007, R012 and R013 kept their
+markers a pin stands under such a column: ``u_tile_2``'s ``scan_in[4]`` 0.084 um from the VDD column at
+x = 89.424 um, and its ``syn_bits[42]`` 0.028 um from the VSS column at x = 110.0 um. Such pins also stand under
+columns elsewhere without markers, so the pin exits were one cause among others; the other is the wiring along
+the spine (below).
+
+Taking the stacks out of the pin exits (G012 to G015):
+
+- G012 (``exp/pin-exits``, in the grid stage, every stack within 0.15 um of a pin's column and within 3.0 um of
+  the pins' edge): the first version left the stacks' M5 patches behind, and placement's ``check_power_grid``
+  stopped the run on them (``PSM-0038`` unconnected shapes, ``PSM-0069``). With the patches taken too, the
+  count showed 732 stacks out, and the rails of the edge rows kept 11 to 16 of their 46 stacks, up to 86.4 um
+  apart: about 15 mV of drop along such a rail at the spine's densest current, against 17.5 mV for the top's
+  whole share. Stopped before global placement ended.
+- G013 (the same with 0.10 um, the pad's half width plus M5's spacing and half its wire, and each rail keeping a
+  stack at least every 21.6 um): 364 stacks out, 212 kept for the feed, ``check_power_grid`` passes. The
+  changed grid changed the placement through its routability estimate, and the tree builder then cloned the
+  register file's clock gate (``clone_1_u_register_file.u_register_gate.u_icg``) while the flow held that
+  gate's clock pin off, so the clone had no clock, no supply pins and 29 registers on its output with no tree
+  (117.5 ps of clock slew). Joined to its original's clock, the tree came out 260 ps later on ``aclk`` and hold
+  repair stopped at its buffer limit (``RSZ-0060``). The tree stage now stops on a clock gate without a clock.
+- G014 (G013's grid and a placement density of 0.5 in place of 0.6): setup -83.1 ps at SS at global route and
+  370 ps of skew on ``clk``; rejected there, and its route was stopped in its 2nd iteration.
+- G015 (G013's rule applied after the tree, so that placement and the tree are G010's; the reports of both
+  stages equal G010's): global route passed after 17 extra passes, but its incremental route after the repair
+  ended in overflow (``GRT-0116``), so the stage failed.
+
+The spine's wiring: routed (R007), the spine carried up to 348 wires across one cut, at x = 97 um, where
+column 1's syndrome bits and corrections pass, against the 350 that it was sized for; the M4 share there was
+140 to 159 of its 163 tracks and M2's 71 to 122 of 87. Global route needed 16 to 17 extra passes to clear
+overflow at that size. So the spine is now sized for 400 crossing wires (``flow/aed_top/floorplan.tcl``):
+17.82 um in place of 15.66 um, a die of 499.77 x 170.64 um (+1.3% of area). The bump array follows
+(``scripts/bump_sources.tcl``: rows 42.66 um apart).
+
+- G016 (the taller spine and G013's grid rule, in the grid stage): the tree builder cloned the same clock gate
+  again, and the tree stage stopped on it (``clock gate clone_1_u_register_file.u_register_gate.u_icg has no
+  clock after the tree was built``).
+- G017 (the taller spine alone, commit 196f2ab, the flow as it stands): global route needed 7 extra passes
+  (G010: 16), with 537,565 units of demand against 579,229; setup -30.6 ps at SS in func mode on 6 endpoints,
+  all ``s_axi_araddr`` to ``s_axi_rdata``; hold +3.6 ps at FF; 2,089 hold buffers; 15,287 cells with 788
+  taps, 1,983.1 um2; worst register clock pin 52.7 ps at SS (G010: 65.5 ps).
+- G018 (the taller spine, the pin exits cleared after the tree as in G015, commit 3723908; placement and tree as
+  G017's): 5 extra passes, setup -23.4 ps at SS, hold +2.5 ps at FF.
+
+Markers after each iteration of their detailed routes, on 7 threads (G017's, R015) and 8 threads (G018's,
+R016), against R007 (G010's, 12 threads)::
+
+    iteration   0      1      2      3     4     5     6     7     8     9     10
+    R015        14021  3485   2177   235   115   56    54    36    36    0     --
+    R016        12978  2993   2079   371   266   202   195   137   127   127   67
+    R007        24269  8362   5726   1763  1005  737   585   427   389   277   57
+
+R015 reached no marker after its 9th iteration, so the router ended there (49 min 42 s), and the route
+stage wrote ``6_route.odb`` with no router or antenna violation: the first routed top from the current flow.
+R016 kept 67 after its 10th, and its repair's first round stopped on ``DRT-1231`` (a pin without an access
+point), so the pin exits did not help on the taller spine; the procedure is kept outside the flow
+(``flow/aed_top/pin_exits.tcl``). The spine's height is what cleared the route.
+
+Timing ECO on R015's route (E006 to E008)
+-----------------------------------------
+
+R015's route read -56.4 ps of setup at SS in func mode, on 26 endpoints, all ``s_axi_araddr`` to
+``s_axi_rdata``: the read address fans out along a chain of ten buffers to the counters' read multiplexer as
+far east as x = 337 um and comes back, and the ``s_axi_rdata`` registers are clocked 96 ps ahead of the aclk
+registers' mean, from which the port's budget counts (G010's layout: 42 ps, and +46.6 ps of slack at global
+route). The ECO's sizing alone took it to -22.2 ps in a trial session; buffering stopped at once with
+``RSZ-0074`` (``Failed to build tree from global routes for pin 'place3345/Y' and net 'net3344'``), on the
+routed database as it stood and again after a fresh global route in the same session. Held as it is
+(``set_dont_touch``), that net let sizing and buffering reach +15.0 ps in the trial.
+
+- E006 (commit 87b2f92): ``eco.sh`` runs a session that stops on ``RSZ-0074`` again, from the same database, with
+  the named net held; the session writes nothing when it stops, so the retry starts clean. The first func
+  session at SS then changed 30 cells and routed 46 nets again (with 18 of the 146 nets that cross the changed
+  cells), and read -33.8 ps once extracted, where it had repaired to the flow's 10 ps margin before routing:
+  new buffers on the long read paths route longer than their estimate. The final database read -30.7 ps.
+- E007 (commit e09f6aa): the top's ECO sessions repair to a 40 ps setup margin, with a second func session at
+  SS. After the first: +1.4 ps (43 cells, 67 nets); after the second: +13.3 ps at SS, hold +9.2 ps at FF in
+  func mode and +7.6 ps in shift mode, no router violation. One pin broke the slew limit at SS: the register
+  file's clock gate ``u_register_file.u_register_gate.u_icg/CLK``, 329.1 ps against 320 ps, at the end of a
+  165 um clock net from the aclk gate (``u_clock_reset.u_aclk_gate.u_icg``, ICGx2) that the tree leaves
+  unbuffered, since the tree joins an inner gate to its parent's output after it is built. It read 310.6 ps
+  after E006. Sized up to ICGx4 in a trial, the gate gives 256.4 ps there. Register clock pins read 40.4 ps at
+  TT at worst (``s_axi_rdata[24]``), against 60 ps.
+- E008 (commit 043050a): slew sizing is on for the top again, in a third func session at SS that reads the
+  second's routes.
