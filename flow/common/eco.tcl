@@ -170,12 +170,9 @@ proc stronger_master {master_name} {
       set name [$master getName]
       set other [drive_strength $name]
       if {$other eq "" || [lindex $other 0] ne $base || [lindex $other 1] ne $corner} continue
-      # A cell that the dont-use list names may still be sized within its own family: the list keeps
-      # repair from adding clock gates, not from sizing one that the design has (run E008: the aclk
-      # gate, ICGx2, left 322 ps on its 165 um output net, and no other cell could be found).
       set skip 0
       foreach pattern $dont_use_cells {
-        if {[string match $pattern $name] && ![string match $pattern $master_name]} {
+        if {[string match $pattern $name]} {
           set skip 1
         }
       }
