@@ -9,6 +9,13 @@ grid of supply bumps. These notes give what you need to place, feed and connect 
 registers and syndrome timing are in the Mantaro-AED interface guide. Measured figures come from the tile's
 sign-off run P012 and the top's run P015, each once, in a table that names its run.
 
+These notes describe release 1.0, whose top is P015's layout. The current flow's top (layout E008, sign-off run
+P022, not yet signed off) differs as follows, and the rest of these notes have not been measured on it: the die
+is 499.77 x 170.64 um, since the spine is 17.82 um high; the signal pins at the west and east ends spread over
+that spine, between the two rows of tiles; the bump rows stand at y = 21.33, 63.99, 106.65 and 149.31 um, on the
+same straps; the top's drop is 1.73% (12.1 mV) and its power 86.3 mW; its register clock slew is 40.3 ps and
+its clock skew 200.2 ps. ``make handoff`` ran whole on that layout (H002).
+
 Outline and pins
 ----------------
 

@@ -133,6 +133,19 @@ G018   3723908      aed_top   global     12        -23.4   --      +2.5   0 afte
 R016   3723908      aed_top   detailed   12        --      --      --     0         67     --          repair round 1
                               route and                                                                stopped on
                               repair                                                                   DRT-1231
+E006   87b2f92      aed_top   timing     12        -30.7   -122.0  --     0         0      1,985.5     first func session
+                              ECO                                                                      -56.4 to -33.8
+E007   e09f6aa      aed_top   timing     12        +13.3   0       +9.2   0         0      --          margin 40 ps, two
+                              ECO                                                                      func sessions; one
+                                                                                                       pin 329.1 ps slew
+E008   043050a      aed_top   timing     12        +34.9   0       +9.2   0         0      1,989.2     three func sessions;
+                              ECO                                                                      one pin 322.4 ps
+E009   fc52772      aed_top   timing     12        --      --      --     0         15     --          aclk gate sized up;
+                              ECO                                                                      router left 15
+P021   043050a      aed_tile  signoff    12        +25.8   0       +10.0  0         0      3,559.6     SIGNOFF PASS
+P022   043050a      aed_top   signoff    12        +34.3   0       +0.1   0         0      1,989.2     SIGNOFF OPEN
+                                                                                                       (one pin slew)
+                                                                                                       15,321 placed
 =====  ===========  ========  =========  ========  ======  ======  =====  ========  =====  ==========  =================
 
 Function runs of the sign-off command, at the top level:
@@ -176,7 +189,7 @@ G002 is at SS after repair and the incremental route of the moved nets; at FF it
 the flow's own at SS and FF on the extracted wires; P010's hold is shift mode at FF, and its DRC count is the
 sign-off deck's V6 spacing markers. G004 gives func-mode setup at SS and the worst hold over func and shift at FF
 from the mode reports after every repair session. S004 is in ``sizing.rst``, P012 in ``tile_signoff.rst``,
-M008 in ``tile_mutants_release.rst``, P013 to P015, G004, G005, R003, R004, E005 and F002 in ``top_n12.rst``, and P017 in
+M008 in ``tile_mutants_release.rst``, P013 to P015, G012 to G018, R015, R016, E006 to E009, P021 and P022, G004, G005, R003, R004, E005 and F002 in ``top_n12.rst``, and P017 in
 ``tile_signoff.rst``. R003's
 slack is from the mode reports after routing; E005's and later are the ECO's and sign-off's. The top's routing runs
 are recorded in ``top_routing.rst``, the top's whole sign-off (P010) in ``top_signoff.rst``, the tile's whole

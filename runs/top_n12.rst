@@ -531,3 +531,58 @@ routed database as it stood and again after a fresh global route in the same ses
   TT at worst (``s_axi_rdata[24]``), against 60 ps.
 - E008 (commit 043050a): slew sizing is on for the top again, in a third func session at SS that reads the
   second's routes.
+
+E008's figures: after the three func sessions at SS, +34.9 ps of setup at SS in func mode in the ECO's own
+extraction; the third session held ``net3344`` and ``net714`` after ``RSZ-0074`` and found no stronger cell
+for the aclk gate, since every clock gate is on the dont-use list, so the pin kept 322.4 ps. The final database
+reads hold +9.2 ps at FF in func mode and +7.6 ps in the ECO's shift session; flow mode's -5.7 ps lies on
+``scan_in[10]``, which func mode does not time (its exception) and shift mode times at 10 ns.
+
+- E009 (commit fc52772, in a clone): slew sizing may size a cell within its own family even if the dont-use
+  list names it. The third func session sized the aclk gate from ICGx2 to ICGx4, which frees that gate's nets
+  (``aclk`` and the trunk ``clock_branch_1_4_net``, whose rule doubles the spacing); with every other net held,
+  the router left 15 markers (M2, M4 and M6 spacing and shorts along those two nets) after 20 minutes, and the
+  ECO stopped (``the router left 15 violations``). The change is reverted (commit 054b435); the ECO does not
+  route clock nets well with their neighbours held.
+
+Sign-off and the project's checks on E008's layout
+--------------------------------------------------
+
+All on the build of E008 (route at commit 196f2ab, ECO at 043050a), in a clone beside the project, so that the
+lock check ran:
+
+- P021, the tile's whole run on the same build (its GDS streamed again from the same database, since the ECO
+  scripts changed): ``SIGNOFF PASS aed_tile: 28 passed``, the lock check included; setup +25.8 ps, hold
+  +10.0 ps, outline ratio 1.017.
+- P022, the top's whole run (``--record``; the pending rows as in this commit, but the slew row then named the
+  ICG fix as being judged)::
+
+      OPEN  electrical   11 of 13 items passed, 1330 s
+              fail slew/func/SS: 1 pins over; worst u_register_file.u_register_gate.u_icg/CLK 0.3224 ns (at most 0.32)
+              fail slew/shift/SS: 1 pins over; worst u_register_file.u_register_gate.u_icg/CLK 0.3224 ns (at most 0.32)
+      SIGNOFF OPEN aed_top (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+  Figures: setup +34.3 ps at SS in func mode (+137.3 ps TT, +189.3 ps FF), hold +9.2 ps at FF in func mode
+  and +0.06 ps at FF in shift mode, register clock slew 40.3 ps, clock skew 200.2 ps, IR drop 1.73%
+  (12.1 mV), power 86.3 mW, 15,321 placed cells, 309,304 um of wire. DRC, LVS, equivalence, gate-level
+  simulation, mutants, clocks, crossings, levels and goals pass. The clock-slew row of ``signoff/pending`` is
+  removed, since the check passes. The top's release bars were not run: the slew item keeps them open.
+- H002: ``make handoff`` whole on that build: GDS, LEF, Liberty at three corners, netlists, SPEF per corner
+  and SDC per mode of both levels, the model and vectors, ``SHA256SUMS``; ``check_handoff_lef: PASS, 4
+  checks`` on the top's LEF (outline 499.77 x 170.64 um).
+- C005, the project's own checks (``FLOW_THREADS=8 THREADS=4``): model tests, vector checks, plan points, flat
+  timing (F003), reset four-state simulation, scan shift of the final top (12 chains, 3,728 and 3,729
+  stages) and the targets check (SLVT 0%, hold buffers 2,092 and 7.69% of the cell area, channels 8.262 um),
+  each PASS. F003::
+
+      run        setup WNS setup TNS  failing  hold WNS  hold TNS  failing unannotated  seconds
+      func_ss         34.2       0.0        0      27.8       0.0        0           0      217
+      shift_ss       465.9       0.0        0      29.1       0.0        0           0      155
+      func_ff        189.2       0.0        0       8.6       0.0        0           0      226
+      shift_ff       468.3       0.0        0       8.6       0.0        0           0      159
+      FLAT TIMING PASS
+
+The routed picture (``doc/images/aed_top_routed.png``) is E008's final database. Open: the one pin's slew. Its
+fix belongs in the tree stage (a buffer ahead of an inner clock gate that stands far from its parent, or the
+inner gate placed near its parent), and it changes the tree, so route, ECO and sign-off follow; not done in
+this session.

@@ -8,30 +8,32 @@ are in `doc/interface.rst`.
 
 ![aed_top routed: twelve tiles around the spine](doc/images/aed_top_routed.png)
 
-*`aed_top` routed and filled at N = 12 (run P015), with the tiles in R0 below the spine and MX above it.*
+*`aed_top` routed and filled at N = 12 (layout E008, sign-off run P022), with the tiles in R0 below the spine and MX above it.*
 
-Targets of the specification against measured results, each with the run that measured it (`runs/runs.rst`):
+Targets of the specification against measured results, each with the run that measured it (`runs/runs.rst`). The
+top's figures come from the current flow's layout (E008: sign-off P022, flat timing F003, own checks C005), and
+release 1.0's top (P015) is in `runs/release_1_0.rst`:
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 943 ps at SS with OCV, 30 ps setup uncertainty | tile +25.8 ps; top +11.1 ps; flat +11.1 ps | P018, P015, F002 | met |
-| Hold at FF, 8 ps uncertainty | tile +10.0 ps; top +9.9 ps in func and shift mode; flat +9.6 ps | P018, P015, F002 | met |
-| Slew at most 0.32 ns at SS | tile met; top 0.507 ns on 50 pins of 13 nets | P018, P015 | **open** |
-| Clock slew at most 60 ps at TT | tile met; top 63.3 ps on two aclk clock pins | P018, P015 | **open** |
-| DRC, LVS, IR, mutants, coverage, release bars | tile: release bars pass; top: whole run passes all but the two rows above | P019, P015, P020 | tile met, top open |
-| AXI4-Lite clock 1,886 ps, divided from clk | timed as a generated clock; its paths meet setup and hold in func mode | P015 | met |
-| Scan shift at 100 MHz | setup +6.63 ns (tile), +4.66 ns (top), rst_n recovery +464.4 ps (top); all 12 top chains (3,728 and 3,729 stages) shift in the final netlists | P012, P015 | met |
-| Port budgets (425, 470, 755 ps) | in the SDC; met at both levels | P012, P015 | met |
+| Core clock 943 ps at SS with OCV, 30 ps setup uncertainty | tile +25.8 ps; top +34.3 ps; flat +34.2 ps | P018, P022, F003 | met |
+| Hold at FF, 8 ps uncertainty | tile +10.0 ps; top +9.2 ps in func mode and +0.06 ps in shift mode; flat +8.6 ps | P018, P022, F003 | met |
+| Slew at most 0.32 ns at SS | tile met; top 0.322 ns on one pin, the register file's clock gate (release 1.0: 0.507 ns on 50 pins) | P018, P022 | **open** |
+| Clock slew at most 60 ps at TT | tile met; top 40.3 ps (release 1.0: 63.3 ps) | P018, P022 | met |
+| DRC, LVS, IR, mutants, coverage, release bars | tile: whole run and release bars pass; top: whole run passes all but the slew row; its release bars not run | P021, P019, P022 | tile met, top open |
+| AXI4-Lite clock 1,886 ps, divided from clk | timed as a generated clock; its paths meet setup and hold in func mode | P022 | met |
+| Scan shift at 100 MHz | setup +6.63 ns (tile); top shift mode +465.9 ps at worst (rst_n recovery); all 12 top chains (3,728 and 3,729 stages) shift in the final netlists | P012, P022, C005 | met |
+| Port budgets (425, 470, 755 ps) | in the SDC; met at both levels | P012, P022 | met |
 | Tile utilization 62% | 62.34% routed, die 1.017 times the cell area at 62% (limit 1.03) | P012, P018 | met |
-| Channels at most 10 um | 8.262 um, no cell in a channel | P015, `make check-targets-aed_top` | met |
-| Routing layers: tile M1-M5, top M1-M7 | both pass the routing check | P012, P015 | met |
-| Static IR drop 3% (0.5% tile, 2.5% top) | tile 0.27% from its pins; top 1.83% from bumps at most 43.2 um apart; 2.10% in all | P012, P015 | met |
-| SLVT at most 28% of cells | 0% at both levels | P012, P015 | met |
-| Hold buffers under 8% of cell area | tile 1.87%; top 6.54% | P012, P015 | met |
-| Latency at most 3456/N + 12 = 300 cycles, the same every decode | 298 in every run of the top-level bench | B002, P015 | met |
-| Decode interval 3456/N + 8 = 296 cycles | 296 | B002, P015 | met |
+| Channels at most 10 um | 8.262 um, no cell in a channel | C005 (`make check-targets-aed_top`) | met |
+| Routing layers: tile M1-M5, top M1-M7 | both pass the routing check | P012, P022 | met |
+| Static IR drop 3% (0.5% tile, 2.5% top) | tile 0.27% from its pins; top 1.73% from bumps at most 43.2 um apart; 2.00% in all | P012, P022 | met |
+| SLVT at most 28% of cells | 0% at both levels | P012, C005 | met |
+| Hold buffers under 8% of cell area | tile 1.87%; top 7.69% (2,092 buffers) | P012, C005 | met |
+| Latency at most 3456/N + 12 = 300 cycles, the same every decode | 298 in every run of the top-level bench | B002, P022 | met |
+| Decode interval 3456/N + 8 = 296 cycles | 296 | B002, P022 | met |
 | Register fanout at most 24 sink pins in a tile | 24 (23 data pins and one scan input) | P012, `make check-targets-aed_tile` | met |
-| Size: tile about 25,000 cells, top 16,000; about 316,000 in all | tile 23,025 synthesised, 24,345 placed; top 14,641 placed; 306,781 placed in all, taps not counted | S004, P012, P015 | estimate |
+| Size: tile about 25,000 cells, top 16,000; about 316,000 in all | tile 23,025 synthesised, 24,345 placed; top 14,533 placed (sign-off's 15,321 less 788 taps); 306,673 placed in all, taps not counted | S004, P012, P022 | estimate |
 
 The locked limits plan 50,000 cells for the tile and 32,000 for the top, twice the specification's estimates, so
 the sign-off's size check allows more than the specification expects; the project compares its cell counts
@@ -69,44 +71,52 @@ and the top is not.
 - `make handoff` has not run whole, since it needs a final top from the same build; the top's hand-off LEF,
   Liberty and SDC by mode were written from P015 in a scratch folder and the LEF passed its check (H001).
 
-## After release 1.0: the top's route
+## After release 1.0: a routed top from the current flow
 
-Work since release 1.0 (commits d8a2984 to the present; records in `runs/top_n12.rst`):
+Work since release 1.0 (commits d8a2984 to the present; records in `runs/top_n12.rst`). **The design is still
+not signed off**: the top's whole sign-off now ends in SIGNOFF OPEN on one pin's slew alone.
 
-- The M2-to-M7 via stacks of the top's grid are two cuts wide instead of seven (G010). R005's shorts sat on the
-  stacks' 0.50 um pads, which closed 14 M3 tracks at every rail under each M7 strap; the pads are now 0.11 um.
-  `make grid-drc` passes on the new grid. At global route: setup +5.4 ps at SS, hold +0.9 ps at FF, no
-  overflow after 16 extra passes (G006: -3.0 ps, +9.4 ps, 31 passes).
-- Detailed route of that layout (R006, R007, 12 threads): 57 markers after the 10th iteration, in 55 to 59
-  minutes (R005: 691 at the 10th, 26 at the 32nd after 3 h 26 min). Only 8 of the 57 touch a supply net; 35 lie
-  at the strap pair beside `u_tile_2`'s pin edge (x = 109.4 to 111.2 um, y = 77.5 to 79.1 um). The router's
-  next iteration, of its "guides tiles" kind, took 58 minutes for 8 markers, so the flow's top route now ends
-  after its 10th iteration and a repair stage follows (`flow/common/route_repair.sh`).
-- Repair of those markers: freeing the wires around them (R008) and moving the cells beside them (R009) were
-  stopped without result; running the router again on the routed database cleared them to 31 in one session
-  (R010), whose next iteration was again of the slow kind. The flow repairs in rounds of that session, each
-  ending after the router's 3rd iteration, while the markers fall. On R007's route (R012) its first round left 31 markers and its second the same 31, all
-  but one at the strap pairs near x = 89 and 110 um beside the lower tiles' pin edge, on nets that enter
-  `u_tile_2`'s pins; so no routed top came from the current flow.
-- Single-cut stacks (G011, outside the flow) routed to 45 markers after the 10th iteration (R013), 40 of them
-  at the same place: the strap pair at x = 109.7 to 111.3 um stands over the middle of `u_tile_2`'s run of
-  `column_syndrome` pins (x = 107.5 to 113.7 um, one pin every 0.34 to 0.38 um). Next: stagger those pins along
-  the tile's edge, or leave the stacks out of the spine's edge rows over such runs.
-- One call of `make signoff` from a clean clone of e1de934 (A002) built the tile, signed it off again (27
-  passed, the lock check included) and passed its release bars (28 passed); its top reproduced G010 to global
-  route byte for byte, and the run was stopped in the top's detailed route, which would have met the same slow
-  iteration.
-- The flow's thread count is now `FLOW_THREADS` (default 8), apart from the checks' `THREADS`, so that a check
-  called with any `THREADS` no longer places the levels again.
+- The M2-to-M7 via stacks of the top's grid are two cuts wide instead of seven (G010), and `make grid-drc`
+  passes on that grid. Its detailed routes (R006, R007, R013) and their repair rounds (R012) kept 31 to 57
+  markers at two strap pairs in the spine's west part, beside `u_tile_2`'s pin edge.
+- Cause: the spine's wiring. Routed, the spine carried up to 348 wires across one cut (x = 97 um, R007), where
+  it had been sized for 350, and global route needed 16 extra passes to clear overflow. The spine is now sized
+  for 400 crossing wires: 17.82 um instead of 15.66 um, a die of 499.77 x 170.64 um (+1.3%), with the bump array
+  regenerated (rows 42.66 um apart). Global route then cleared overflow in 7 extra passes (G017), and the
+  detailed route reached no marker after its 9th iteration, in 50 minutes on 7 threads (R015). `make signoff`
+  routes the top on 7 threads, as R015 did.
+- Taking the grid's stacks out of the tiles' pin exits (G012 to G016, G018 and its route R016) did not help
+  and is kept outside the flow (`flow/aed_top/pin_exits.tcl`). In the grid stage it changed the placement
+  enough for the tree builder to clone the register file's clock gate while the flow held that gate's clock pin
+  off; the tree stage now stops on a clock gate without a clock.
+- Timing ECO (E006 to E008): R015's route read -56.4 ps of setup at SS on the AXI read paths (`s_axi_araddr` to
+  `s_axi_rdata`). A session that stops on `RSZ-0074` (no buffer tree from a net's global route) now runs again
+  with that net held; the top's sessions repair to a 40 ps margin, since the first session's rerouted nets came
+  out 45 to 50 ps below its estimate; and three func sessions at SS follow the shift session. The routed top then
+  reads +34.3 ps of setup at SS and +9.2 ps of hold at FF in func mode (+0.06 ps in shift mode), with no router
+  violation.
+- The top's whole sign-off on that layout (P022, commit 043050a with the pending rows of this commit): **SIGNOFF
+  OPEN**, 28 passed (DRC, LVS, IR 1.73%, slack, clocks with 40.3 ps of register clock slew, mutants, gate-level
+  simulation, levels and goals among them), open: electrical, one pin at 0.322 ns against 0.32 ns at SS (the
+  register file's clock gate, at the end of an unbuffered 165 um clock net from the aclk gate). The clock-slew
+  item of release 1.0 is closed; the slew item stands with that one pin. Sizing the aclk gate up in the ECO
+  (E009) fixed the slew but left 15 router violations on the clock nets it freed, so it was reverted.
+- The tile's whole sign-off in the same build (P021, its GDS streamed again from the same database): SIGNOFF
+  PASS, 28 passed, the lock check included. `make handoff` ran whole on that build (H002), and its LEF check
+  passed. The project's own checks on it pass (C005): flat timing in func and shift at SS and FF (F003: setup
+  +34.2 ps, hold +8.6 ps), the four-state reset simulation, the scan shift simulation of the final netlists
+  (12 chains), the targets check (hold buffers 7.69% of cell area, under 8%), the model tests, the vector checks
+  and the plan's points.
 
-So the top still has no routed layout from the current flow, and the release's top stays P015's. Open: a top
-route with no marker, then the timing ECO, the final database, the top's whole sign-off and release bars, the
-pending slew and clock-slew items judged on those routed wires, `make handoff` whole, and one `make signoff`
-that reaches the end.
+Open: the one pin's slew (a buffer ahead of an inner clock gate that stands far from its parent, in the tree
+stage, then route, ECO and sign-off again), the top's release bars, and one `make signoff` from a clean checkout
+with the taller spine.
 
-The figures below come from the runs in `runs/runs.rst`, whose table names the commit of each run: the tile's
-from A001 (commit fc64564) and P012, the top's from P015 (commit 19af6dd). The layouts were built with
-`THREADS=8`, the top's routes with `ROUTE_THREADS=12`, as `make signoff` does by default. The tile's placement
+The figures come from the runs in `runs/runs.rst`, whose table names the commit of each run: the tile's from
+A001 (commit fc64564), P012 and P021, the top's from P022 (layout E008: the route at commit 196f2ab, the ECO at
+043050a; later commits change records, documents and the pending rows, and revert E009's flow change). The
+layouts were built with `FLOW_THREADS=8`, the top's global and detailed route and ECO with `ROUTE_THREADS=7`, as
+`make signoff` now does by default. The tile's placement
 with cells coloured by unit is `doc/images/aed_tile_units.png` (P012, `make picture-units-aed_tile`).
 
 CI (`make ci`, `.ci/run`, empty `HOME`) runs the sign-off bench, coverage and the mutants side by side. A dry
@@ -134,9 +144,12 @@ Known weaknesses of the verification:
   are optimistic against flat timing by up to 50.9 ps of setup and 21.7 ps of hold (L001). Writing them without
   the output load or without derates left them byte for byte the same.
 - `make signoff` ran in one call from a clean checkout twice (A001, A002) and reached the end neither time: the
-  top's detailed route did not converge (A001) or would have met the same slow iteration (A002), so the top's
-  sign-off, release bars and own checks in those calls did not run, and `make handoff` has not run whole at
-  N = 12.
+  top's detailed route did not converge (A001) or would have met the same slow iteration (A002). The top's
+  figures now come from a build assembled stage by stage in a clone (E008, P022), not from one call; `make
+  handoff` ran whole on that build (H002).
+- The top's ECO stops on `RSZ-0074` for some nets and is run again with them held (`net3344`, `net714`); why
+  the resizer finds no buffer tree in their global routes was not traced.
+- Shift-mode hold at FF on the top is +0.06 ps at sign-off (P022): met, with no margin.
 - The route repair's rounds have not been seen to reach zero markers (R012), and a round's first check reads
   more markers than the route reported on the same database (385 against 57, R010); the cause was not traced.
 - The top's release bars (P020) ran on an assembled build, P015's final top with P012's tile build, not on a
@@ -190,7 +203,7 @@ inputs changes.
 
 The flow's thread count is `FLOW_THREADS` (default 8), which placement stamps, since runs repeat exactly only
 at a fixed count; `ROUTE_THREADS` sets global and detailed routing's (default `FLOW_THREADS`; the recorded top
-routes used 12, as `make signoff` does). `THREADS=N` sets the checks' and sign-off runs' count, so a check called
+route used 7, as `make signoff` does). `THREADS=N` sets the checks' and sign-off runs' count, so a check called
 with any `THREADS` reads the layouts as they are.
 
 ## Layout of the repository
