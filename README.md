@@ -127,7 +127,9 @@ coverage and mutants together 410 s (408 to 410 s each), the flow and early sign
 runs went side by side (fc64564), and 1,650 s on 9d38f22 (`FLOW_THREADS` in place; the bench 800 s, coverage
 634 s and mutants 1,005 s side by side, beside two detailed routes of 12 threads). On 1bb7d64 with `.ci/run`'s
 default `THREADS=8`, while a placement of 8 threads shared the machine for part of it, CI passed in 1,059 s
-(bench, coverage and mutants 515 s together). `make ci` prints the time of every step.
+(bench, coverage and mutants 515 s together). On 7ae8a8c with `THREADS=3` beside the top's sign-off it passed
+in 1,431 s, and on 2fef69f (the commit before this README's last edit) with the default `THREADS=8` on an idle
+machine in 918 s, both with an empty `HOME`. `make ci` prints the time of every step.
 
 Known weaknesses of the verification:
 
