@@ -10,6 +10,8 @@ set tap_tolerance 6.0
 set delay_buffer BUFx4_ASAP7_75t_L
 set delay_step 18.0
 set leaf_span 60
+# longest wire from a clock gate to a gate that it clocks, before the tree stage buffers it (um)
+set gate_feed_length 60
 
 # timing repair
 set setup_margin 10

@@ -155,7 +155,33 @@ foreach iterm $clock_gates {
 }
 clock_tree_synthesis -clk_nets [concat $register_nets $gated_nets] -buf_list $clock_buffers \
   -root_buf $clock_root_buffer -sink_clustering_enable -no_insertion_delay
+# An inner gate that stands farther than gate_feed_length from its parent is fed by a chain of clock
+# buffers that starts at the parent's output, one buffer for each span of that length. Joined by a
+# plain wire, the register file's gate stood 165 um from the aclk gate, an ICGx2, and its clock pin
+# read 0.322 ns of slew at SS against the specification's 0.32 ns (run P022).
+set feed_count 0
 foreach {iterm net} $inner_gates {
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+    }
+  }
+  if {$driver eq ""} {
+    error "inner clock gate [[$iterm getInst] getName]: its parent's net [$net getName] has no driver"
+  }
+  lassign [centre_of $driver] x0 y0
+  lassign [centre_of $iterm] x1 y1
+  set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set stages [expr {$distance > $gate_feed_length ? int(ceil($distance / $gate_feed_length)) : 0}]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set x [expr {$x0 + ($x1 - $x0) * $stage / $stages}]
+    set y [expr {$y0 + ($y1 - $y0) * $stage / $stages}]
+    set net [add_buffer clock_gate_feed_$feed_count $clock_root_buffer $x $y $net]
+    incr feed_count
+  }
+  puts "inner gate [[$iterm getInst] getName]: [format %.1f $distance] um from its parent,\
+    $stages feed buffers"
   $iterm connect $net
 }
 # The builder may clone a gate to share its loads (clone_N_<gate>). A clone of an inner gate is
