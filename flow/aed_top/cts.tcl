@@ -458,6 +458,46 @@ dict for {root mean} [group_means $groups] {
 }
 puts "clock delay buffers: $delay_count"
 
+# balance the gated branches again on global routes
+# The branches below a gate are balanced above on estimated wires. Clock wires of some length come out
+# slower on global routes than in that estimate: the feed chain of the register file's gate (three
+# 55 um wires) took 112.6 ps on global routes against 88.9 ps estimated (run G019), and the aclk
+# gate's other branch, whose registers capture s_axi_rdata, then came 29 ps before the register
+# file's, which cost the AXI read paths as much setup. So the tree is routed globally once, and each
+# branch of a gate that comes before the gate's latest branch by half a delay buffer or more gets
+# as many delay buffers as the difference holds, rounded. The routes are then cleared, so that the
+# stages after the tree start without them.
+detailed_placement
+set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
+global_route -allow_congestion
+estimate_parasitics -global_routing
+set_propagated_clock [all_clocks]
+set groups [register_groups gate]
+set means [group_means $groups]
+foreach gate $first_gates {
+  set roots {}
+  dict for {root mean} $means {
+    if {[dict get $::gate_of $root] eq $gate} {
+      lappend roots $root $mean
+    }
+  }
+  if {[llength $roots] < 4} continue
+  set latest [tcl::mathfunc::max {*}[dict values $roots]]
+  dict for {root mean} $roots {
+    set count [expr {int(floor(($latest - $mean) / $delay_step + 0.5))}]
+    puts "gated branch $root on global routes: [llength [dict get $groups $root]] registers,\
+      mean [format %.1f $mean] ps, [format %.1f [expr {$latest - $mean}]] ps before the latest,\
+      $count delay buffers"
+    for {set index 0} {$index < $count} {incr index} {
+      delay_root $root clock_gate_delay
+    }
+  }
+}
+foreach net [$block getNets] {
+  $net clearGuides
+}
+puts "clock delay buffers with those on global routes: $delay_count"
+
 # legalize
 detailed_placement
 check_placement -verbose
