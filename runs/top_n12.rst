@@ -586,3 +586,46 @@ The routed picture (``doc/images/aed_top_routed.png``) is E008's final database.
 fix belongs in the tree stage (a buffer ahead of an inner clock gate that stands far from its parent, or the
 inner gate placed near its parent), and it changes the tree, so route, ECO and sign-off follow; not done in
 this session.
+
+The register file's clock gate on a feed chain (G019, G020)
+-----------------------------------------------------------
+
+Cause of P022's one slew miss: the tree stage keeps an inner clock gate (one clocked by another gate) out of
+its parent's tree and joins it to the parent's output after the builder has run, so that its branch can be
+balanced against its siblings. The register file's gate ``u_register_file.u_register_gate.u_icg`` stands at
+x = 225.5 um and the aclk gate ``u_clock_reset.u_aclk_gate.u_icg`` (ICGx2) at x = 60.0 um, so the aclk net
+ran 166.6 um unbuffered to the inner gate's clock pin. On E008's layout that net read 224.6 ps of slew at the
+aclk gate's output and 279.3 ps at the inner gate's clock pin at global route, and 0.322 ns routed.
+
+- G019 (commit 814a412, branch ``exp/gate-feed``): the tree stage feeds an inner gate that stands farther than
+  ``gate_feed_length`` (60 um) from its parent through a chain of clock buffers from the parent's output, one
+  for each span of that length: three BUFx12f at x = 60.2, 115.5 and 170.7 um. The tree stage's log::
+
+      inner gate u_register_file.u_register_gate.u_icg: 166.6 um from its parent, 3 feed buffers
+
+  At global route the inner gate's clock pin read 38.6 ps of slew at SS (279.3 ps in G017), the aclk gate's
+  output 24.2 ps. But setup at SS fell to -63.2 ps (TNS -704.0 ps, 24 endpoints, all ``s_axi_araddr`` to
+  ``s_axi_rdata``), against -30.6 ps in G017: the tree stage had balanced the aclk gate's two branches on
+  estimated wires (means 607.5 ps for the 43 registers of the direct branch, 615.7 ps for the 88 behind the
+  feed chain), and on global routes the chain took 112.6 ps from its first input to its last output against
+  88.9 ps estimated. The ``s_axi_rdata`` registers, on the direct branch, then came 29 ps before the register
+  file's (means 644.0 and 673.3 ps), and the read paths' budget counts from the aclk registers' mean. The chain's
+  wires run on M4 on the global routes (45 to 55 um each), where the estimate takes M5 for every clock wire.
+  Its detailed route was stopped in its first iteration, for G020.
+- G020 (commit c188d83, branch ``exp/gate-feed-gr``): after the tree, the stage routes the design globally once
+  (``global_route -allow_congestion``, 32 s), reads the means of the branches below each gate on those routes,
+  gives each branch that comes before the gate's latest by half a delay buffer or more as many delay buffers
+  as its lead holds (rounded), and clears the routes (``clearGuides`` on every net), so that the stages after
+  the tree start as before::
+
+      gated branch clkbuf_0_aclk/A on global routes: 43 registers, mean 650.3 ps, 32.3 ps before the latest, 2 delay buffers
+      gated branch clock_gate_feed_0/A on global routes: 88 registers, mean 682.6 ps, 0.0 ps before the latest, 0 delay buffers
+
+  Global route then reads +0.2 ps of setup at SS in func mode (0 failing), +3.8 ps of hold at FF, +463.5 ps
+  of setup in shift mode, with overflow cleared after 9 extra passes (G017: 7), 15,429 cells with taps
+  (G017: 15,287) and 339,556 um of wire. The inner gate's clock pin reads 38.6 ps of slew, the means of the
+  two branches 696.1 ps (``s_axi_rdata``) and 673.8 ps (the register file and the other aclk registers). The
+  tree stage's own report after repair reads -115.9 ps at SS on estimated wires: the estimate no longer
+  sees the chain's delay as the routes do.
+- Hold buffers at global route: 2,162, 7.89% of the cell area (G017: 2,089 and 7.68%), against the
+  specification's 8%.
