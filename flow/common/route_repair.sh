@@ -20,15 +20,31 @@ count_markers() { grep -c "^violation type" "$1" || true; }
 before=$(count_markers "$report")
 rm -f "$BUILD_DIR"/6_route_round*.odb
 mkdir -p "$BUILD_DIR/logs"
+# In a session on a routed database the router can stop with DRT-1231 (a pin without an access
+# point) on a net that no marker touches (runs R016 and R017: a scan flop's SE pin). The round then
+# runs again from the same database with the wires of that pin's net freed, up to five pins a round.
 for round in $(seq 1 "$rounds"); do
   label=6_route_repair_round$round
-  echo "route repair: round $round from $source.odb, $before markers"
-  if SOURCE=$source KEEP_AS=6_route_round$round LABEL=$label CONTINUE=1 REPORT=$report \
-      ROUTE_END_ITERATION=$round_end "$openroad" -no_init -no_splash -exit flow/common/route_repair.tcl 2>&1 \
-      | tee "$BUILD_DIR/logs/$label.log"; then
-    rm -f "$BUILD_DIR"/6_route_round*.odb
-    exit 0
-  fi
+  free_pins=""
+  for attempt in 1 2 3 4 5 6; do
+    echo "route repair: round $round from $source.odb, $before markers${free_pins:+, freeing the nets of$free_pins}"
+    if SOURCE=$source KEEP_AS=6_route_round$round LABEL=$label CONTINUE=1 REPORT=$report \
+        FREE_PINS="$free_pins" ROUTE_END_ITERATION=$round_end "$openroad" -no_init -no_splash -exit \
+        flow/common/route_repair.tcl 2>&1 | tee "$BUILD_DIR/logs/$label.log"; then
+      rm -f "$BUILD_DIR"/6_route_round*.odb
+      exit 0
+    fi
+    pin=$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$BUILD_DIR/logs/$label.log" | tail -n 1)
+    if [ -f "$BUILD_DIR/6_route_round$round.odb" ] || [ -z "$pin" ] || [ "$attempt" -eq 6 ]; then
+      break
+    fi
+    case " $free_pins " in
+      *" $pin "*) echo "route repair: DRT-1231 again on $pin, whose net was freed"; exit 1 ;;
+    esac
+    cp "$BUILD_DIR/logs/$label.log" "$BUILD_DIR/logs/${label}_attempt$attempt.log"
+    echo "route repair: no access point for $pin (DRT-1231); round $round runs again with its net freed"
+    free_pins="$free_pins $pin"
+  done
   if [ ! -f "$BUILD_DIR/6_route_round$round.odb" ]; then
     echo "route repair: round $round kept no database"
     exit 1

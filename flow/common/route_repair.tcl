@@ -207,6 +207,28 @@ foreach net [$block getNets] {
     dict set freed $name 1
   }
 }
+# FREE_PINS names pins, as DRT-1231 prints them, that the router found without an access point in an
+# earlier attempt of this round: the wires of their nets are freed as well, in every mode.
+if {[info exists ::env(FREE_PINS)]} {
+  foreach pin [split [string trim $::env(FREE_PINS)]] {
+    if {$pin eq ""} continue
+    set slash [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$slash < 0 || $inst eq "NULL"} {
+      error "route repair: FREE_PINS names $pin, which is not an instance's pin"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [supply_net [[$iterm getNet] getName]]} {
+      error "route repair: FREE_PINS names $pin, which has no signal net"
+    }
+    dict set freed [[$iterm getNet] getName] 1
+    puts "route repair: net [[$iterm getNet] getName] freed, since its pin $pin had no access point"
+  }
+}
 foreach name [dict keys $freed] {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
