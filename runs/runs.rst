@@ -153,6 +153,10 @@ G019   814a412      aed_top   global     12        -63.2   -704.0  +4.5   0 afte
 G020   c188d83      aed_top   global     12        +0.2    0       +3.8   0 after   --     1,998.0     branches balanced
                               route                                       9 extra                      on a global route;
                                                                           passes                       15,429 cells
+R017   c188d83      aed_top   detailed   12        --      --      --     0         2      --          2 markers at the
+                              route and                                                                west end's stack
+                              repair                                                                   column; repair
+                                                                                                       round 1 left 11
 =====  ===========  ========  =========  ========  ======  ======  =====  ========  =====  ==========  =================
 
 Function runs of the sign-off command, at the top level:
@@ -196,7 +200,7 @@ G002 is at SS after repair and the incremental route of the moved nets; at FF it
 the flow's own at SS and FF on the extracted wires; P010's hold is shift mode at FF, and its DRC count is the
 sign-off deck's V6 spacing markers. G004 gives func-mode setup at SS and the worst hold over func and shift at FF
 from the mode reports after every repair session. S004 is in ``sizing.rst``, P012 in ``tile_signoff.rst``,
-M008 in ``tile_mutants_release.rst``, P013 to P015, G012 to G018, R015, R016, E006 to E009, P021, P022, G019 and G020, G004, G005, R003, R004, E005 and F002 in ``top_n12.rst``, and P017 in
+M008 in ``tile_mutants_release.rst``, P013 to P015, G012 to G018, R015, R016, E006 to E009, P021, P022, G019, G020 and R017, G004, G005, R003, R004, E005 and F002 in ``top_n12.rst``, and P017 in
 ``tile_signoff.rst``. R003's
 slack is from the mode reports after routing; E005's and later are the ECO's and sign-off's. The top's routing runs
 are recorded in ``top_routing.rst``, the top's whole sign-off (P010) in ``top_signoff.rst``, the tile's whole

@@ -629,3 +629,34 @@ aclk gate's output and 279.3 ps at the inner gate's clock pin at global route, a
   sees the chain's delay as the routes do.
 - Hold buffers at global route: 2,162, 7.89% of the cell area (G017: 2,089 and 7.68%), against the
   specification's 8%.
+
+Detailed route of G020 and the route repair on it (R017)
+---------------------------------------------------------
+
+R017 is G020's detailed route (commit c188d83, 7 threads). Markers after each iteration::
+
+    iteration   0      1      2      3     4     5     6     7     8     9     10
+    R017        13940  3467   2445   472   191   143   93    60    58    53    2
+
+The route ends after its 10th iteration, and the 2 markers it left stand at the same place: an M3 short
+between VDD and ``net6026`` and an M5 spacing marker between VDD and ``net4261``, both at x = 2.75 to 3.30 um,
+y = 81.8 to 82.4 um, in the column of M2-to-M7 via stacks under the first M7 strap pair of the spine's west end.
+The nets there are those of shift-mode hold buffers (``hold4716``, ``hold6028``, ``hold4765``, ``hold4263``)
+that hold repair placed at the west end, beside the input ports, and their wires cross the stack column on
+M3 to M5.
+
+The route repair's first round (the script of commit bc836d1) stopped twice on ``DRT-1231``, a pin without an
+access point, on nets that no marker touches: ``column_syndrome[90]$_DFF_P_/SE`` (``net619``), then
+``column_syndrome[22]$_DFF_P_/SE`` (``net637``), both scan flops' SE pins, as in R016. With both nets freed the
+round ran through, and left 11 markers: the 2 above and 9 M2 and M3 spacing markers on nets of the tree's
+delay and branch buffers (``clock_gate_delay``, ``clock_branch`` and ``clock_delay``) at x = 60, 239 and 291 um.
+That is more than it started with, so the script stopped and the route was not used. A session that freed the
+markers' nets and the wires in a window round them was cut off when its machine stopped, with no result.
+
+Cause read from the layout: cells at the spine's end beside the grid's stack column. Every port enters the
+spine at one of its two ends, and the input buffers, the ports' hold buffers and the scan-enable buffers crowd
+there; a wire from a port to a cell past the column crosses the stacks' landing pads on M3 to M6. The fix in
+the flow (commit dd91f3f) puts placement blockages over the strap pairs within one strap pitch (10.8 um) of
+each end of the spine, before global placement, with ``block_via_stacks`` as in G007, which blocked every
+stack of the spine and broke timing; the rest of the spine's stacks keep their cells. It is judged on the
+routes of the one-call run B001.
