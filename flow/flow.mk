@@ -162,7 +162,7 @@ $(FLOW_BUILD)/$1/3_pdn.odb: $(FLOW_BUILD)/$1/stamps/pdn $(FLOW_BUILD)/$1/2_floor
 # placement
 $(FLOW_BUILD)/$1/stamps/place: flow-force
 	@$(STAMP) $$@ "threads=$(FLOW_THREADS)" $(FLOW_COMMON) $(sdc_$1) flow/$1/settings.tcl \
-	  flow/$1/place.tcl flow/common/timing.tcl
+	  flow/$1/place.tcl $(wildcard flow/$1/stack_blockages.tcl) flow/common/timing.tcl
 
 $(FLOW_BUILD)/$1/4_place.odb: $(FLOW_BUILD)/$1/stamps/place $(FLOW_BUILD)/$1/3_pdn.odb
 	@echo "placing $1"

@@ -16,6 +16,21 @@ set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 # drop synthesis buffers
 remove_buffers
 
+# Keep cells off the grid's via stacks at the spine's two ends. Every port enters the spine at an
+# end, and its input buffer, its hold buffers and the scan-enable buffers crowd there. Run R017's
+# route ended with two markers (an M3 short and an M5 spacing to VDD) at the west end's stack
+# column, between the wires of shift-mode hold buffers placed beside it. One strap pitch at each end
+# is blocked, as block_via_stacks does for a strap pair (one placement blockage a row, widened by
+# 0.2 um); the stacks in the rest of the spine keep their cells, since blocking all of them broke
+# timing (runs G007 to G009).
+source $flow_dir/aed_top/stack_blockages.tcl
+set stack_block [ord::get_db_block]
+set stack_dbu [$stack_block getDbUnitsPerMicron]
+set die_width_um [expr {double([[$stack_block getDieArea] xMax]) / $stack_dbu}]
+set end_range [dict get $m7_strap pitch]
+block_via_stacks $stack_dbu 0 $end_range
+block_via_stacks $stack_dbu [expr {$die_width_um - $end_range}] 1e9
+
 # place globally
 global_placement -timing_driven -routability_driven -density $place_density
 

@@ -1,4 +1,4 @@
-# Placement blockages at the grid's M2-to-M7 via stacks in the top's spine (not in the flow)
+# Placement blockages at the grid's M2-to-M7 via stacks in the top's spine
 #
 # Each M7 strap pair is joined to every M2 rail of the spine by a stack of vias whose landing pads fill M3 to M6
 # under the strap. With cells beside them, detailed routing left M3 shorts to VDD and VSS at those stacks (runs
@@ -6,9 +6,11 @@
 # side, one row at a time, and leaves out the rows where a tap cell stands in the column, since a tap inside a
 # blockage fails the placement check.
 #
-# Three tries used it, and none is in the flow (runs/top_n12.rst): G007 called it in place.tcl before global
-# placement, G008 in cts.tcl after reading the placement, followed by detailed_placement and check_placement,
-# and G009 as G008 with the range 60 to 160 um. G007 broke timing at the tree, G008 and G009 at global route.
+# Three tries blocked every stack of the spine, and none of them is in the flow (runs/top_n12.rst): G007 called
+# it in place.tcl before global placement, G008 in cts.tcl after reading the placement, followed by
+# detailed_placement and check_placement, and G009 as G008 with the range 60 to 160 um. G007 broke timing at
+# the tree, G008 and G009 at global route. The flow's placement (place.tcl) calls it for the strap pairs
+# within one strap pitch of each end of the spine only, where the ports enter (run R017).
 # Usage: source this file, then block_via_stacks DBU_PER_MICRON [X_MIN_UM X_MAX_UM]; the optional range
 # limits the blockages to the strap pairs that lie in it.
 
