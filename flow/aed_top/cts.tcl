@@ -155,6 +155,21 @@ foreach iterm $clock_gates {
 }
 clock_tree_synthesis -clk_nets [concat $register_nets $gated_nets] -buf_list $clock_buffers \
   -root_buf $clock_root_buffer -sink_clustering_enable -no_insertion_delay
+# The builder may clone a gate to share its loads (clone_N_<gate>). A clone of an inner gate is made
+# while the gate's clock pin is off, so it comes without a clock (runs G013 and B001). It takes the
+# same parent as the gate it was cloned from, and is fed as that gate is below.
+set clone_count 0
+foreach {iterm net} $inner_gates {
+  set gate_name [[$iterm getInst] getName]
+  foreach inst [$block getInsts] {
+    if {[regexp "^clone_\\d+_(.*)\$" [$inst getName] -> cloned] && $cloned eq $gate_name
+        && [[$inst findITerm CLK] getNet] eq "NULL"} {
+      lappend inner_gates [$inst findITerm CLK] $net
+      incr clone_count
+      puts "inner gate $gate_name: clone [$inst getName] takes the same parent"
+    }
+  }
+}
 # An inner gate that stands farther than gate_feed_length from its parent is fed by a chain of clock
 # buffers that starts at the parent's output, one buffer for each span of that length. Joined by a
 # plain wire, the register file's gate stood 165 um from the aclk gate, an ICGx2, and its clock pin
@@ -184,8 +199,7 @@ foreach {iterm net} $inner_gates {
     $stages feed buffers"
   $iterm connect $net
 }
-# The builder may clone a gate to share its loads (clone_N_<gate>). A clone of an inner gate is
-# made while the gate's clock pin is off, so it has no clock and no tree below it (run G013): stop.
+# Any other clock gate left without a clock stops the stage.
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq "NULL"} {
     error "clock gate [$inst getName] has no clock after the tree was built"
