@@ -9,6 +9,12 @@ set -euo pipefail
 openroad=${OPENROAD:-openroad}
 mkdir -p "$BUILD_DIR/logs"
 
+# The first session writes 6_2_eco.odb and each later one rewrites it, so a run that fails part way
+# leaves a database that only some sessions repaired; make then took it as the ECO's result and built
+# the final database from it (run B002). It is removed unless every session ends.
+rm -f "$BUILD_DIR/6_2_eco.odb"
+trap 'status=$?; if [ "$status" -ne 0 ]; then rm -f "$BUILD_DIR/6_2_eco.odb"; fi' EXIT
+
 source_stage=6_route
 for session in "$@"; do
   mode=${session%%:*}
@@ -25,16 +31,18 @@ for session in "$@"; do
   # The resizer stops with RSZ-0074 where it cannot build a buffer tree for a net from that net's
   # global route (run E006: net3344 of the top, seven pins over three gcells, on the routed database
   # and again after a new global route). The session writes nothing then, so it runs again from the
-  # same database with that net held as it is (dont_touch), up to five nets a session.
+  # same database with that net held as it is (dont_touch), up to twenty nets a session. Five were too
+  # few for B002's first func session, which stopped on a sixth (each attempt takes about 20 s there).
   dont_touch=""
   log="$BUILD_DIR/logs/6_2_eco_$label.log"
-  for attempt in 1 2 3 4 5 6; do
+  attempts=21
+  for attempt in $(seq 1 "$attempts"); do
     if SOURCE=$source_stage TARGET=6_2_eco CORNERS="$corners" MODE=$mode ECO_STEP=repair \
       ECO_DONT_TOUCH="$dont_touch" "$openroad" -no_init -no_splash -exit flow/common/eco.tcl 2>&1 | tee "$log"; then
       break
     fi
     net=$(sed -n "s/.*RSZ-0074\] Failed to build tree from global routes for pin '[^']*' and net '\([^']*\)'.*/\1/p" "$log" | tail -n 1)
-    if [ -z "$net" ] || [ "$attempt" -eq 6 ]; then
+    if [ -z "$net" ] || [ "$attempt" -eq "$attempts" ]; then
       echo "eco: session $session failed (see $log)" >&2
       exit 1
     fi
