@@ -53,14 +53,27 @@ step build-aed_tile make final-aed_tile views-aed_tile FLOW_THREADS="$flow_threa
 tile_runs=$!
 
 # the top to GDS, with its views, and the hand-off views of both levels
+# A step that needs the top's final database names it as a make target, so after a failed build it
+# would build the top again, or part of it: in run A004 the scan shift check rebuilt it from the tree.
+# Those steps are skipped then, and listed as failed.
 step build-aed_top make final-aed_top views-aed_top FLOW_THREADS="$flow_threads" ROUTE_THREADS="$top_route_threads"
-step handoff make handoff FLOW_THREADS="$flow_threads" ROUTE_THREADS="$top_route_threads"
+top_built=0
+grep -q '^pass' "$log_dir/build-aed_top.result" && top_built=1
+top_step() {
+  if [ "$top_built" -eq 1 ]; then
+    step "$@"
+  else
+    echo "== $1 skipped"
+    echo "FAIL  $1 (skipped, since build-aed_top failed)" > "$log_dir/$1.result"
+  fi
+}
+top_step handoff make handoff FLOW_THREADS="$flow_threads" ROUTE_THREADS="$top_route_threads"
 wait "$tile_runs"
 
 # the top's whole run (recorded) and its release run side by side, and the project's own checks
-step signoff-aed_top signoff run signoff/aed_top.toml -j "$threads" --record --out build/signoff/aed_top &
+top_step signoff-aed_top signoff run signoff/aed_top.toml -j "$threads" --record --out build/signoff/aed_top &
 top_run=$!
-step release-aed_top signoff run signoff/aed_top.toml -j "$threads" --release \
+top_step release-aed_top signoff run signoff/aed_top.toml -j "$threads" --release \
   --out build/signoff/aed_top_release &
 top_release=$!
 # The own checks name the final databases as make targets, so they get the flow's thread count too;
@@ -70,12 +83,12 @@ flow_counts=(FLOW_THREADS="$flow_threads" THREADS="$threads")
   step model-test make model-test
   step vectors make vectors-check tile-vectors-check "${flow_counts[@]}"
   step plan-points make plan-points "${flow_counts[@]}"
-  step flat-timing make flat-timing "${flow_counts[@]}"
+  top_step flat-timing make flat-timing "${flow_counts[@]}"
   step reset-xcheck make reset-xcheck "${flow_counts[@]}"
   step scan-shift-aed_tile make scan-shift-final-aed_tile "${flow_counts[@]}"
-  step scan-shift-aed_top make scan-shift-final-aed_top "${flow_counts[@]}"
+  top_step scan-shift-aed_top make scan-shift-final-aed_top "${flow_counts[@]}"
   step targets-aed_tile make check-targets-aed_tile TARGETS_STAGE=6_final "${flow_counts[@]}"
-  step targets-aed_top make check-targets-aed_top TARGETS_STAGE=6_final "${flow_counts[@]}"
+  top_step targets-aed_top make check-targets-aed_top TARGETS_STAGE=6_final "${flow_counts[@]}"
 ) &
 own_checks=$!
 wait "$top_run" "$top_release" "$own_checks"
