@@ -466,9 +466,11 @@ proc clear_pin_access {block} {
   }
 }
 
-# Whether a net's wires on the pin-access layers (M1, M2 and the vias from them) reach into any
-# box of a grid of bins, a dictionary from "column row" to boxes
+# Whether a net's wires on the layers of free_layers (M1 and M2, the pin-access layers, and M3 where
+# a design sets eco_free_halo; vias by their bottom layer) reach into any box of a grid of bins, a
+# dictionary from "column row" to boxes
 proc crosses_boxes {net bins bin_size} {
+  global free_layers
   set walker [odb::new_dbWirePathItr]
   set path [odb::new_dbWirePath]
   set path_shape [odb::new_dbWirePathShape]
@@ -483,7 +485,7 @@ proc crosses_boxes {net bins bin_size} {
       } else {
         set layer [[odb::dbShape_getTechLayer $shape] getName]
       }
-      if {$layer ni {M1 M2}} continue
+      if {$layer ni $free_layers} continue
       set rect [odb::dbShape_getBox $shape]
       set x1 [$rect xMin]
       set y1 [$rect yMin]
@@ -522,6 +524,14 @@ foreach name $freed {
   dict set freed_names $name 1
 }
 set halo [[[[ord::get_db] getTech] findLayer M2] getPitch]
+# A design may free a wider window (eco_free_halo, um) and M3 as well: with one M2 pitch, B002's first
+# func session held every other wire, 101 nets were routed again, and the router's markers fell from
+# 544 to 41 in three iterations and then stayed at 15 to 16 from the 3rd to the 6th.
+set free_layers {M1 M2}
+if {[info exists eco_free_halo]} {
+  set halo [expr {max($halo, round($eco_free_halo * [$block getDbUnitsPerMicron]))}]
+  set free_layers {M1 M2 M3}
+}
 set bin_size [$block getDbUnitsPerMicron]
 set cell_bins {}
 foreach name [dict keys $changed_insts] {
