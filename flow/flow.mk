@@ -110,6 +110,10 @@ eco_setup_margin_aed_top := 40
 # session: the aclk gate's output, a clock net that runs 165 um to the register file's gate,
 # 329.1 ps at SS against 320 ps (run E007). Sizing that gate up from ICGx2 to ICGx4 gives 256 ps,
 # so the top sizes up again, in the third func session.
+# The top's ECO leaves free, with their wires, the nets whose M1 to M3 wires come within this many um of a
+# new or resized cell, so that its router can move them where its markers need it (flow/common/eco.tcl).
+eco_free_halo_aed_tile :=
+eco_free_halo_aed_top := 1.0
 eco_slew_upsizing_aed_tile := 1
 eco_slew_upsizing_aed_top := 1
 
@@ -220,14 +224,15 @@ $(FLOW_BUILD)/$1/6_route.odb: $(FLOW_BUILD)/$1/stamps/route $(FLOW_BUILD)/$1/6_1
 
 # timing ECO on the routed wires, at the slow corner and then the fast one
 $(FLOW_BUILD)/$1/stamps/eco: flow-force
-	@$(STAMP) $$@ "sessions=$(eco_sessions_$1) slew=$(eco_slew_upsizing_$1)$(if $(eco_setup_margin_$1), margin=$(eco_setup_margin_$1))" $(FLOW_COMMON) $(sdc_$1) flow/$1/settings.tcl \
+	@$(STAMP) $$@ "sessions=$(eco_sessions_$1) slew=$(eco_slew_upsizing_$1)$(if $(eco_setup_margin_$1), margin=$(eco_setup_margin_$1))$(if $(eco_free_halo_$1), halo=$(eco_free_halo_$1))" $(FLOW_COMMON) $(sdc_$1) flow/$1/settings.tcl \
 	  flow/$1/closure_settings.tcl flow/common/eco.tcl flow/common/eco.sh
 
 $(FLOW_BUILD)/$1/6_2_eco.odb: $(FLOW_BUILD)/$1/stamps/eco $(FLOW_BUILD)/$1/6_route.odb
 	@echo "repairing timing of $1 on its routed wires"
 	DESIGN=$1 BUILD_DIR=$(FLOW_BUILD)/$1 OPENROAD=$(OPENROAD) THREADS=$(ROUTE_THREADS) \
 	  ROUTE_END_ITERATION=$(route_end_$1) ECO_SLEW_UPSIZING=$(eco_slew_upsizing_$1) \
-	  $(if $(eco_setup_margin_$1),ECO_SETUP_MARGIN=$(eco_setup_margin_$1)) flow/common/eco.sh $(eco_sessions_$1)
+	  $(if $(eco_setup_margin_$1),ECO_SETUP_MARGIN=$(eco_setup_margin_$1)) ECO_FREE_HALO=$(eco_free_halo_$1) \
+	  flow/common/eco.sh $(eco_sessions_$1)
 	$$(call report_modes,$1,6_2_eco)
 
 # fill, outputs and the routed timing

@@ -17,9 +17,6 @@ set gate_feed_length 60
 set setup_margin 10
 set hold_margin 12
 set eco_hold_margin 5
-# The ECO leaves free, with their wires, the nets whose M1 to M3 wires come within this distance (um) of a
-# new or resized cell, so that its router can move them where its markers need it (flow/common/eco.tcl).
-set eco_free_halo 1.0
 
 # Routed wires raised slew 18% over the estimate on the scan enable (run P010) and 29 to 36% on
 # the nets that broke the limit in run P015, so the sign-off mode's repair keeps 30% under the

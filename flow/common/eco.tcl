@@ -467,7 +467,7 @@ proc clear_pin_access {block} {
 }
 
 # Whether a net's wires on the layers of free_layers (M1 and M2, the pin-access layers, and M3 where
-# a design sets eco_free_halo; vias by their bottom layer) reach into any box of a grid of bins, a
+# a design sets ECO_FREE_HALO; vias by their bottom layer) reach into any box of a grid of bins, a
 # dictionary from "column row" to boxes
 proc crosses_boxes {net bins bin_size} {
   global free_layers
@@ -524,12 +524,13 @@ foreach name $freed {
   dict set freed_names $name 1
 }
 set halo [[[[ord::get_db] getTech] findLayer M2] getPitch]
-# A design may free a wider window (eco_free_halo, um) and M3 as well: with one M2 pitch, B002's first
-# func session held every other wire, 101 nets were routed again, and the router's markers fell from
-# 544 to 41 in three iterations and then stayed at 15 to 16 from the 3rd to the 6th.
+# A design may free a wider window (ECO_FREE_HALO, um, from flow.mk) and M3 as well: with one M2 pitch,
+# B002's first func session held every other wire, 101 nets were routed again, and the router's markers
+# fell from 544 to 41 in three iterations, stayed at 15 to 16 from the 3rd to the 6th, and ended at 1
+# after the 10th, an M3 short to a VSS via stack.
 set free_layers {M1 M2}
-if {[info exists eco_free_halo]} {
-  set halo [expr {max($halo, round($eco_free_halo * [$block getDbUnitsPerMicron]))}]
+if {[info exists ::env(ECO_FREE_HALO)] && $::env(ECO_FREE_HALO) ne ""} {
+  set halo [expr {max($halo, round($::env(ECO_FREE_HALO) * [$block getDbUnitsPerMicron]))}]
   set free_layers {M1 M2 M3}
 }
 set bin_size [$block getDbUnitsPerMicron]

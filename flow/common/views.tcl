@@ -5,6 +5,26 @@ source [file join [file dirname [info script]] setup.tcl]
 set view $::env(VIEW)
 set source_stage $::env(VIEW_SOURCE)
 
+# A view whose content has not changed keeps its file and date. The level above follows the views
+# by date, so a view rewritten with the same content rebuilt the whole top from synthesis, as after
+# an ECO change that left the tile as it was (run B002, continued).
+proc keep_or_replace {new old} {
+  if {[file exists $old]} {
+    set channel [open $new rb]
+    set new_text [read $channel]
+    close $channel
+    set channel [open $old rb]
+    set old_text [read $channel]
+    close $channel
+    if {$new_text eq $old_text} {
+      file delete $new
+      puts "views: [file tail $old] unchanged, kept with its date"
+      return
+    }
+  }
+  file rename -force $new $old
+}
+
 read_db $build_dir/$source_stage.odb
 
 # write the abstract
@@ -36,7 +56,7 @@ if {$view eq "lef"} {
   puts -nonewline $channel [join $kept "\n"]
   close $channel
 
-  file rename -force $build_dir/$design.lef.tmp $build_dir/$design.lef
+  keep_or_replace $build_dir/$design.lef.tmp $build_dir/$design.lef
   exit
 }
 
@@ -54,4 +74,4 @@ set_clock_latency -source 0 [all_clocks]
 
 set library $build_dir/${design}_$view.lib
 write_timing_model -library_name ${design}_$view -cell_name $design $library.tmp
-file rename -force $library.tmp $library
+keep_or_replace $library.tmp $library
