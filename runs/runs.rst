@@ -162,17 +162,20 @@ A004   bc836d1      both      make       12        --      --      --     --    
        clone)                                                                                          stopped in the
                                                                                                        tree's repair
                                                                                                        (RSZ-0060)
-B001   dd91f3f      both      make       12        --      --      --     --        --     --          top's tree stage
+A005   dd91f3f      both      make       12        --      --      --     --        --     --          top's tree stage
        (clean                 signoff                                                                  stopped on a clone
        clone)                                                                                          of a clock gate
 G021   6cedda8      aed_top   global     12        -74.9   -121.8  +12.0  0 after   --     2,045.7     A004's placement;
                               route                                       7 extra                      delay step timed;
                                                                           passes                       16,047 cells
-B002   b6e89a7      both      make       12        -75.3   -627.7  -7.6   0 after   0      1,954.2     GR figures; route:
+A006   b6e89a7      both      make       12        -75.3   -627.7  -7.6   0 after   0      1,954.2     GR figures; route:
        (clean                 signoff                                     4 extra                      0 markers after
        clone)                                                             passes                       the 7th iteration;
                                                                                                        ECO stopped on
                                                                                                        RSZ-0074
+E010   597c268      aed_top   timing     12        +21.7   0       +30.2  0         0      1,959.8     A006's route; 1 um
+                              ECO                                                                      freed, M1 to M3;
+                                                                                                       5 sessions clean
 =====  ===========  ========  =========  ========  ======  ======  =====  ========  =====  ==========  =================
 
 Function runs of the sign-off command, at the top level:
@@ -216,7 +219,7 @@ G002 is at SS after repair and the incremental route of the moved nets; at FF it
 the flow's own at SS and FF on the extracted wires; P010's hold is shift mode at FF, and its DRC count is the
 sign-off deck's V6 spacing markers. G004 gives func-mode setup at SS and the worst hold over func and shift at FF
 from the mode reports after every repair session. S004 is in ``sizing.rst``, P012 in ``tile_signoff.rst``,
-M008 in ``tile_mutants_release.rst``, P013 to P015, G012 to G018, R015, R016, E006 to E009, P021, P022, G019 to G021, R017, A004, B001 and B002, G004, G005, R003, R004, E005 and F002 in ``top_n12.rst``, and P017 in
+M008 in ``tile_mutants_release.rst``, P013 to P015, G012 to G018, R015, R016, E006 to E009, P021, P022, G019 to G021, R017, A004, A005, A006 and E010, G004, G005, R003, R004, E005 and F002 in ``top_n12.rst``, and P017 in
 ``tile_signoff.rst``. R003's
 slack is from the mode reports after routing; E005's and later are the ECO's and sign-off's. The top's routing runs
 are recorded in ``top_routing.rst``, the top's whole sign-off (P010) in ``top_signoff.rst``, the tile's whole
