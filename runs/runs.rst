@@ -176,6 +176,11 @@ A006   b6e89a7      both      make       12        -75.3   -627.7  -7.6   0 afte
 E010   597c268      aed_top   timing     12        +21.7   0       +30.2  0         0      1,959.8     A006's route; 1 um
                               ECO                                                                      freed, M1 to M3;
                                                                                                        5 sessions clean
+P023   add3eba      aed_top   signoff    12        +22.6   0       +5.8   0         0      1,959.8     SIGNOFF FAIL:
+       (A006's                                                                                         clocks (77.4 ps at
+       build,                                                                                          TT, 28 pins) and
+       E010's ECO)                                                                                     a stale pending
+                                                                                                       row; slew passes
 =====  ===========  ========  =========  ========  ======  ======  =====  ========  =====  ==========  =================
 
 Function runs of the sign-off command, at the top level:
@@ -211,6 +216,8 @@ H001   e5f54ac      hand-off views of the   the view script's LEF, Liberty at SS
                     scratch folder          added 49 lines (M9 between the straps), and make
                                             check-handoff-lef passed 4 of 4 (371 signal pins on M1 to M7,
                                             23 M9 straps a rail); make handoff itself was not run
+F004   add3eba      flat timing             P023's layout: func SS +36.9 / +28.5 ps, FF +185.3 / +5.8 ps; shift
+                                            hold at FF -0.6 ps on scan_in[1] to u_tile_1's first scan flop: FAIL
 =====  ===========  ======================  ==============================================================
 
 Hold in P006 is the worst hold slack over the corners (FF). P007 is in the flow's mode with the tree built.
@@ -219,7 +226,7 @@ G002 is at SS after repair and the incremental route of the moved nets; at FF it
 the flow's own at SS and FF on the extracted wires; P010's hold is shift mode at FF, and its DRC count is the
 sign-off deck's V6 spacing markers. G004 gives func-mode setup at SS and the worst hold over func and shift at FF
 from the mode reports after every repair session. S004 is in ``sizing.rst``, P012 in ``tile_signoff.rst``,
-M008 in ``tile_mutants_release.rst``, P013 to P015, G012 to G018, R015, R016, E006 to E009, P021, P022, G019 to G021, R017, A004, A005, A006 and E010, G004, G005, R003, R004, E005 and F002 in ``top_n12.rst``, and P017 in
+M008 in ``tile_mutants_release.rst``, P013 to P015, G012 to G018, R015, R016, E006 to E009, P021, P022, G019 to G021, R017, A004, A005, A006, E010, P023 and F004, G004, G005, R003, R004, E005 and F002 in ``top_n12.rst``, and P017 in
 ``tile_signoff.rst``. R003's
 slack is from the mode reports after routing; E005's and later are the ECO's and sign-off's. The top's routing runs
 are recorded in ``top_routing.rst``, the top's whole sign-off (P010) in ``top_signoff.rst``, the tile's whole

@@ -8,18 +8,19 @@ are in `doc/interface.rst`.
 
 ![aed_top routed: twelve tiles around the spine](doc/images/aed_top_routed.png)
 
-*`aed_top` routed and filled at N = 12 (layout E008, sign-off run P022), with the tiles in R0 below the spine and MX above it.*
+*`aed_top` routed and filled at N = 12 on the current flow (A006's build with E010's ECO, sign-off run P023), with the tiles in R0 below the spine and MX above it.*
 
 Targets of the specification against measured results, each with the run that measured it (`runs/runs.rst`). The
-top's figures come from the current flow's layout (E008: sign-off P022, flat timing F003, own checks C005), and
-release 1.0's top (P015) is in `runs/release_1_0.rst`:
+top's figures come from layout E008 (sign-off P022, flat timing F003, own checks C005), a flow before the feed
+chain and the end-stack blockages, and, where a row names it, from the current flow's layout (A006's build with
+E010's ECO: sign-off P023, flat timing F004); release 1.0's top (P015) is in `runs/release_1_0.rst`:
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
 | Core clock 943 ps at SS with OCV, 30 ps setup uncertainty | tile +25.8 ps; top +34.3 ps; flat +34.2 ps | P018, P022, F003 | met |
 | Hold at FF, 8 ps uncertainty | tile +10.0 ps; top +9.2 ps in func mode and +0.06 ps in shift mode; flat +8.6 ps | P018, P022, F003 | met |
-| Slew at most 0.32 ns at SS | tile met; top 0.322 ns on one pin, the register file's clock gate (release 1.0: 0.507 ns on 50 pins) | P018, P022 | **open** |
-| Clock slew at most 60 ps at TT | tile met; top 40.3 ps (release 1.0: 63.3 ps) | P018, P022 | met |
+| Slew at most 0.32 ns at SS | tile met; top 0.322 ns on one pin in P022, met in P023 on the current flow (release 1.0: 0.507 ns on 50 pins) | P018, P022, P023 | met on the current flow |
+| Clock slew at most 60 ps at TT | tile met; top 40.3 ps in P022, 77.4 ps on 28 pins in P023 on the current flow (release 1.0: 63.3 ps) | P018, P022, P023 | **open** |
 | DRC, LVS, IR, mutants, coverage, release bars | tile: whole run and release bars pass; top: whole run passes all but the slew row; its release bars not run | P021, P019, P022 | tile met, top open |
 | AXI4-Lite clock 1,886 ps, divided from clk | timed as a generated clock; its paths meet setup and hold in func mode | P022 | met |
 | Scan shift at 100 MHz | setup +6.63 ns (tile); top shift mode +465.9 ps at worst (rst_n recovery); all 12 top chains (3,728 and 3,729 stages) shift in the final netlists | P012, P022, C005 | met |
@@ -108,13 +109,61 @@ not signed off**: the top's whole sign-off now ends in SIGNOFF OPEN on one pin's
   (12 chains), the targets check (hold buffers 7.69% of cell area, under 8%), the model tests, the vector checks
   and the plan's points.
 
-Open: the one pin's slew (a buffer ahead of an inner clock gate that stands far from its parent, in the tree
-stage, then route, ECO and sign-off again), the top's release bars, and one `make signoff` from a clean checkout
-with the taller spine.
+## Since P022: the register file's clock gate, and one-call runs on a new machine
+
+Records in `runs/top_n12.rst` (G019 to G021, R017, A004, A005, A006 and E010). **The design is still not signed off**,
+and no top from the current flow has reached sign-off.
+
+- The slew miss of P022 has a fix in the tree stage: an inner clock gate that stands more than 60 um from its
+  parent is fed by a chain of clock buffers, and the branches below each gate are balanced again on one global
+  route (G019, G020). At global route the register file's gate reads 38.6 ps of slew at its clock pin (279.3 ps
+  before) and setup at SS +0.2 ps (G020). It has not been judged on routed wires at sign-off.
+- G020's route (R017) ended with 2 markers at the grid's via stacks at the spine's west end, beside the ports'
+  hold buffers, and the route repair did not clear them (its first round left 11). The placement now keeps
+  cells off the stacks within one strap pitch of each end of the spine. With that, the one-call run A006 routed
+  the top with no marker after the 7th iteration (41 minutes on 7 threads) and needed no repair round.
+- Each one-call run found a fault in the flow, fixed in the commit after it: the tree builder's clone of the
+  register file's gate came without a clock (A005); a failed ECO left a database that the next step took as the
+  ECO's result, and five held nets were too few for a session that meets `RSZ-0074` (A006). A004 stopped in the
+  repair after the tree (`RSZ-0060`, hold buffers at their limit): the loop that balances a gate's branches
+  counts 18 ps a delay buffer where one adds about 26 ps at SS, and put buffers on the aclk gate's two branches
+  in turn. A loop that counts with the timed delay (G021, branch `exp/delay-step`) let the same placement's
+  repair run through, with 16,047 cells against 15,429 in G020; it is not in the flow, since no route has judged
+  it.
+- The tile signed off again in both one-call runs that built it to the end (A004 and A006: SIGNOFF PASS in the
+  whole run, 27 passed, and in the release run, 28 passed, the lock check included; setup +25.1 and +25.8 ps).
+- A006's build went on with a second call of `make signoff` at commit e3f5399. Its ECO's first func session
+  held nine nets after `RSZ-0074` and ended with one router marker after its 10th iteration (544 after its
+  first), an M3 short to a VSS via stack of the spine at x = 77.6 um, so the ECO failed and no final top
+  was built. The ECO frees only the nets within one M2 pitch of the changed cells and holds every other wire;
+  the ECO now frees the nets within 1 um, M3 included (`ECO_FREE_HALO` in `flow/flow.mk`). Run by hand with
+  the flow's settings on the same route (E010), all five of its sessions routed clean and setup at SS went
+  from -97.4 to +21.7 ps in the ECO's own extraction. Its database was moved into A006's build, and a third
+  call of `make signoff` there built the final top from it (the tile's ECO ran again and changed nothing, and
+  its views kept their files and dates), the hand-off views and the tile's whole run (SIGNOFF PASS); it was
+  stopped in the tile's release run so that the top's whole run could start, and that run (P023) and the
+  top's own checks ran by hand on the build.
+- P023: **SIGNOFF FAIL**, 27 passed (setup +22.6 ps at SS, hold +5.8 ps at FF, DRC, LVS, IR, mutants, gate-level
+  simulation, levels, goals), failed: clocks, 77.4 ps of register clock slew at TT against 60 ps on 28 pins,
+  and electrical only because its pending row no longer had anything to hold: P022's slew miss passes on this
+  layout, and the row is removed. The 28 pins hang directly on the tree builder's clone of the register file's
+  gate, an ICGx2 with no buffer below it.
+- Own checks on P023's layout: flat timing fails by 0.6 ps of hold at FF in shift mode on one endpoint
+  (`scan_in[1]` to `u_tile_1`'s first scan flop, through the tile pin where its Liberty view is optimistic;
+  F004), and passes in func mode (setup +36.9 ps, hold +5.8 ps); the targets check passes (hold buffers 6.37%
+  of cell area) and the scan shift simulation passes on all 12 chains.
+
+Open: the register clock slew below the register file's cloned gate (P023), flat timing's 0.6 ps of shift hold
+at `u_tile_1`'s scan input (F004), the top's release bars, the aclk gate's registers, which end 170 ps after the
+register target on some placements (A004, G021), and one `make signoff` from a clean checkout that reaches the
+end. The end-stack blockages and the ECO's 1 um window are each judged on one route (A006, E010).
 
 The figures come from the runs in `runs/runs.rst`, whose table names the commit of each run: the tile's from
 A001 (commit fc64564), P012 and P021, the top's from P022 (layout E008: the route at commit 196f2ab, the ECO at
-043050a; later commits change records, documents and the pending rows, and revert E009's flow change). The
+043050a; later commits change records, documents and the pending rows, and revert E009's flow change), which
+predates the feed chain and the end-stack blockages. P023 and F004 come from the current flow at commit
+add3eba (A006's route at b6e89a7, E010's ECO at 597c268 with the same settings as add3eba's): the current
+flow has no signed-off top. The
 layouts were built with `FLOW_THREADS=8`, the top's global and detailed route and ECO with `ROUTE_THREADS=7`, as
 `make signoff` now does by default. The tile's placement
 with cells coloured by unit is `doc/images/aed_tile_units.png` (P012, `make picture-units-aed_tile`).
@@ -145,19 +194,26 @@ Known weaknesses of the verification:
 - The tile's Liberty views take their checks with a sharp input edge and carry one arrival for both checks; they
   are optimistic against flat timing by up to 50.9 ps of setup and 21.7 ps of hold (L001). Writing them without
   the output load or without derates left them byte for byte the same.
-- `make signoff` ran in one call from a clean checkout twice (A001, A002) and reached the end neither time: the
-  top's detailed route did not converge (A001) or would have met the same slow iteration (A002). The top's
-  figures now come from a build assembled stage by stage in a clone (E008, P022), not from one call; `make
-  handoff` ran whole on that build (H002).
-- The top's ECO stops on `RSZ-0074` for some nets and is run again with them held (`net3344`, `net714`); why
-  the resizer finds no buffer tree in their global routes was not traced.
+- `make signoff` ran in one call from a clean checkout five times (A001, A002, A004, A005, A006) and reached
+  the end none of those times: the top's detailed route did not converge (A001) or would have met the same slow
+  iteration (A002), the repair after the tree ran out of hold buffers (A004), the tree stage stopped on a clone
+  of a clock gate (A005), and the ECO stopped on `RSZ-0074` (A006). The top's sign-off figures come from a build
+  assembled stage by stage in a clone (E008, P022), not from one call; `make handoff` ran whole on that build
+  (H002).
 - Shift-mode hold at FF on the top is +0.06 ps at sign-off (P022): met, with no margin.
 - The route repair's rounds have not been seen to reach zero markers (R012), and a round's first check reads
   more markers than the route reported on the same database (385 against 57, R010); the cause was not traced.
 - The top's release bars (P020) ran on an assembled build, P015's final top with P012's tile build, not on a
   clean one.
-- The one-call run's sign-off runs say `N/A lock`, since the clean clone had no locked limits beside it; the lock
-  check passed on the same `signoff/` files beside them.
+- A001's sign-off runs say `N/A lock`, since its clean clone had no locked limits beside it; in A004 and A006
+  the lock check passed in the clone.
+- Builds of one commit are not the same to the byte between calls: the tile's setup slack read +25.1 ps in A004
+  and +25.8 ps in A006, at the same thread counts, with other runs beside each; the cause was not traced.
+- The ECO's sessions stop on `RSZ-0074` (no buffer tree from a net's global route) and run again with that net
+  held: A006's first func session held nine nets. Why the resizer finds no tree in those routes was not traced.
+- On A004's placement the aclk gate's registers come 170 ps after the register target even with the balancing
+  loop of G021, since the register file's branch (feed chain, gate and its own tree) is that much longer; the
+  flow does not move a gate to an earlier point of the tree.
 - The plain SDC that `make handoff` writes for each mode is checked by no tool.
 - The grid DRC check leaves M1 and V1 out, and reads the tiles as their abstracts' pins.
 - The routed top's mode reports and the ECO's own extraction of the same wires disagree by a few picoseconds
