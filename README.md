@@ -21,7 +21,7 @@ E010's ECO: sign-off P023, flat timing F004); release 1.0's top (P015) is in `ru
 | Hold at FF, 8 ps uncertainty | tile +10.0 ps; top +9.2 ps in func mode and +0.06 ps in shift mode; flat +8.6 ps | P018, P022, F003 | met |
 | Slew at most 0.32 ns at SS | tile met; top 0.322 ns on one pin in P022, met in P023 on the current flow (release 1.0: 0.507 ns on 50 pins) | P018, P022, P023 | met on the current flow |
 | Clock slew at most 60 ps at TT | tile met; top 40.3 ps in P022, 77.4 ps on 28 pins in P023 on the current flow (release 1.0: 63.3 ps) | P018, P022, P023 | **open** |
-| DRC, LVS, IR, mutants, coverage, release bars | tile: whole run and release bars pass; top: whole run passes all but the slew row; its release bars not run | P021, P019, P022 | tile met, top open |
+| DRC, LVS, IR, mutants, coverage, release bars | tile: whole run and release bars pass; top: whole run passes all but the slew row (P022), and all but clocks and the then-stale slew row on the current flow (P023); its release bars not run | P021, P019, P022, P023 | tile met, top open |
 | AXI4-Lite clock 1,886 ps, divided from clk | timed as a generated clock; its paths meet setup and hold in func mode | P022 | met |
 | Scan shift at 100 MHz | setup +6.63 ns (tile); top shift mode +465.9 ps at worst (rst_n recovery); all 12 top chains (3,728 and 3,729 stages) shift in the final netlists | P012, P022, C005 | met |
 | Port budgets (425, 470, 755 ps) | in the SDC; met at both levels | P012, P022 | met |
