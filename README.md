@@ -178,7 +178,8 @@ runs went side by side (fc64564), and 1,650 s on 9d38f22 (`FLOW_THREADS` in plac
 default `THREADS=8`, while a placement of 8 threads shared the machine for part of it, CI passed in 1,059 s
 (bench, coverage and mutants 515 s together). On 7ae8a8c with `THREADS=3` beside the top's sign-off it passed
 in 1,431 s, and on 2fef69f (the commit before this README's last edit) with the default `THREADS=8` on an idle
-machine in 918 s, both with an empty `HOME`. `make ci` prints the time of every step.
+machine in 918 s, both with an empty `HOME`. On 03ba04f (this README's figures but one edit) with the default
+`THREADS=8` and nothing else running it passed in 1,369 s; why it took longer than on 2fef69f was not traced. `make ci` prints the time of every step.
 
 Known weaknesses of the verification:
 
