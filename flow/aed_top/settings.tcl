@@ -47,3 +47,14 @@ set scan_exclude {
 set scan_thread_instance u_tile_%d
 set scan_thread_pin {scan_out[5]}
 set lockup_latch_cell DLLx1_ASAP7_75t_L
+
+# Hold margin at the tiles' pins
+# The tile's timing view reads hold at its pins better than flat timing does: by up to 21.7 ps over
+# 3,000 pins in func mode (run L001), and by 20.7 ps at u_tile_1's scan_in[0] in shift mode, where
+# flat timing missed hold by 0.6 ps while the view gave +20.2 ps (run F004, on E010's database).
+# So every stage of the flow times hold at the tiles' inputs with 25 ps more clock uncertainty
+# than the SDC gives (8 ps): a clock pin's uncertainty takes the place of its clock's. Sign-off
+# reads the SDC alone. On E010's database no tile input in func mode had less than 25 ps of hold
+# slack in the view, so the margin costs hold buffers on the scan inputs only.
+set macro_clock_pins {u_tile_*/clk}
+set macro_clock_hold_uncertainty 33

@@ -156,6 +156,8 @@ proc drive_strength {master_name} {
   return [list $base $corner [expr {double($value)}]]
 }
 
+# A cell on the dont-use list is taken for an instance whose own cell matches the same pattern:
+# a clock gate (ICG*) is sized up to a stronger clock gate.
 proc stronger_master {master_name} {
   global dont_use_cells
   set own [drive_strength $master_name]
@@ -172,7 +174,7 @@ proc stronger_master {master_name} {
       if {$other eq "" || [lindex $other 0] ne $base || [lindex $other 1] ne $corner} continue
       set skip 0
       foreach pattern $dont_use_cells {
-        if {[string match $pattern $name]} {
+        if {[string match $pattern $name] && ![string match $pattern $master_name]} {
           set skip 1
         }
       }
@@ -188,18 +190,43 @@ proc stronger_master {master_name} {
   return $best
 }
 
-# Sign-off holds clock pins to 60 ps at TT, which the slow corner's 72 ps stands for here.
-set upsized {}
-if {$eco_mode eq "func" && [lsearch -exact $corners ss] >= 0} {
-  set_max_transition 72 -clock_path [all_clocks]
+# Sign-off holds register clock pins to 60 ps at TT, which the slow corner's 72 ps stands for here.
+# set_max_transition -clock_path flags no pin in this OpenSTA: on P023's top it counted none even at
+# 10 ps, while the 28 registers of the register file gate's clone read 112 ps at SS (77.4 ps at TT in
+# sign-off). So the register clock pins are read one by one.
+proc register_clock_slew_pins {limit} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $limit} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return $pins
 }
+set clock_slew_limit 72
+set check_clock_slew [expr {$eco_mode eq "func" && [lsearch -exact $corners ss] >= 0}]
+set clock_slew_pins {}
+if {$check_clock_slew} {
+  set clock_slew_pins [register_clock_slew_pins $clock_slew_limit]
+  puts "eco: [llength $clock_slew_pins] register clock pins over $clock_slew_limit ps at SS"
+  lappend report "register clock pins over $clock_slew_limit ps at SS, before: [llength $clock_slew_pins]"
+}
+set upsized {}
 set slew_upsizing [expr {[info exists ::env(ECO_SLEW_UPSIZING)] ? $::env(ECO_SLEW_UPSIZING) : 1}]
-if {$slew_upsizing && $eco_mode eq "func" && [sta::max_slew_violation_count] > 0} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators -digits 3
-  set slew_text [sta::redirect_string_end]
-  foreach line [split $slew_text "\n"] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+if {$slew_upsizing && $eco_mode eq "func"} {
+  set slew_pins {}
+  if {[sta::max_slew_violation_count] > 0} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 3
+    set slew_text [sta::redirect_string_end]
+    foreach line [split $slew_text "\n"] {
+      if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+        lappend slew_pins $pin_name
+      }
+    }
+  }
+  foreach pin_name [concat $slew_pins $clock_slew_pins] {
     set pin [get_pins -quiet $pin_name]
     if {$pin eq ""} continue
     set net [get_nets -quiet -of_objects $pin]
@@ -590,6 +617,10 @@ save_stage $target_stage
 # The database is written first, because extraction rewrites the wires.
 load_parasitics extracted
 lappend report "" {*}[slack_table "after, extracted from $target_stage"]
+if {$check_clock_slew} {
+  lappend report "register clock pins over $clock_slew_limit ps at SS, after:\
+    [llength [register_clock_slew_pins $clock_slew_limit]]"
+}
 lappend report "" \
   "cells new, resized or moved  [dict size $changed_insts]" \
   "cells removed               $removed_insts" \

@@ -64,6 +64,15 @@ proc read_constraints {{sdc_mode flow} {tree_built 0}} {
   set_timing_derate -early -net_delay 0.95
   set_timing_derate -late -net_delay 1.05
 
+  # hold margin at hardened blocks' pins, for a design that sets one (its settings.tcl)
+  if {[info exists ::macro_clock_hold_uncertainty]} {
+    set pins [get_pins -quiet $::macro_clock_pins]
+    if {[llength $pins] == 0} {
+      error "read_constraints: macro_clock_pins ($::macro_clock_pins) names no pin"
+    }
+    set_clock_uncertainty -hold $::macro_clock_hold_uncertainty $pins
+  }
+
   # time clock gates, recovery and removal as sign-off does
   sta::set_gated_clk_checks_enabled 1
   sta::set_recovery_removal_checks_enabled 1
