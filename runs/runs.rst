@@ -181,6 +181,16 @@ P023   add3eba      aed_top   signoff    12        +22.6   0       +5.8   0     
        build,                                                                                          TT, 28 pins) and
        E010's ECO)                                                                                     a stale pending
                                                                                                        row; slew passes
+E011   a77890f      aed_top   timing     12        +16.0   0       +31.3  0         0      1,960.7     A006's route; clone
+                              ECO                                                                      gate ICGx2 to ICGx4;
+                                                                                                       28 clock pins over
+                                                                                                       72 ps to 0; 5 hold
+                                                                                                       buffers on scan_in;
+                                                                                                       5 sessions clean
+P024   a77890f      aed_top   signoff    12        +15.9   0       +5.8   0         0      1,960.7     SIGNOFF PASS,
+       (A006's                                                                                         29 passed
+       build,
+       E011's ECO)
 =====  ===========  ========  =========  ========  ======  ======  =====  ========  =====  ==========  =================
 
 Function runs of the sign-off command, at the top level:
@@ -218,6 +228,8 @@ H001   e5f54ac      hand-off views of the   the view script's LEF, Liberty at SS
                                             23 M9 straps a rail); make handoff itself was not run
 F004   add3eba      flat timing             P023's layout: func SS +36.9 / +28.5 ps, FF +185.3 / +5.8 ps; shift
                                             hold at FF -0.6 ps on scan_in[1] to u_tile_1's first scan flop: FAIL
+F005   a77890f      flat timing             P024's layout: func SS +30.3 / +29.8 ps, FF +185.0 / +5.8 ps; shift
+                                            SS +464.4 / +29.8 ps, FF +467.2 / +5.8 ps: PASS
 =====  ===========  ======================  ==============================================================
 
 Hold in P006 is the worst hold slack over the corners (FF). P007 is in the flow's mode with the tree built.
@@ -226,7 +238,7 @@ G002 is at SS after repair and the incremental route of the moved nets; at FF it
 the flow's own at SS and FF on the extracted wires; P010's hold is shift mode at FF, and its DRC count is the
 sign-off deck's V6 spacing markers. G004 gives func-mode setup at SS and the worst hold over func and shift at FF
 from the mode reports after every repair session. S004 is in ``sizing.rst``, P012 in ``tile_signoff.rst``,
-M008 in ``tile_mutants_release.rst``, P013 to P015, G012 to G018, R015, R016, E006 to E009, P021, P022, G019 to G021, R017, A004, A005, A006, E010, P023 and F004, G004, G005, R003, R004, E005 and F002 in ``top_n12.rst``, and P017 in
+M008 in ``tile_mutants_release.rst``, P013 to P015, G012 to G018, R015, R016, E006 to E009, P021, P022, G019 to G021, R017, A004, A005, A006, E010, P023, F004, E011, P024 and F005, G004, G005, R003, R004, E005 and F002 in ``top_n12.rst``, and P017 in
 ``tile_signoff.rst``. R003's
 slack is from the mode reports after routing; E005's and later are the ECO's and sign-off's. The top's routing runs
 are recorded in ``top_routing.rst``, the top's whole sign-off (P010) in ``top_signoff.rst``, the tile's whole
