@@ -18,7 +18,7 @@ aed_tile,wire_length_um,129469
 aed_top,bench_check_units,12
 aed_top,bench_decode_interval_cycles,296
 aed_top,bench_latency_cycles,298
-aed_top,cell_area_um2,1959.83
+aed_top,cell_area_um2,1960.7
 aed_top,core_area_um2,85280.8
 aed_top,decode_interval_budget,3456
 aed_top,die_area_um2,85280.8
@@ -29,8 +29,8 @@ aed_top,latency_budget,3432
 aed_top,latency_spread,0
 aed_top,max_delays_ns,0.47
 aed_top,period_ns,0.943
-aed_top,power_mw,86.4226
-aed_top,setup_slack_ns,0.022556
+aed_top,power_mw,86.4215
+aed_top,setup_slack_ns,0.01595
 aed_top,synth_cells,11020
 aed_top,timed_endpoints,10694
-aed_top,wire_length_um,308704
+aed_top,wire_length_um,308705

@@ -8,29 +8,30 @@ are in `doc/interface.rst`.
 
 ![aed_top routed: twelve tiles around the spine](doc/images/aed_top_routed.png)
 
-*`aed_top` routed and filled at N = 12 on the current flow (A006's build with E010's ECO, sign-off run P023), with the tiles in R0 below the spine and MX above it.*
+*`aed_top` routed and filled at N = 12 on the current flow (A006's build with E010's ECO, sign-off run P023; P024's layout differs from it by E011's 89 changed cells), with the tiles in R0 below the spine and MX above it.*
 
 Targets of the specification against measured results, each with the run that measured it (`runs/runs.rst`). The
-top's figures come from layout E008 (sign-off P022, flat timing F003, own checks C005), a flow before the feed
-chain and the end-stack blockages, and, where a row names it, from the current flow's layout (A006's build with
-E010's ECO: sign-off P023, flat timing F004); release 1.0's top (P015) is in `runs/release_1_0.rst`:
+top's figures come from the current flow's layout signed off in P024 (A006's route with E011's ECO at commit
+a77890f, an assembled build; flat timing F005, targets and scan shift checks on the same layout), and, where a row
+names them, from earlier layouts (E008: P022, F003, C005; E010: P023, F004); release 1.0's top (P015) is in
+`runs/release_1_0.rst`:
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 943 ps at SS with OCV, 30 ps setup uncertainty | tile +25.8 ps; top +34.3 ps; flat +34.2 ps | P018, P022, F003 | met |
-| Hold at FF, 8 ps uncertainty | tile +10.0 ps; top +9.2 ps in func mode and +0.06 ps in shift mode; flat +8.6 ps | P018, P022, F003 | met |
-| Slew at most 0.32 ns at SS | tile met; top 0.322 ns on one pin in P022, met in P023 on the current flow (release 1.0: 0.507 ns on 50 pins) | P018, P022, P023 | met on the current flow |
-| Clock slew at most 60 ps at TT | tile met; top 40.3 ps in P022, 77.4 ps on 28 pins in P023 on the current flow (release 1.0: 63.3 ps) | P018, P022, P023 | **open** |
-| DRC, LVS, IR, mutants, coverage, release bars | tile: whole run and release bars pass; top: whole run passes all but the slew row (P022), and all but clocks and the then-stale slew row on the current flow (P023); its release bars not run | P021, P019, P022, P023 | tile met, top open |
+| Core clock 943 ps at SS with OCV, 30 ps setup uncertainty | tile +25.8 ps; top +15.9 ps; flat +30.3 ps | P018, P024, F005 | met |
+| Hold at FF, 8 ps uncertainty | tile +10.0 ps; top +5.8 ps; flat +5.8 ps in func and shift mode (-0.6 ps in shift mode on P023's layout, F004) | P018, P024, F005 | met |
+| Slew at most 0.32 ns at SS | tile met; top met (0.322 ns on one pin in P022; release 1.0: 0.507 ns on 50 pins) | P018, P023, P024 | met |
+| Clock slew at most 60 ps at TT | tile met; top 44.0 ps at the worst register clock pin (77.4 ps on 28 pins in P023 before the ECO sized their clock gate up; release 1.0: 63.3 ps) | P018, P024 | met |
+| DRC, LVS, IR, mutants, coverage, release bars | tile: whole run and release bars pass; top: whole run passes (SIGNOFF PASS, 29 passed); its release bars not run on this layout | P021, P019, P024 | tile met; top whole run met, release bars open |
 | AXI4-Lite clock 1,886 ps, divided from clk | timed as a generated clock; its paths meet setup and hold in func mode | P022 | met |
 | Scan shift at 100 MHz | setup +6.63 ns (tile); top shift mode +465.9 ps at worst (rst_n recovery); all 12 top chains (3,728 and 3,729 stages) shift in the final netlists | P012, P022, C005 | met |
 | Port budgets (425, 470, 755 ps) | in the SDC; met at both levels | P012, P022 | met |
 | Tile utilization 62% | 62.34% routed, die 1.017 times the cell area at 62% (limit 1.03) | P012, P018 | met |
 | Channels at most 10 um | 8.262 um, no cell in a channel | C005 (`make check-targets-aed_top`) | met |
 | Routing layers: tile M1-M5, top M1-M7 | both pass the routing check | P012, P022 | met |
-| Static IR drop 3% (0.5% tile, 2.5% top) | tile 0.27% from its pins; top 1.73% from bumps at most 43.2 um apart; 2.00% in all | P012, P022 | met |
+| Static IR drop 3% (0.5% tile, 2.5% top) | tile 0.27% from its pins; top 1.73% from bumps at most 43.2 um apart; 2.00% in all | P012, P024 | met |
 | SLVT at most 28% of cells | 0% at both levels | P012, C005 | met |
-| Hold buffers under 8% of cell area | tile 1.87%; top 7.69% (2,092 buffers) | P012, C005 | met |
+| Hold buffers under 8% of cell area | tile 1.87%; top 6.38% (1,715 buffers) | P012, P024's targets check | met |
 | Latency at most 3456/N + 12 = 300 cycles, the same every decode | 298 in every run of the top-level bench | B002, P022 | met |
 | Decode interval 3456/N + 8 = 296 cycles | 296 | B002, P022 | met |
 | Register fanout at most 24 sink pins in a tile | 24 (23 data pins and one scan input) | P012, `make check-targets-aed_tile` | met |
@@ -153,17 +154,39 @@ and no top from the current flow has reached sign-off.
   F004), and passes in func mode (setup +36.9 ps, hold +5.8 ps); the targets check passes (hold buffers 6.37%
   of cell area) and the scan shift simulation passes on all 12 chains.
 
-Open: the register clock slew below the register file's cloned gate (P023), flat timing's 0.6 ps of shift hold
-at `u_tile_1`'s scan input (F004), the top's release bars, the aclk gate's registers, which end 170 ps after the
-register target on some placements (A004, G021), and one `make signoff` from a clean checkout that reaches the
-end. The end-stack blockages and the ECO's 1 um window are each judged on one route (A006, E010).
+## Since P023: the top signed off on an assembled build
+
+Records in `runs/top_n12.rst` (E011, P024, F005). **The top's whole sign-off passes on an assembled build**;
+one `make signoff` from a clean checkout has not yet reached the end.
+
+- P023's clock slew miss had two causes in the ECO: its guard `set_max_transition -clock_path` flags no pin in
+  the installed OpenSTA (none on the whole top even at 10 ps), and clock gates, being on the dont-use list, were
+  never sized. The ECO now reads each register clock pin's slew against 72 ps in its func sessions at SS, and sizes
+  up the driver of each pin over it; a dont-use cell is taken for an instance of the same pattern, so a clock gate
+  becomes a stronger clock gate (commit a77890f).
+- Flat timing's shift hold miss at `u_tile_1`'s scan input (F004) comes from the tile's view, which read hold
+  20.7 ps better than flat timing there. The top's flow now times hold at the tiles' clock pins with 33 ps of
+  clock uncertainty in place of the SDC's 8 ps, in every stage; sign-off reads the SDC alone (commit a77890f).
+- E011, that ECO run by hand with the flow's settings on A006's route: the clone of the register file's gate
+  went from ICGx2 to ICGx4, 5 hold buffers went onto the scan input paths, all five sessions routed with no
+  marker, and setup at SS went from -97.4 to +16.0 ps in the ECO's extraction. The final stage, corner timing
+  and GDS were run by hand with the same commit's scripts.
+- P024, the top's whole run on that build: **SIGNOFF PASS, 29 passed** (setup +15.9 ps at SS, hold +5.8 ps at
+  FF, worst register clock pin 44.0 ps at TT, DRC, LVS, IR 1.73%, mutants, gate-level simulation, coverage,
+  levels and goals). Own checks on it pass: flat timing in func and shift mode at SS and FF (F005: setup
+  +30.3 ps, hold +5.8 ps), the targets check (hold buffers 6.38% of cell area) and the scan shift simulation of
+  the final netlists.
+
+Open: one `make signoff` from a clean checkout that reaches the end (A007 runs at commit a77890f), the top's
+release bars, and the aclk gate's registers, which end 170 ps after the register target on some placements
+(A004, G021). The end-stack blockages and the ECO's 1 um window are each judged on one route (A006, E010 and
+E011).
 
 The figures come from the runs in `runs/runs.rst`, whose table names the commit of each run: the tile's from
-A001 (commit fc64564), P012 and P021, the top's from P022 (layout E008: the route at commit 196f2ab, the ECO at
-043050a; later commits change records, documents and the pending rows, and revert E009's flow change), which
-predates the feed chain and the end-stack blockages. P023 and F004 come from the current flow at commit
-add3eba (A006's route at b6e89a7, E010's ECO at 597c268 with the same settings as add3eba's): the current
-flow has no signed-off top. The
+A001 (commit fc64564), P012 and P021, the top's from P024 (A006's route at commit b6e89a7, E011's ECO and the
+final stage at a77890f, by hand), and, where the table says so, from P022 (layout E008) and P023 (A006's route
+with E010's ECO at add3eba). Later commits change records and this README only. The place, tree and
+global-route stages of P024's layout ran without the tiles' hold margin, which the ECO applied. The
 layouts were built with `FLOW_THREADS=8`, the top's global and detailed route and ECO with `ROUTE_THREADS=7`, as
 `make signoff` now does by default. The tile's placement
 with cells coloured by unit is `doc/images/aed_tile_units.png` (P012, `make picture-units-aed_tile`).
@@ -179,7 +202,7 @@ default `THREADS=8`, while a placement of 8 threads shared the machine for part 
 (bench, coverage and mutants 515 s together). On 7ae8a8c with `THREADS=3` beside the top's sign-off it passed
 in 1,431 s, and on 2fef69f (the commit before this README's last edit) with the default `THREADS=8` on an idle
 machine in 918 s, both with an empty `HOME`. On 03ba04f (this README's figures but one edit) with the default
-`THREADS=8` and nothing else running it passed in 1,369 s; why it took longer than on 2fef69f was not traced. `make ci` prints the time of every step.
+`THREADS=8` and nothing else running it passed in 1,369 s; why it took longer than on 2fef69f was not traced. On a77890f with `THREADS=4`, beside the top's detailed route, it passed in 1,418 s. `make ci` prints the time of every step.
 
 Known weaknesses of the verification:
 
@@ -201,7 +224,11 @@ Known weaknesses of the verification:
   of a clock gate (A005), and the ECO stopped on `RSZ-0074` (A006). The top's sign-off figures come from a build
   assembled stage by stage in a clone (E008, P022), not from one call; `make handoff` ran whole on that build
   (H002).
-- Shift-mode hold at FF on the top is +0.06 ps at sign-off (P022): met, with no margin.
+- Hold at FF on the top is +5.8 ps at sign-off (P024) and in flat timing (F005), in func and shift mode.
+- The ECO judges register clock slew at SS against 72 ps as a stand-in for sign-off's 60 ps at TT (112.5 ps at
+  SS stood for 77.4 ps at TT on P023's clone); the ECO does not time the TT corner.
+- The tiles' hold margin at the top (25 ps over the SDC's uncertainty) rests on the view's error measured in
+  L001 (up to 21.7 ps) and F004 (20.7 ps); a pin whose view errs by more would be seen only by flat timing.
 - The route repair's rounds have not been seen to reach zero markers (R012), and a round's first check reads
   more markers than the route reported on the same database (385 against 57, R010); the cause was not traced.
 - The top's release bars (P020) ran on an assembled build, P015's final top with P012's tile build, not on a
