@@ -22,7 +22,7 @@ names them, from earlier layouts (E008: P022, F003, C005; E010: P023, F004); rel
 | Hold at FF, 8 ps uncertainty | tile +10.0 ps; top +5.8 ps; flat +5.8 ps in func and shift mode (-0.6 ps in shift mode on P023's layout, F004) | P018, P024, F005 | met |
 | Slew at most 0.32 ns at SS | tile met; top met (0.322 ns on one pin in P022; release 1.0: 0.507 ns on 50 pins) | P018, P023, P024 | met |
 | Clock slew at most 60 ps at TT | tile met; top 44.0 ps at the worst register clock pin (77.4 ps on 28 pins in P023 before the ECO sized their clock gate up; release 1.0: 63.3 ps) | P018, P024 | met |
-| DRC, LVS, IR, mutants, coverage, release bars | tile: whole run and release bars pass; top: whole run passes (SIGNOFF PASS, 29 passed); its release bars not run on this layout | P021, P019, P024 | tile met; top whole run met, release bars open |
+| DRC, LVS, IR, mutants, coverage, release bars | tile: whole run and release bars pass; top: whole run (SIGNOFF PASS, 29 passed) and release bars (SIGNOFF PASS, 30 passed) pass | P021, P019, P024, P025 | met |
 | AXI4-Lite clock 1,886 ps, divided from clk | timed as a generated clock; its paths meet setup and hold in func mode | P022 | met |
 | Scan shift at 100 MHz | setup +6.63 ns (tile); top shift mode +465.9 ps at worst (rst_n recovery); all 12 top chains (3,728 and 3,729 stages) shift in the final netlists | P012, P022, C005 | met |
 | Port budgets (425, 470, 755 ps) | in the SDC; met at both levels | P012, P022 | met |
@@ -156,7 +156,7 @@ and no top from the current flow has reached sign-off.
 
 ## Since P023: the top signed off on an assembled build
 
-Records in `runs/top_n12.rst` (E011, P024, F005). **The top's whole sign-off passes on an assembled build**;
+Records in `runs/top_n12.rst` (E011, P024, P025, F005). **The top's whole sign-off passes on an assembled build**;
 one `make signoff` from a clean checkout has not yet reached the end.
 
 - P023's clock slew miss had two causes in the ECO: its guard `set_max_transition -clock_path` flags no pin in
@@ -176,9 +176,10 @@ one `make signoff` from a clean checkout has not yet reached the end.
   levels and goals). Own checks on it pass: flat timing in func and shift mode at SS and FF (F005: setup
   +30.3 ps, hold +5.8 ps), the targets check (hold buffers 6.38% of cell area) and the scan shift simulation of
   the final netlists.
+- P025, the top's release bars on the same build: **SIGNOFF PASS, 30 passed** (mutants, DRC on the drawn
+  windows, record 21 of 21).
 
-Open: one `make signoff` from a clean checkout that reaches the end (A007 runs at commit a77890f), the top's
-release bars, and the aclk gate's registers, which end 170 ps after the register target on some placements
+Open: one `make signoff` from a clean checkout that reaches the end (A007 runs at commit a77890f), and the aclk gate's registers, which end 170 ps after the register target on some placements
 (A004, G021). The end-stack blockages and the ECO's 1 um window are each judged on one route (A006, E010 and
 E011).
 
