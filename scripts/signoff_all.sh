@@ -4,8 +4,8 @@
 # Order: the tile is built to GDS and its views written; its whole sign-off run (with --record) and
 # then its release run go on in the background while the top is built, since the top reads only the
 # tile's views. The top's whole run needs the tile's run to have said PASS (check levels), so it
-# waits for it. The top's whole run and its release run then go side by side, with the project's own
-# checks. Every step's log is in build/signoff_all, and the summary lists each step's outcome.
+# waits for it. The top's whole run, its release run and the project's own checks then go one after
+# the other. Every step's log is in build/signoff_all, and the summary lists each step's outcome.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -70,12 +70,13 @@ top_step() {
 top_step handoff make handoff FLOW_THREADS="$flow_threads" ROUTE_THREADS="$top_route_threads"
 wait "$tile_runs"
 
-# the top's whole run (recorded) and its release run side by side, and the project's own checks
-top_step signoff-aed_top signoff run signoff/aed_top.toml -j "$threads" --record --out build/signoff/aed_top &
-top_run=$!
+# the top's whole run (recorded), then its release run, then the project's own checks
+# Side by side, the three ran the machine (47 GB) out of memory in run A007: the kernel killed two of the
+# routing check's OpenROAD sessions (6 GB each) and the power bench's Verilator build, so both runs
+# ended in ERROR. The release run's record check also reads the figures that the whole run writes.
+top_step signoff-aed_top signoff run signoff/aed_top.toml -j "$threads" --record --out build/signoff/aed_top
 top_step release-aed_top signoff run signoff/aed_top.toml -j "$threads" --release \
-  --out build/signoff/aed_top_release &
-top_release=$!
+  --out build/signoff/aed_top_release
 # The own checks name the final databases as make targets, so they get the flow's thread count too;
 # the top's route count is not stamped.
 flow_counts=(FLOW_THREADS="$flow_threads" THREADS="$threads")
@@ -89,9 +90,7 @@ flow_counts=(FLOW_THREADS="$flow_threads" THREADS="$threads")
   top_step scan-shift-aed_top make scan-shift-final-aed_top "${flow_counts[@]}"
   step targets-aed_tile make check-targets-aed_tile TARGETS_STAGE=6_final "${flow_counts[@]}"
   top_step targets-aed_top make check-targets-aed_top TARGETS_STAGE=6_final "${flow_counts[@]}"
-) &
-own_checks=$!
-wait "$top_run" "$top_release" "$own_checks"
+)
 
 # list the outcome in the order of the steps
 echo "== summary ($(( $(date +%s) - start )) s)"
