@@ -194,6 +194,16 @@ P024   a77890f      aed_top   signoff    12        +15.9   0       +5.8   0     
 P025   a77890f      aed_top   release    12        +15.9   0       +5.8   0         0      1,960.7     SIGNOFF PASS,
        (P024's                bars                                                                     30 passed, record
        layout)                                                                                         21 of 21
+A007   a77890f      both      make       12        +40.7   0       +6.2   0         0      1,959.8     final figures;
+       (clean                 signoff                                                                  route 0 markers
+       clone)                                                                                          after the 8th
+                                                                                                       iteration; top
+                                                                                                       sign-off runs in
+                                                                                                       ERROR: out of
+                                                                                                       memory
+P026   a77890f      aed_top   signoff    12        +40.7   0       +6.2   0         0      1,959.8     SIGNOFF PASS,
+       (A007's                                                                                         29 passed
+       build)
 =====  ===========  ========  =========  ========  ======  ======  =====  ========  =====  ==========  =================
 
 Function runs of the sign-off command, at the top level:
@@ -233,6 +243,8 @@ F004   add3eba      flat timing             P023's layout: func SS +36.9 / +28.5
                                             hold at FF -0.6 ps on scan_in[1] to u_tile_1's first scan flop: FAIL
 F005   a77890f      flat timing             P024's layout: func SS +30.3 / +29.8 ps, FF +185.0 / +5.8 ps; shift
                                             SS +464.4 / +29.8 ps, FF +467.2 / +5.8 ps: PASS
+F006   a77890f      flat timing             A007's layout, in the same call: func SS +40.7 / +24.9 ps, FF +192.0 /
+                                            +5.7 ps; shift SS +463.1 / +24.9 ps, FF +467.2 / +6.2 ps: PASS
 =====  ===========  ======================  ==============================================================
 
 Hold in P006 is the worst hold slack over the corners (FF). P007 is in the flow's mode with the tree built.
@@ -241,7 +253,7 @@ G002 is at SS after repair and the incremental route of the moved nets; at FF it
 the flow's own at SS and FF on the extracted wires; P010's hold is shift mode at FF, and its DRC count is the
 sign-off deck's V6 spacing markers. G004 gives func-mode setup at SS and the worst hold over func and shift at FF
 from the mode reports after every repair session. S004 is in ``sizing.rst``, P012 in ``tile_signoff.rst``,
-M008 in ``tile_mutants_release.rst``, P013 to P015, G012 to G018, R015, R016, E006 to E009, P021, P022, G019 to G021, R017, A004, A005, A006, E010, P023, F004, E011, P024, P025 and F005, G004, G005, R003, R004, E005 and F002 in ``top_n12.rst``, and P017 in
+M008 in ``tile_mutants_release.rst``, P013 to P015, G012 to G018, R015, R016, E006 to E009, P021, P022, G019 to G021, R017, A004, A005, A006, E010, P023, F004, E011, P024, P025, F005, A007, F006 and P026, G004, G005, R003, R004, E005 and F002 in ``top_n12.rst``, and P017 in
 ``tile_signoff.rst``. R003's
 slack is from the mode reports after routing; E005's and later are the ECO's and sign-off's. The top's routing runs
 are recorded in ``top_routing.rst``, the top's whole sign-off (P010) in ``top_signoff.rst``, the tile's whole

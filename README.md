@@ -8,30 +8,31 @@ are in `doc/interface.rst`.
 
 ![aed_top routed: twelve tiles around the spine](doc/images/aed_top_routed.png)
 
-*`aed_top` routed and filled at N = 12 on the current flow (A006's build with E010's ECO, sign-off run P023; P024's layout differs from it by E011's 89 changed cells), with the tiles in R0 below the spine and MX above it.*
+*`aed_top` routed and filled at N = 12 on the current flow (A006's build with E010's ECO, sign-off run P023; P024's layout differs from it by E011's 89 changed cells and draws the same picture at this size), with the tiles in R0 below the spine and MX above it.*
 
 Targets of the specification against measured results, each with the run that measured it (`runs/runs.rst`). The
-top's figures come from the current flow's layout signed off in P024 (A006's route with E011's ECO at commit
-a77890f, an assembled build; flat timing F005, targets and scan shift checks on the same layout), and, where a row
-names them, from earlier layouts (E008: P022, F003, C005; E010: P023, F004); release 1.0's top (P015) is in
-`runs/release_1_0.rst`:
+top's figures come from A007, one call of `make signoff` from a clean checkout of commit a77890f (its own checks:
+flat timing F006, targets, scan shift), with the top's whole run P026 run again by hand on that build after the
+call's own top runs were killed for lack of memory; the release bars come from P025 on the assembled layout of
+P024 (A006's route with E011's ECO). Earlier layouts are named where a row gives them (E008: P022, F003; E010: P023,
+F004); release 1.0's top (P015) is in `runs/release_1_0.rst`:
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 943 ps at SS with OCV, 30 ps setup uncertainty | tile +25.8 ps; top +15.9 ps; flat +30.3 ps | P018, P024, F005 | met |
-| Hold at FF, 8 ps uncertainty | tile +10.0 ps; top +5.8 ps; flat +5.8 ps in func and shift mode (-0.6 ps in shift mode on P023's layout, F004) | P018, P024, F005 | met |
-| Slew at most 0.32 ns at SS | tile met; top met (0.322 ns on one pin in P022; release 1.0: 0.507 ns on 50 pins) | P018, P023, P024 | met |
-| Clock slew at most 60 ps at TT | tile met; top 44.0 ps at the worst register clock pin (77.4 ps on 28 pins in P023 before the ECO sized their clock gate up; release 1.0: 63.3 ps) | P018, P024 | met |
-| DRC, LVS, IR, mutants, coverage, release bars | tile: whole run and release bars pass; top: whole run (SIGNOFF PASS, 29 passed) and release bars (SIGNOFF PASS, 30 passed) pass | P021, P019, P024, P025 | met |
+| Core clock 943 ps at SS with OCV, 30 ps setup uncertainty | tile +25.1 ps; top +40.7 ps (P024's layout +15.9 ps); flat +40.7 ps | A007, P026, F006 | met |
+| Hold at FF, 8 ps uncertainty | tile +10.2 ps; top +6.2 ps; flat +5.7 ps in func and +6.2 ps in shift mode (-0.6 ps in shift mode on P023's layout, F004) | A007, P026, F006 | met |
+| Slew at most 0.32 ns at SS | tile met; top met (0.322 ns on one pin in P022; release 1.0: 0.507 ns on 50 pins) | A007, P026 | met |
+| Clock slew at most 60 ps at TT | tile met; top 44.9 ps at the worst register clock pin (77.4 ps on 28 pins in P023 before the ECO sized their clock gate up; release 1.0: 63.3 ps) | A007, P026 | met |
+| DRC, LVS, IR, mutants, coverage, release bars | tile: whole run and release bars pass; top: whole run passes on A007's layout (SIGNOFF PASS, 29 passed), release bars pass on P024's (SIGNOFF PASS, 30 passed) | A007, P026, P025 | met, with the one-call run open |
 | AXI4-Lite clock 1,886 ps, divided from clk | timed as a generated clock; its paths meet setup and hold in func mode | P022 | met |
 | Scan shift at 100 MHz | setup +6.63 ns (tile); top shift mode +465.9 ps at worst (rst_n recovery); all 12 top chains (3,728 and 3,729 stages) shift in the final netlists | P012, P022, C005 | met |
 | Port budgets (425, 470, 755 ps) | in the SDC; met at both levels | P012, P022 | met |
 | Tile utilization 62% | 62.34% routed, die 1.017 times the cell area at 62% (limit 1.03) | P012, P018 | met |
 | Channels at most 10 um | 8.262 um, no cell in a channel | C005 (`make check-targets-aed_top`) | met |
 | Routing layers: tile M1-M5, top M1-M7 | both pass the routing check | P012, P022 | met |
-| Static IR drop 3% (0.5% tile, 2.5% top) | tile 0.27% from its pins; top 1.73% from bumps at most 43.2 um apart; 2.00% in all | P012, P024 | met |
+| Static IR drop 3% (0.5% tile, 2.5% top) | tile 0.27% from its pins; top 1.90% on VDD from bumps at most 43.2 um apart (1.73% in P024); 2.17% in all | P012, P026 | met |
 | SLVT at most 28% of cells | 0% at both levels | P012, C005 | met |
-| Hold buffers under 8% of cell area | tile 1.87%; top 6.38% (1,715 buffers) | P012, P024's targets check | met |
+| Hold buffers under 8% of cell area | tile 1.87%; top 6.02% (1,618 buffers) | A007's targets checks | met |
 | Latency at most 3456/N + 12 = 300 cycles, the same every decode | 298 in every run of the top-level bench | B002, P022 | met |
 | Decode interval 3456/N + 8 = 296 cycles | 296 | B002, P022 | met |
 | Register fanout at most 24 sink pins in a tile | 24 (23 data pins and one scan input) | P012, `make check-targets-aed_tile` | met |
@@ -154,10 +155,12 @@ and no top from the current flow has reached sign-off.
   F004), and passes in func mode (setup +36.9 ps, hold +5.8 ps); the targets check passes (hold buffers 6.37%
   of cell area) and the scan shift simulation passes on all 12 chains.
 
-## Since P023: the top signed off on an assembled build
+## Since P023: the top signed off
 
-Records in `runs/top_n12.rst` (E011, P024, P025, F005). **The top's whole sign-off passes on an assembled build**;
-one `make signoff` from a clean checkout has not yet reached the end.
+Records in `runs/top_n12.rst` (E011, P024, P025, F005, A007, F006, P026). **Both levels pass their whole sign-off
+on a layout built in one call from a clean checkout (A007, P026), and both pass their release bars (the tile in
+A007, the top in P025 on an assembled build of the same commit's ECO)**; the one call itself ended in `SIGNOFF
+ALL: FAIL`, because its top runs ran out of memory, so one `make signoff` that passes end to end is still open.
 
 - P023's clock slew miss had two causes in the ECO: its guard `set_max_transition -clock_path` flags no pin in
   the installed OpenSTA (none on the whole top even at 10 ps), and clock gates, being on the dont-use list, were
@@ -179,15 +182,29 @@ one `make signoff` from a clean checkout has not yet reached the end.
 - P025, the top's release bars on the same build: **SIGNOFF PASS, 30 passed** (mutants, DRC on the drawn
   windows, record 21 of 21).
 
-Open: one `make signoff` from a clean checkout that reaches the end (A007 runs at commit a77890f), and the aclk gate's registers, which end 170 ps after the register target on some placements
+- A007, one call of `make signoff THREADS=8` in a clean clone of a77890f with `build/` empty (4 h 39 min): the
+  tile built and signed off (whole run SIGNOFF PASS, 27 passed; release bars SIGNOFF PASS, 28 passed); the top
+  built to GDS, its detailed route reaching no marker after the 8th iteration (1 h 59 min on 7 threads, the 6th
+  iteration about 40 minutes on one thread) and its ECO's five sessions routing clean (setup at SS -94.1 to
+  +41.2 ps, the clone gate sized up again). Every own check passed (flat timing F006: setup +40.7 ps, hold
+  +5.7 ps; targets, 6.02% hold buffers; scan shift; reset simulation; plan points; vectors; hand-off). The top's
+  whole run and release run, side by side with the own checks, ran the 47 GB machine out of memory: the kernel
+  killed two of the routing check's OpenROAD sessions and the power bench's build, so both runs ended in
+  SIGNOFF FAIL with routing, power and IR in ERROR and the release's record short of `power_mw`; every item that
+  ran passed. `make signoff` now runs them one after the other (commit b964ae6), not yet run in one call.
+- P026, the top's whole run again on A007's build, alone: **SIGNOFF PASS, 29 passed** (setup +40.7 ps at SS, hold
+  +6.2 ps at FF, worst register clock pin 44.9 ps at TT, IR 1.90%).
+
+Open: one `make signoff` that passes end to end (the fixed script of b964ae6 has not run in one call), the top's
+release bars on A007's layout (P027 was started on it as this README was written, and is not recorded), and the aclk gate's registers, which end 170 ps after the register target on some placements
 (A004, G021). The end-stack blockages and the ECO's 1 um window are each judged on one route (A006, E010 and
 E011).
 
-The figures come from the runs in `runs/runs.rst`, whose table names the commit of each run: the tile's from
-A001 (commit fc64564), P012 and P021, the top's from P024 (A006's route at commit b6e89a7, E011's ECO and the
-final stage at a77890f, by hand), and, where the table says so, from P022 (layout E008) and P023 (A006's route
-with E010's ECO at add3eba). Later commits change records and this README only. The place, tree and
-global-route stages of P024's layout ran without the tiles' hold margin, which the ECO applied. The
+The figures come from the runs in `runs/runs.rst`, whose table names the commit of each run: both levels' from
+A007 (one call at commit a77890f) and P026 (the top's whole run on that build), the top's release bars from P025
+(P024's layout: A006's route at b6e89a7, E011's ECO and the final stage at a77890f, by hand), the tile's older
+rows from A001 (fc64564), P012 and P021, and, where the table says so, from P022 (layout E008) and P023. Later
+commits change `scripts/signoff_all.sh` (the order of the top's sign-off runs), records and this README only. The
 layouts were built with `FLOW_THREADS=8`, the top's global and detailed route and ECO with `ROUTE_THREADS=7`, as
 `make signoff` now does by default. The tile's placement
 with cells coloured by unit is `doc/images/aed_tile_units.png` (P012, `make picture-units-aed_tile`).
@@ -219,12 +236,17 @@ Known weaknesses of the verification:
 - The tile's Liberty views take their checks with a sharp input edge and carry one arrival for both checks; they
   are optimistic against flat timing by up to 50.9 ps of setup and 21.7 ps of hold (L001). Writing them without
   the output load or without derates left them byte for byte the same.
-- `make signoff` ran in one call from a clean checkout five times (A001, A002, A004, A005, A006) and reached
-  the end none of those times: the top's detailed route did not converge (A001) or would have met the same slow
+- `make signoff` ran in one call from a clean checkout six times (A001, A002, A004 to A007). A007 reached the
+  end with every build and own check passing, and its top sign-off runs ended in ERROR for lack of memory; the
+  others stopped earlier: the top's detailed route did not converge (A001) or would have met the same slow
   iteration (A002), the repair after the tree ran out of hold buffers (A004), the tree stage stopped on a clone
-  of a clock gate (A005), and the ECO stopped on `RSZ-0074` (A006). The top's sign-off figures come from a build
-  assembled stage by stage in a clone (E008, P022), not from one call; `make handoff` ran whole on that build
-  (H002).
+  of a clock gate (A005), and the ECO stopped on `RSZ-0074` (A006). The top's whole run that passes on A007's
+  layout (P026) was run by hand after the call, and its release bars pass only on P024's assembled layout
+  (P025).
+- The top's detailed route has iterations that run on one thread for a long time (40 minutes in A007's 6th); the
+  cause was not traced, and the route took 1 h 59 min against A006's 41 minutes.
+- The tree builder clones the register file's gate in every recent build and hangs 28 registers on the clone
+  without a buffer; the ECO then sizes the clone up. The tree stage itself does not buffer below a clone.
 - Hold at FF on the top is +5.8 ps at sign-off (P024) and in flat timing (F005), in func and shift mode.
 - The ECO judges register clock slew at SS against 72 ps as a stand-in for sign-off's 60 ps at TT (112.5 ps at
   SS stood for 77.4 ps at TT on P023's clone); the ECO does not time the TT corner.
