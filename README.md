@@ -42,6 +42,11 @@ The locked limits plan 50,000 cells for the tile and 32,000 for the top, twice t
 the sign-off's size check allows more than the specification expects; the project compares its cell counts
 with 25,000 and 16,000.
 
+Status (commit a77890f's flow): both levels pass their whole sign-off, SIGNOFF PASS at `aed_tile` (A007) and at
+`aed_top` (P026, on A007's build, run by hand after the call), and their release bars (tile A007, top P025 on an
+assembled layout). Open: one `make signoff` that passes end to end, since A007's own top runs ran out of memory
+(section "Since P023"). Release 1.0 below is unchanged.
+
 ## Release 1.0
 
 Release 1.0 (`runs/release_1_0.rst`) is the RTL frozen at commit f533d24 (`CHECK_UNITS` = 12, tile outline
