@@ -204,6 +204,9 @@ A007   a77890f      both      make       12        +40.7   0       +6.2   0     
 P026   a77890f      aed_top   signoff    12        +40.7   0       +6.2   0         0      1,959.8     SIGNOFF PASS,
        (A007's                                                                                         29 passed
        build)
+P027   a77890f      aed_top   release    12        +40.7   0       +6.2   0         0      1,959.8     SIGNOFF PASS,
+       (A007's                bars                                                                     30 passed, record
+       build)                                                                                          21 of 21
 =====  ===========  ========  =========  ========  ======  ======  =====  ========  =====  ==========  =================
 
 Function runs of the sign-off command, at the top level:
@@ -253,7 +256,7 @@ G002 is at SS after repair and the incremental route of the moved nets; at FF it
 the flow's own at SS and FF on the extracted wires; P010's hold is shift mode at FF, and its DRC count is the
 sign-off deck's V6 spacing markers. G004 gives func-mode setup at SS and the worst hold over func and shift at FF
 from the mode reports after every repair session. S004 is in ``sizing.rst``, P012 in ``tile_signoff.rst``,
-M008 in ``tile_mutants_release.rst``, P013 to P015, G012 to G018, R015, R016, E006 to E009, P021, P022, G019 to G021, R017, A004, A005, A006, E010, P023, F004, E011, P024, P025, F005, A007, F006 and P026, G004, G005, R003, R004, E005 and F002 in ``top_n12.rst``, and P017 in
+M008 in ``tile_mutants_release.rst``, P013 to P015, G012 to G018, R015, R016, E006 to E009, P021, P022, G019 to G021, R017, A004, A005, A006, E010, P023, F004, E011, P024, P025, F005, A007, F006, P026 and P027, G004, G005, R003, R004, E005 and F002 in ``top_n12.rst``, and P017 in
 ``tile_signoff.rst``. R003's
 slack is from the mode reports after routing; E005's and later are the ECO's and sign-off's. The top's routing runs
 are recorded in ``top_routing.rst``, the top's whole sign-off (P010) in ``top_signoff.rst``, the tile's whole

@@ -13,8 +13,8 @@ are in `doc/interface.rst`.
 Targets of the specification against measured results, each with the run that measured it (`runs/runs.rst`). The
 top's figures come from A007, one call of `make signoff` from a clean checkout of commit a77890f (its own checks:
 flat timing F006, targets, scan shift), with the top's whole run P026 run again by hand on that build after the
-call's own top runs were killed for lack of memory; the release bars come from P025 on the assembled layout of
-P024 (A006's route with E011's ECO). Earlier layouts are named where a row gives them (E008: P022, F003; E010: P023,
+call's own top runs were killed for lack of memory, and its release bars P027, also run by hand (P025 passed them
+on the assembled layout of P024, A006's route with E011's ECO). Earlier layouts are named where a row gives them (E008: P022, F003; E010: P023,
 F004); release 1.0's top (P015) is in `runs/release_1_0.rst`:
 
 | Target (specification) | Measured | Run | State |
@@ -23,7 +23,7 @@ F004); release 1.0's top (P015) is in `runs/release_1_0.rst`:
 | Hold at FF, 8 ps uncertainty | tile +10.2 ps; top +6.2 ps; flat +5.7 ps in func and +6.2 ps in shift mode (-0.6 ps in shift mode on P023's layout, F004) | A007, P026, F006 | met |
 | Slew at most 0.32 ns at SS | tile met; top met (0.322 ns on one pin in P022; release 1.0: 0.507 ns on 50 pins) | A007, P026 | met |
 | Clock slew at most 60 ps at TT | tile met; top 44.9 ps at the worst register clock pin (77.4 ps on 28 pins in P023 before the ECO sized their clock gate up; release 1.0: 63.3 ps) | A007, P026 | met |
-| DRC, LVS, IR, mutants, coverage, release bars | tile: whole run and release bars pass; top: whole run passes on A007's layout (SIGNOFF PASS, 29 passed), release bars pass on P024's (SIGNOFF PASS, 30 passed) | A007, P026, P025 | met, with the one-call run open |
+| DRC, LVS, IR, mutants, coverage, release bars | tile: whole run and release bars pass; top: whole run (SIGNOFF PASS, 29 passed) and release bars (SIGNOFF PASS, 30 passed) pass on A007's layout, run by hand after the call | A007, P026, P027 | met, with the one-call run open |
 | AXI4-Lite clock 1,886 ps, divided from clk | timed as a generated clock; its paths meet setup and hold in func mode | P022 | met |
 | Scan shift at 100 MHz | setup +6.63 ns (tile); top shift mode +465.9 ps at worst (rst_n recovery); all 12 top chains (3,728 and 3,729 stages) shift in the final netlists | P012, P022, C005 | met |
 | Port budgets (425, 470, 755 ps) | in the SDC; met at both levels | P012, P022 | met |
@@ -43,8 +43,8 @@ the sign-off's size check allows more than the specification expects; the projec
 with 25,000 and 16,000.
 
 Status (commit a77890f's flow): both levels pass their whole sign-off, SIGNOFF PASS at `aed_tile` (A007) and at
-`aed_top` (P026, on A007's build, run by hand after the call), and their release bars (tile A007, top P025 on an
-assembled layout). Open: one `make signoff` that passes end to end, since A007's own top runs ran out of memory
+`aed_top` (P026, on A007's build, run by hand after the call), and their release bars (tile A007, top P027 on
+the same build, by hand). Open: one `make signoff` that passes end to end, since A007's own top runs ran out of memory
 (section "Since P023"). Release 1.0 below is unchanged.
 
 ## Release 1.0
@@ -162,9 +162,9 @@ and no top from the current flow has reached sign-off.
 
 ## Since P023: the top signed off
 
-Records in `runs/top_n12.rst` (E011, P024, P025, F005, A007, F006, P026). **Both levels pass their whole sign-off
+Records in `runs/top_n12.rst` (E011, P024, P025, F005, A007, F006, P026, P027). **Both levels pass their whole sign-off
 on a layout built in one call from a clean checkout (A007, P026), and both pass their release bars (the tile in
-A007, the top in P025 on an assembled build of the same commit's ECO)**; the one call itself ended in `SIGNOFF
+A007, the top in P027 on A007's build)**; the one call itself ended in `SIGNOFF
 ALL: FAIL`, because its top runs ran out of memory, so one `make signoff` that passes end to end is still open.
 
 - P023's clock slew miss had two causes in the ECO: its guard `set_max_transition -clock_path` flags no pin in
@@ -200,14 +200,15 @@ ALL: FAIL`, because its top runs ran out of memory, so one `make signoff` that p
 - P026, the top's whole run again on A007's build, alone: **SIGNOFF PASS, 29 passed** (setup +40.7 ps at SS, hold
   +6.2 ps at FF, worst register clock pin 44.9 ps at TT, IR 1.90%).
 
-Open: one `make signoff` that passes end to end (the fixed script of b964ae6 has not run in one call), the top's
-release bars on A007's layout (P027 was started on it as this README was written, and is not recorded), and the aclk gate's registers, which end 170 ps after the register target on some placements
+- P027, the top's release bars on A007's build, alone: **SIGNOFF PASS, 30 passed** (record 21 of 21).
+
+Open: one `make signoff` that passes end to end (the fixed script of b964ae6 has not run in one call), and the aclk gate's registers, which end 170 ps after the register target on some placements
 (A004, G021). The end-stack blockages and the ECO's 1 um window are each judged on one route (A006, E010 and
 E011).
 
 The figures come from the runs in `runs/runs.rst`, whose table names the commit of each run: both levels' from
-A007 (one call at commit a77890f) and P026 (the top's whole run on that build), the top's release bars from P025
-(P024's layout: A006's route at b6e89a7, E011's ECO and the final stage at a77890f, by hand), the tile's older
+A007 (one call at commit a77890f), P026 and P027 (the top's whole run and release bars on that build), P025
+(the top's release bars on P024's layout: A006's route at b6e89a7, E011's ECO and the final stage at a77890f, by hand), the tile's older
 rows from A001 (fc64564), P012 and P021, and, where the table says so, from P022 (layout E008) and P023. Later
 commits change `scripts/signoff_all.sh` (the order of the top's sign-off runs), records and this README only. The
 layouts were built with `FLOW_THREADS=8`, the top's global and detailed route and ECO with `ROUTE_THREADS=7`, as
@@ -246,8 +247,7 @@ Known weaknesses of the verification:
   others stopped earlier: the top's detailed route did not converge (A001) or would have met the same slow
   iteration (A002), the repair after the tree ran out of hold buffers (A004), the tree stage stopped on a clone
   of a clock gate (A005), and the ECO stopped on `RSZ-0074` (A006). The top's whole run that passes on A007's
-  layout (P026) was run by hand after the call, and its release bars pass only on P024's assembled layout
-  (P025).
+  layout (P026) and its release bars (P027) were run by hand after the call.
 - The top's detailed route has iterations that run on one thread for a long time (40 minutes in A007's 6th); the
   cause was not traced, and the route took 1 h 59 min against A006's 41 minutes.
 - The tree builder clones the register file's gate in every recent build and hangs 28 registers on the clone
