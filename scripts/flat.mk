@@ -38,3 +38,26 @@ liberty-vs-flat-selftest:
 	    cat $(LIBERTY_FLAT_OUT)_selftest/missing_spef.log; exit 1; }
 	@echo "liberty against flat self-test: failed as expected on the missing tile SPEF"
 	@echo "LIBERTY AGAINST FLAT SELFTEST PASS"
+
+# Shift-mode hold of both levels with every register clocked, which sign-off's shift mode does not do
+SHIFT_HOLD_OUT ?= build/shift_hold
+
+.PHONY: shift-hold shift-hold-selftest
+
+shift-hold:
+	scripts/shift_hold.sh --out $(SHIFT_HOLD_OUT)
+
+# show that the run fails on a build folder without the tile's parasitics
+shift-hold-selftest:
+	@rm -rf $(SHIFT_HOLD_OUT)_selftest && mkdir -p $(SHIFT_HOLD_OUT)_selftest/build/aed_tile
+	@echo "shift hold self-test: a build folder without the tile's parasitics must fail"
+	@for file in aed_tile/6_final.v aed_tile/aed_tile_SS.lib aed_tile/aed_tile_FF.lib; do \
+	  ln -s $(abspath build)/$$file $(SHIFT_HOLD_OUT)_selftest/build/$$file; done
+	@ln -s $(abspath build)/aed_top $(SHIFT_HOLD_OUT)_selftest/build/aed_top
+	@if scripts/shift_hold.sh --build $(SHIFT_HOLD_OUT)_selftest/build --out $(SHIFT_HOLD_OUT)_selftest/out \
+	    > $(SHIFT_HOLD_OUT)_selftest/run.log 2>&1; then \
+	  echo "shift hold self-test: the run passed without the tile's parasitics"; exit 1; fi
+	@grep -qx "FAIL: missing file $(SHIFT_HOLD_OUT)_selftest/build/aed_tile/parasitics_ss.spef" \
+	    $(SHIFT_HOLD_OUT)_selftest/run.log || \
+	  { echo "shift hold self-test: failed for another reason"; cat $(SHIFT_HOLD_OUT)_selftest/run.log; exit 1; }
+	@echo "shift hold self-test: failed as expected on the missing parasitics"

@@ -18,3 +18,16 @@ check-handoff-lef:
 # show that the check fails on the top's own LEF and on each bad block
 check-handoff-lef-selftest:
 	tests/cases/bad_lef/selftest.sh $(HANDOFF_LEF_IN) $(HANDOFF_LEF_SELFTEST)
+
+# Figures of the routed top for the integration notes
+INTEGRATION_OUT ?= build/integration
+
+.PHONY: integration-figures integration-figures-selftest
+
+# pin map, supply pins, bump array and clock figures of the final top
+integration-figures:
+	scripts/integration_figures.sh --out $(INTEGRATION_OUT)
+
+# show that the figures fail on a missing tile view and on a LEF pin off the block's edges
+integration-figures-selftest:
+	tests/cases/bad_integration/selftest.sh $(INTEGRATION_OUT)_selftest
