@@ -144,3 +144,41 @@ Not checked
   the bounded search.
 * The tile was read from its live build folder, not from a snapshot. The output folder records its checksums.
 * The sessions of the tile alone behind the causes above were run by hand, outside the script.
+
+L002: the views of A007's build
+-------------------------------
+
+The same comparison on the layout of run A007 (commit a77890f, the tile's views and the top's final netlist and
+SPEF from its build folder, untouched since P026), run at commit 355d240 beside A008's tile build::
+
+    make liberty-vs-flat LIBERTY_FLAT_OUT=<scratch>/liberty_flat_a007
+
+It took 13 min 5 s and ended with ``LIBERTY AGAINST FLAT PASS``.
+
+=============  =====  ========  ======  =======  ========
+Session        Check  WNS ps    Pins    Untimed  Seconds
+=============  =====  ========  ======  =======  ========
+Liberty at SS  setup  +40.75    3000    60       112
+flat at SS     setup  +40.74    3000    36       423
+Liberty at FF  hold   +6.16     3000    60       129
+flat at FF     hold   +5.71     3000    36       439
+=============  =====  ========  ======  =======  ========
+
+=====  ==========================  ===========  =========  ==========
+Check  Pin                         Liberty ps   Flat ps    Difference
+=====  ==========================  ===========  =========  ==========
+setup  ``u_tile_11/syn_bits[32]``  +478.39      +444.40    +33.99
+setup  ``u_tile_1/scan_in[2]``     +493.46      +517.55    -24.09
+hold   ``u_tile_2/scan_in[3]``     +166.19      +140.56    +25.63
+hold   ``u_tile_8/scan_in[2]``     +171.13      +171.38    -0.25
+=====  ==========================  ===========  =========  ==========
+
+The largest setup difference, +33.99 ps, is on the syndrome inputs of the two east tiles of the lower row, each
+fed from the spine's ``column_syndrome`` registers; the arrival at the tile's edge agrees within 0.6 ps, so the
+difference lies inside the tile, as in L001. The largest hold difference, +25.63 ps, is on a scan loop of
+``u_tile_2`` (``scan_out[2]`` to ``scan_in[3]``), whose flat slack is +140.56 ps. It is 0.63 ps more than the
+25 ps that the top's flow adds to the hold uncertainty at the tiles' clock pins for the views' error, so that
+margin does not cover every pin; the pins where hold is tight are covered: the smallest flat hold slack through a
+tile pin is +5.71 ps at ``u_tile_4/corr[71]`` (+21.46 ps in the view, 15.75 ps optimistic), and the smallest
+flat setup slack +59.06 ps at ``u_tile_10/consistent`` (+44.36 ps in the view). Flat timing stays the top's
+reference: F006 on the same layout passes (setup +40.7 ps, hold +5.7 ps).
