@@ -52,7 +52,7 @@ side_by_side() {
 }
 
 set -o pipefail
-step bad-inputs make check-floorplan-bad check-targets-selftest reset-xcheck-selftest THREADS="$threads"
+step bad-inputs make check-floorplan-bad check-targets-selftest reset-xcheck-selftest shift-hold-selftest THREADS="$threads"
 # The sign-off bench, coverage and the mutants are sign-off runs, each in a folder of its own, that
 # read the sources only; they go side by side, before the flow writes its databases.
 side_start=$(date +%s)
@@ -63,7 +63,7 @@ step synth-aed_top make views-aed_tile synth-aed_top THREADS="$threads"
 step early make early THREADS="$threads"
 step place-aed_top make place-aed_top THREADS="$threads"
 step floorplan-checks make check-floorplan scan-chains-selftest THREADS="$threads"
-step lef-selftest make build/aed_top/aed_top.lef check-handoff-lef-selftest THREADS="$threads"
+step lef-selftest make build/aed_top/aed_top.lef check-handoff-lef-selftest integration-figures-selftest THREADS="$threads"
 step targets-aed_tile make check-targets-aed_tile TARGETS_STAGE=4_place THREADS="$threads"
 step scan-shift-selftest make scan-shift-selftest THREADS="$threads"
 

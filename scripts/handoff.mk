@@ -28,6 +28,7 @@ INTEGRATION_OUT ?= build/integration
 integration-figures:
 	scripts/integration_figures.sh --out $(INTEGRATION_OUT)
 
-# show that the figures fail on a missing tile view and on a LEF pin off the block's edges
+# show that the figures fail on a missing tile view and on a LEF pin off the block's edges; the view
+# script's LEF of the top serves, so that CI can run it from a placed top
 integration-figures-selftest:
-	tests/cases/bad_integration/selftest.sh $(INTEGRATION_OUT)_selftest
+	tests/cases/bad_integration/selftest.sh $(INTEGRATION_OUT)_selftest build/aed_top/aed_top.lef

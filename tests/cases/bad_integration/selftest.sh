@@ -5,7 +5,7 @@ set -u
 cd "$(dirname "$0")/../../.."
 
 out=${1:-build/integration_selftest}
-lef=${2:-build/handoff/aed_top/aed_top.lef}
+lef=${2:-build/aed_top/aed_top.lef}
 failures=0
 
 fail() {
@@ -29,18 +29,20 @@ fi
 grep -qx "FAIL: missing file $out/views/aed_tile_SS.lib" "$out/missing_view.log" || \
   fail "missing view: not failed for the missing file, see $out/missing_view.log"
 
-# case 2: clk moved from the west edge into the die
+# case 2: clk moved from the west edge into the die, read by the pin script
 echo "selftest: a signal pin off the west and east edges"
 awk '/^  PIN clk$/ { inpin = 1 } inpin && /RECT/ { sub(/RECT +0 /, "RECT  10 "); sub(/ 0\.2 /, " 10.2 ") }
   /^  END clk$/ { inpin = 0 } { print }' "$lef" > "$out/clk_off_edge.lef"
 cmp -s "$lef" "$out/clk_off_edge.lef" && fail "the bad LEF equals the good one"
-if scripts/integration_figures.sh --lef "$out/clk_off_edge.lef" --out "$out/clk_off_edge" \
-    > "$out/clk_off_edge.log" 2>&1; then
-  fail "the run passed with clk off the edge"
+if python3 scripts/integration_pins.py "$out/clk_off_edge.lef" signoff/aed_top.toml > "$out/clk_off_edge.log" 2>&1; then
+  fail "the pin script passed with clk off the edge"
 fi
-grep -q "^fail pin clk at x 10.0 to 10.2 is on neither the west nor the east edge" \
-  "$out/clk_off_edge/pins.txt" || fail "clk off the edge: not failed for the pin, see $out/clk_off_edge/pins.txt"
-grep -qx "INTEGRATION FIGURES FAIL" "$out/clk_off_edge.log" || fail "clk off the edge: no FAIL verdict"
+grep -q "^fail pin clk at x 10.0 to 10.2 is on neither the west nor the east edge" "$out/clk_off_edge.log" || \
+  fail "clk off the edge: not failed for the pin, see $out/clk_off_edge.log"
+# and the same LEF unchanged must pass
+if ! python3 scripts/integration_pins.py "$lef" signoff/aed_top.toml > "$out/unchanged.log" 2>&1; then
+  fail "the pin script fails on the unchanged LEF, see $out/unchanged.log"
+fi
 
 if [ $failures -gt 0 ]; then
   echo "selftest: $failures failures"
