@@ -243,10 +243,10 @@ mode in another tool: its port budgets are written against a fixed reference pin
 What was not checked
 --------------------
 
-* Sign-off's shift mode and flat timing's shift sessions hold ``test_mode`` and ``scan_en`` at 1, and OpenSTA
+* Flat timing's shift sessions hold ``test_mode`` and ``scan_en`` at 1, and OpenSTA, reading the kit's Liberty,
   then passes no clock through a clock gate: they time 197 of the tile's 3,561 registers and 1,048 of the top's
-  2,043 (Q001). The shift-mode hold of the other scan inputs rests on ``make shift-hold``, run by hand on A007's
-  build, which clocks every register and finds none failing.
+  2,043 (Q001). Sign-off's shift mode times every register. ``make shift-hold``, run by hand on A007's build,
+  clocks every register at both levels and finds no hold violation on any scan input.
 * The kit has no antenna rules, so sign-off's antenna check did not apply at either level. No other antenna
   check was run.
 * The Liberty views were written with an ideal edge at every input and vary with output load only. They were

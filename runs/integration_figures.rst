@@ -8,7 +8,7 @@ for each of func mode at SS, TT and FF and shift mode at SS and FF (``scripts/in
 sessions read the top as sign-off does, with the tile's Liberty view of the corner, the SDC with the tree built
 and the clocks propagated; the arrivals are nominal, with the SDC's 5% derates taken out after the SDC has chosen
 the budgets' reference. In shift mode the test controls are left free, since with them held no register behind a
-clock gate has a clock (Q001, ``runs/shift_hold.rst``). The run fails on a missing input, an unread line of the
+clock gate has a clock in a session on the kit's Liberty (Q001, ``runs/shift_hold.rst``). The run fails on a missing input, an unread line of the
 LEF or a timer session, a pin off the west and east edges and a session that does not finish;
 ``make integration-figures-selftest`` shows it failing on a missing tile view and on a LEF with ``clk`` moved
 into the die.

@@ -39,7 +39,7 @@ liberty-vs-flat-selftest:
 	@echo "liberty against flat self-test: failed as expected on the missing tile SPEF"
 	@echo "LIBERTY AGAINST FLAT SELFTEST PASS"
 
-# Shift-mode hold of both levels with every register clocked, which sign-off's shift mode does not do
+# Shift-mode hold of both levels with every register clocked, which flat timing's shift sessions do not do
 SHIFT_HOLD_OUT ?= build/shift_hold
 
 .PHONY: shift-hold shift-hold-selftest

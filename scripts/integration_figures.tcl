@@ -144,9 +144,10 @@ proc run_figures {} {
   step "reading the constraints in mode $mode_name"
   set ::mode $mode_name
   set ::clock_tree_built 1
-  # With test_mode and scan_en held at 1, OpenSTA passes no clock through a clock gate, so in shift mode
-  # the registers behind the gates (every AXI4-Lite register among them) would have no arrival. The
-  # controls are left free here, as in the flow's shift-mode timing, so that every register is clocked.
+  # With test_mode and scan_en held at 1, OpenSTA passes no clock through a clock gate of the kit's Liberty
+  # (its CLK to GCLK arc has the condition (ENA) + (!ENA * SE)), so in shift mode the registers behind the
+  # gates (every AXI4-Lite register among them) would have no arrival. The controls are left free here,
+  # as in the flow's shift-mode timing, so that every register is clocked.
   set ::free_test_controls [expr {$mode_name eq "shift"}]
   if {[catch {read_sdc $::env(FIGURES_SDC)} message]} {
     fail "constraints failed: $message"

@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
 # Shift-mode hold of both levels with every register clocked
 #
-# Sign-off's shift mode holds test_mode and scan_en at 1, and OpenSTA then passes no clock through a
-# clock gate, so the registers behind the gates get no hold check on their scan inputs there. This run
-# times the final databases of both levels with the clocks passing the gates (scripts/shift_hold.tcl),
-# at FF and SS, and counts the registers that sign-off's reading leaves without a clock. It fails on a
+# The project's SDC holds test_mode and scan_en at 1 in shift mode, and OpenSTA, reading the kit's Liberty,
+# then passes no clock through a clock gate (its CLK to GCLK arc has the condition (ENA) + (!ENA * SE)), so
+# flat timing's shift sessions give the registers behind the gates no hold check on their scan inputs.
+# Sign-off reads Liberty without that condition and is not affected. This run times the final databases
+# of both levels with the clocks passing the gates (scripts/shift_hold.tcl), at FF and SS, and counts the
+# registers that a session with the controls held leaves without a clock. It fails on a
 # missing input, a session that does not finish, an unread line, a register or scan input left
 # untimed with the controls free, and any hold violation.
 

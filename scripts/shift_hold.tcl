@@ -1,8 +1,10 @@
 # Shift-mode hold of one level at one corner with every register clocked
 #
-# The project's SDC holds test_mode and scan_en at 1 in shift mode. OpenSTA then passes no clock through a
-# clock gate, so sign-off's shift mode leaves every register behind a gate without a clock, and its scan
-# input without a hold check. This session times the same routed database with the clocks passing the
+# The project's SDC holds test_mode and scan_en at 1 in shift mode. The kit's Liberty gives each clock
+# gate's CLK to GCLK arc the condition (ENA) + (!ENA * SE), and OpenSTA, reading it, then passes no clock
+# through a gate, so a session such as flat timing's shift sessions leaves every register behind a gate
+# without a clock, and its scan input without a hold check. Sign-off reads Liberty without that condition
+# and is not affected. This session times the same routed database with the clocks passing the
 # gates: at the top in shift mode with the test controls free (the SDC's free_test_controls, as the
 # flow's shift-mode timing does), and at the tile in flow mode, whose SDC has no such switch and leaves
 # both controls free. Hold does not depend on the period, so the hold checks on the scan inputs are
@@ -77,7 +79,7 @@ proc run_check {} {
   set ::clock_tree_built 1
 
   if {$::env(SHIFT_CONTROLS) eq "held"} {
-    # as sign-off reads it: count the registers that it leaves without a clock
+    # as flat timing reads it: count the registers left without a clock
     step "reading the constraints in shift mode, test controls held"
     set ::mode shift
     set ::free_test_controls 0
