@@ -135,7 +135,10 @@ floorplan and target checks; `make ci` prints the time of every step. A dry run 
 9dd608a with `.ci/run`'s default `THREADS=8` on an otherwise idle machine passed in 812 s (13.5 minutes), within
 the specification's 20-minute aim: the bad inputs 84 s, the bench, coverage and mutants together 410 s, the flow
 and early sign-off steps 318 s. Later dry runs with the machine shared took 918 to 1,431 s (on a77890f with
-`THREADS=4` beside the top's detailed route, 1,418 s); CI of the last stop passed in 1,265 s.
+`THREADS=4` beside the top's detailed route, 1,418 s); CI of the last stop passed in 1,265 s. On 79141b1 (this
+README's figures but the last edits), with `THREADS=4` beside A008's tile sign-off and top build, a dry run with an
+empty `HOME` passed in 1,286 s: bad inputs 115 s, the bench, coverage and mutants together 665 s, the tile's
+placement 155 s, the top's synthesis and placement 236 s, early sign-off 53 s, the remaining checks 62 s.
 
 ## Tools
 
