@@ -40,3 +40,28 @@ The runs also showed that the top's clock buffers named their output nets after 
 SPEF reader took a node such as ``clock_trunk_0:2`` for a pin of the buffer and dropped the net's resistors.
 The ECO stage renames such nets before the final netlist and SPEF are written. Not checked here: slew,
 capacitance, fanout and pulse width, which the script does not judge flat.
+
+F007: shift mode with every register clocked (branch exp/flat-shift-free)
+-------------------------------------------------------------------------
+
+Q001 (``shift_hold.rst``) found that a session on the kit's Liberty clocks no register behind a clock gate while
+the SDC holds ``test_mode`` and ``scan_en`` at 1. Flat timing's shift sessions read the SDC that way, so in F002
+to F006 they timed only the registers that no gate feeds. Branch ``exp/flat-shift-free`` (commit 0c5a88d)
+leaves both controls free in shift mode, through the SDC's ``free_test_controls``, as the top's flow does, and
+fails on any register without a clock.
+
+F007, that branch's ``scripts/flat_timing.sh`` on A007's layout (the same inputs as F006), 4 min 44 s::
+
+    run        setup WNS setup TNS  failing  hold WNS  hold TNS  failing unannotated  seconds
+    func_ss         40.7       0.0        0      24.9       0.0        0           0      264
+    shift_ss       463.1       0.0        0      24.9       0.0        0           0      262
+    func_ff        192.0       0.0        0       5.7       0.0        0           0      281
+    shift_ff       467.2       0.0        0       5.7       0.0        0           0      274
+    FLAT TIMING PASS
+
+Every session reports 0 registers without a clock. Shift-mode hold at FF is +5.7 ps (F006: +6.2 ps with 41,363
+of the 44,775 registers unclocked). With the branch's line set back to hold the controls, by hand, the shift
+session at FF failed as it should: ``FAIL: shift ff: 41363 registers have no clock``.
+
+The branch is not merged: flat timing is one of ``make signoff``'s own checks, and run A008 was in progress at
+the commit before it. It goes in with the next one-call run.

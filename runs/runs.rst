@@ -253,6 +253,10 @@ L002   355d240      liberty against flat    A007's layout, 3000 tile pins in fun
                                             +25.63 ps at u_tile_2/scan_in[3]; no pin fails in either view
 I001   355d240      integration figures     A007's layout: pin map, supply pins, bumps; clk insertion 489 ps
                                             SS, 309 ps FF; clk pin transition 20.9 ps SS: PASS
+F007   0c5a88d      flat timing, shift      A007's layout, test controls free in shift mode: 0 registers
+       (branch)     with every register     unclocked (41,363 with them held); func SS +40.7 / +24.9 ps, FF
+                    clocked                 +192.0 / +5.7 ps; shift SS +463.1 / +24.9 ps, FF +467.2 / +5.7 ps:
+                                            PASS
 Q001   355d240      shift hold, every       A007's layout: 3,364 of the tile's and 995 of the top's registers
                     register clocked        unclocked with the controls held on the kit's Liberty; free, no
                                             scan input fails: tile +10.3 ps, top +6.2 ps at FF: PASS
@@ -265,7 +269,7 @@ the flow's own at SS and FF on the extracted wires; P010's hold is shift mode at
 sign-off deck's V6 spacing markers. G004 gives func-mode setup at SS and the worst hold over func and shift at FF
 from the mode reports after every repair session. S004 is in ``sizing.rst``, P012 in ``tile_signoff.rst``,
 M008 in ``tile_mutants_release.rst``, P013 to P015, G012 to G018, R015, R016, E006 to E009, P021, P022, G019 to G021, R017, A004, A005, A006, E010, P023, F004, E011, P024, P025, F005, A007, F006, P026 and P027, G004, G005, R003, R004, E005 and F002 in ``top_n12.rst``, and P017 in
-``tile_signoff.rst``, L002 in ``liberty_flat.rst``, I001 in ``integration_figures.rst`` and Q001 in
+``tile_signoff.rst``, L002 in ``liberty_flat.rst``, F007 in ``flat_timing.rst``, I001 in ``integration_figures.rst`` and Q001 in
 ``shift_hold.rst``. R003's
 slack is from the mode reports after routing; E005's and later are the ECO's and sign-off's. The top's routing runs
 are recorded in ``top_routing.rst``, the top's whole sign-off (P010) in ``top_signoff.rst``, the tile's whole

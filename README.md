@@ -81,7 +81,9 @@ sign-off runs (b964ae6). The layouts were built with `FLOW_THREADS=8` and the to
 - One `make signoff` that passes end to end in one call (A007 passed every build step and own check, and its
   top sign-off runs ran out of memory; the order was fixed in b964ae6).
 - Flat timing's shift sessions and the tile flow's shift-mode sessions should free the test controls, as the
-  top's flow does; until then `make shift-hold`, run by hand, stands in (Q001).
+  top's flow does; until then `make shift-hold`, run by hand, stands in (Q001). Flat timing's change is ready on
+  branch `exp/flat-shift-free` (F007 on A007's layout: every register clocked, PASS, shift hold +5.7 ps at FF)
+  and goes in with the next one-call run; the tile's SDC needs the same switch, which rebuilds the tile.
 - The aclk gate's registers end 170 ps after the register target on some placements (A004, G021); the loop that
   would balance them (branch `exp/delay-step`) is not in the flow.
 - The end-stack blockages and the ECO's 1 um window are judged on two routes (A006, A007).
@@ -95,8 +97,8 @@ sign-off runs (b964ae6). The layouts were built with `FLOW_THREADS=8` and the to
   `rst_n` no minimum length.
 - The scan shift simulation runs without delays, so it cannot see a lockup latch's phase; the chain check
   covers the latch's place and clock.
-- Flat timing's shift sessions clock only the registers that no clock gate feeds (Q001); `make shift-hold`
-  covers the rest by hand, and is not part of `make signoff`.
+- Flat timing's shift sessions in `make signoff` clock only the registers that no clock gate feeds: 3,412 of
+  44,775 on A007's layout (Q001, F007); `make shift-hold` and F007 cover the rest by hand.
 - The tile's Liberty views take their checks with a sharp input edge and carry one arrival for both checks; they
   are optimistic against flat timing by up to 33.99 ps of setup and 25.63 ps of hold (L002; 50.9 and 21.7 ps in
   L001). The top's flow adds 25 ps of hold uncertainty at the tiles' clock pins for this error, 0.63 ps less
