@@ -245,8 +245,9 @@ What was not checked
 
 * Flat timing's shift sessions hold ``test_mode`` and ``scan_en`` at 1, and OpenSTA, reading the kit's Liberty,
   then passes no clock through a clock gate: they time 197 of the tile's 3,561 registers and 1,048 of the top's
-  2,043 (Q001). Sign-off's shift mode times every register. ``make shift-hold``, run by hand on A007's build,
-  clocks every register at both levels and finds no hold violation on any scan input.
+  2,043 (Q001), 3,412 of all 44,775 flat (F007). Sign-off's shift mode times every register. ``make
+  shift-hold`` and flat timing with the controls free (F007), run by hand on A007's build, clock every register
+  and find no hold violation.
 * The kit has no antenna rules, so sign-off's antenna check did not apply at either level. No other antenna
   check was run.
 * The Liberty views were written with an ideal edge at every input and vary with output load only. They were

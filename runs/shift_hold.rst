@@ -54,4 +54,5 @@ Open
 Flat timing's shift sessions and the tile flow's shift-mode sessions should leave the test controls free, as
 the top's flow does, so that they time every scan input. Flat timing is one of ``make signoff``'s own checks and
 the tile's flow stamps its SDC, so the change waits for the next one-call run. Until then ``make shift-hold``
-stands in for them; it is not part of ``make signoff`` and is run by hand.
+stands in for them; it is not part of ``make signoff`` and is run by hand. Flat timing's change is ready on
+branch ``exp/flat-shift-free`` (F007, ``flat_timing.rst``).
