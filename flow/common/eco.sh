@@ -33,13 +33,28 @@ for session in "$@"; do
   # and again after a new global route). The session writes nothing then, so it runs again from the
   # same database with that net held as it is (dont_touch), up to twenty nets a session. Five were too
   # few for B002's first func session, which stopped on a sixth (each attempt takes about 20 s there).
+  # The router stops with DRT-1231 on a pin without an access point, where the pin's net is free and its
+  # class of like instances took its access points from an instance whose pin is on a held net (run A008).
+  # The session then runs again with that pin's net held too, up to twenty pins a session.
   dont_touch=""
+  hold_pins=""
   log="$BUILD_DIR/logs/6_2_eco_$label.log"
   attempts=21
   for attempt in $(seq 1 "$attempts"); do
     if SOURCE=$source_stage TARGET=6_2_eco CORNERS="$corners" MODE=$mode ECO_STEP=repair \
-      ECO_DONT_TOUCH="$dont_touch" "$openroad" -no_init -no_splash -exit flow/common/eco.tcl 2>&1 | tee "$log"; then
+      ECO_DONT_TOUCH="$dont_touch" ECO_HOLD_PINS="$hold_pins" "$openroad" -no_init -no_splash -exit \
+      flow/common/eco.tcl 2>&1 | tee "$log"; then
       break
+    fi
+    pin=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log" | tail -n 1)
+    if [ -n "$pin" ] && [ "$attempt" -lt "$attempts" ]; then
+      case " $hold_pins " in
+        *" $pin "*) echo "eco: DRT-1231 again on $pin, whose net was held" >&2; exit 1 ;;
+      esac
+      cp "$log" "$BUILD_DIR/logs/6_2_eco_${label}_attempt$attempt.log"
+      echo "eco: no access point for $pin (DRT-1231); session $session runs again with its net held"
+      hold_pins="$hold_pins $pin"
+      continue
     fi
     net=$(sed -n "s/.*RSZ-0074\] Failed to build tree from global routes for pin '[^']*' and net '\([^']*\)'.*/\1/p" "$log" | tail -n 1)
     if [ -z "$net" ] || [ "$attempt" -eq "$attempts" ]; then

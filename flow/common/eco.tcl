@@ -573,11 +573,40 @@ foreach name [dict keys $changed_insts] {
     }
   }
 }
+# Nets that eco.sh holds after DRT-1231 in an earlier attempt of this session. The router finds access
+# points once for each class of like instances (master, orientation, place on the tracks), and leaves out
+# the pins on special nets, so a pin of a free net whose class it took from an instance with that pin on a
+# held net has none: run A008's second func session stopped on a scan enable pin of a free net. Holding
+# that net as well keeps the pin out of the route. A net that a changed cell reaches cannot be held.
+set access_held {}
+if {[info exists ::env(ECO_HOLD_PINS)]} {
+  # split, not list parsing, since the names carry backslashes as the database spells them
+  foreach pin_name [split [string trim $::env(ECO_HOLD_PINS)] " "] {
+    if {$pin_name eq ""} continue
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: ECO_HOLD_PINS names $pin_name, whose instance is not in the design"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: ECO_HOLD_PINS names $pin_name, which is not a connected pin"
+    }
+    set net_name [[$iterm getNet] getName]
+    if {[dict exists $freed_names $net_name]} {
+      error "eco: $pin_name had no access point (DRT-1231), and its net $net_name reaches a changed cell, so it\
+        cannot be held"
+    }
+    dict set access_held $net_name 1
+    puts "eco: net $net_name held, since its pin $pin_name had no access point (DRT-1231) in an earlier attempt"
+  }
+}
+lappend report "nets held after DRT-1231: [expr {[dict size $access_held] ? [join [dict keys $access_held] {, }] : {none}}]"
 set held {}
 set released {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $freed_names [$net getName]]} continue
-  if {[crosses_boxes $net $cell_bins $bin_size]} {
+  if {![dict exists $access_held [$net getName]] && [crosses_boxes $net $cell_bins $bin_size]} {
     dict set released [$net getName] [net_wire_text $net]
     continue
   }
