@@ -33,9 +33,8 @@ for session in "$@"; do
   # and again after a new global route). The session writes nothing then, so it runs again from the
   # same database with that net held as it is (dont_touch), up to twenty nets a session. Five were too
   # few for B002's first func session, which stopped on a sixth (each attempt takes about 20 s there).
-  # The router stops with DRT-1231 on a pin without an access point, where the pin's net is free and its
-  # class of like instances took its access points from an instance whose pin is on a held net (run A008).
-  # The session then runs again with that pin's net held too, up to twenty pins a session.
+  # The router stopped with DRT-1231 on a pin of a free net without an access point (run A008; see
+  # eco.tcl). The session then runs again with that pin's net held too, up to twenty pins a session.
   dont_touch=""
   hold_pins=""
   log="$BUILD_DIR/logs/6_2_eco_$label.log"

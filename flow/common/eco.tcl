@@ -573,11 +573,12 @@ foreach name [dict keys $changed_insts] {
     }
   }
 }
-# Nets that eco.sh holds after DRT-1231 in an earlier attempt of this session. The router finds access
-# points once for each class of like instances (master, orientation, place on the tracks), and leaves out
-# the pins on special nets, so a pin of a free net whose class it took from an instance with that pin on a
-# held net has none: run A008's second func session stopped on a scan enable pin of a free net. Holding
-# that net as well keeps the pin out of the route. A net that a changed cell reaches cannot be held.
+# Nets that eco.sh holds after DRT-1231 in an earlier attempt of this session. Run A008's second func
+# session stopped on a scan enable pin of a free net that had no access point, while the router's pin
+# access reported none missing. The router finds access points once for each class of like instances,
+# and the likeliest reading (not confirmed in its source) is that it took that class from an instance
+# whose pin is on a held net. Holding the pin's net as well keeps the pin out of the route. A net that a
+# changed cell reaches cannot be held.
 set access_held {}
 if {[info exists ::env(ECO_HOLD_PINS)]} {
   # split, not list parsing, since the names carry backslashes as the database spells them
