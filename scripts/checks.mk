@@ -43,3 +43,8 @@ eco-wires-aed_tile eco-wires-aed_top: eco-wires-%:
 # show that the wire check fails on a lost wire and on an extracted database
 eco-wires-selftest:
 	tests/cases/bad_eco/selftest.sh build/aed_top
+
+# the ECO driver's handling of failed sessions, with a stand-in for openroad
+.PHONY: eco-driver-selftest
+eco-driver-selftest:
+	tests/cases/eco_driver/selftest.sh build/eco_driver_selftest

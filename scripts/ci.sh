@@ -52,7 +52,7 @@ side_by_side() {
 }
 
 set -o pipefail
-step bad-inputs make check-floorplan-bad check-targets-selftest reset-xcheck-selftest shift-hold-selftest THREADS="$threads"
+step bad-inputs make check-floorplan-bad check-targets-selftest reset-xcheck-selftest shift-hold-selftest eco-driver-selftest THREADS="$threads"
 # The sign-off bench, coverage and the mutants are sign-off runs, each in a folder of its own, that
 # read the sources only; they go side by side, before the flow writes its databases.
 side_start=$(date +%s)

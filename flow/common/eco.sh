@@ -13,14 +13,54 @@ mkdir -p "$BUILD_DIR/logs"
 # leaves a database that only some sessions repaired; make then took it as the ECO's result and built
 # the final database from it (run B002). It is removed unless every session ends.
 rm -f "$BUILD_DIR/6_2_eco.odb"
-trap 'status=$?; if [ "$status" -ne 0 ]; then rm -f "$BUILD_DIR/6_2_eco.odb"; fi' EXIT
+trap 'status=$?; rm -f "$BUILD_DIR/6_2_eco_last.odb"; if [ "$status" -ne 0 ]; then rm -f "$BUILD_DIR/6_2_eco.odb"; fi' EXIT
+
+# A session that repeats an earlier one's mode and corners only adds margin. When such a session fails, the
+# ECO goes on from the database of the last session that ended, if that session's own extraction met setup
+# and hold, and skips the remaining sessions of that mode and corners: run A008's second func session at SS
+# stopped on DRT-1231 after the first had reached +3.9 ps of setup, and the failure discarded the whole ECO.
+# Every session's report and log are kept under its number, so that repeated sessions do not overwrite them.
+ended_kinds=" "
+skipped_kinds=" "
+last_report=""
+last_label=""
+number=0
+
+# whether a session's report ends with no failing setup or hold endpoint and no slew or capacitance violation
+report_met() {
+  local report=$1 timing electrical
+  [ -f "$report" ] || return 1
+  timing=$(grep -E '^[a-z]+ +failing setup endpoints [0-9]+, hold endpoints [0-9]+$' "$report" | tail -n 1)
+  electrical=$(grep -E '^[a-z]+ +slew violations [0-9]+, capacitance violations [0-9]+$' "$report" | tail -n 1)
+  [ -n "$timing" ] && [ -n "$electrical" ] || return 1
+  [[ $timing =~ endpoints\ 0,\ hold\ endpoints\ 0$ ]] && [[ $electrical =~ violations\ 0,\ capacitance\ violations\ 0$ ]]
+}
+
+# end the ECO on a failed session, or keep the last database that met timing when the session repeats one
+session_failed() {
+  local session=$1 log=$2
+  if [[ $ended_kinds == *" $session "* ]] && report_met "$last_report"; then
+    cp "$BUILD_DIR/6_2_eco_last.odb" "$BUILD_DIR/6_2_eco.odb"
+    echo "eco: session $number ($session) failed (see $log); the ECO keeps the database of session $last_label," \
+      "whose extraction met setup and hold ($last_report), and skips the remaining $session sessions"
+    skipped_kinds="$skipped_kinds$session "
+    return 0
+  fi
+  echo "eco: session $session failed (see $log)" >&2
+  exit 1
+}
 
 source_stage=6_route
 for session in "$@"; do
+  number=$((number + 1))
   mode=${session%%:*}
   corners=${session#*:}
   corners=${corners//_/ }
   label=${mode}_${session#*:}
+  if [[ $skipped_kinds == *" $session "* ]]; then
+    echo "eco: session $number ($session) skipped, since an earlier $session session failed"
+    continue
+  fi
   echo "eco: session $session from $source_stage"
 
   # extract the starting wires
@@ -37,6 +77,7 @@ for session in "$@"; do
   # eco.tcl). The session then runs again with that pin's net held too, up to twenty pins a session.
   dont_touch=""
   hold_pins=""
+  failed=0
   log="$BUILD_DIR/logs/6_2_eco_$label.log"
   attempts=21
   for attempt in $(seq 1 "$attempts"); do
@@ -48,7 +89,8 @@ for session in "$@"; do
     pin=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log" | tail -n 1)
     if [ -n "$pin" ] && [ "$attempt" -lt "$attempts" ]; then
       case " $hold_pins " in
-        *" $pin "*) echo "eco: DRT-1231 again on $pin, whose net was held" >&2; exit 1 ;;
+        *" $pin "*) echo "eco: DRT-1231 again on $pin, whose net was held" >&2; session_failed "$session" "$log"
+          failed=1; break ;;
       esac
       cp "$log" "$BUILD_DIR/logs/6_2_eco_${label}_attempt$attempt.log"
       echo "eco: no access point for $pin (DRT-1231); session $session runs again with its net held"
@@ -57,15 +99,30 @@ for session in "$@"; do
     fi
     net=$(sed -n "s/.*RSZ-0074\] Failed to build tree from global routes for pin '[^']*' and net '\([^']*\)'.*/\1/p" "$log" | tail -n 1)
     if [ -z "$net" ] || [ "$attempt" -eq "$attempts" ]; then
-      echo "eco: session $session failed (see $log)" >&2
-      exit 1
+      session_failed "$session" "$log"
+      failed=1
+      break
     fi
     case " $dont_touch " in
-      *" $net "*) echo "eco: RSZ-0074 again on $net, which was held" >&2; exit 1 ;;
+      *" $net "*) echo "eco: RSZ-0074 again on $net, which was held" >&2; session_failed "$session" "$log"
+        failed=1; break ;;
     esac
     cp "$log" "$BUILD_DIR/logs/6_2_eco_${label}_attempt$attempt.log"
     echo "eco: no buffer tree for $net from its global route (RSZ-0074); session $session runs again with it held"
     dont_touch="$dont_touch $net"
   done
+  if [ "$failed" -eq 1 ]; then
+    continue
+  fi
+  # keep this session's database, report and log under its number
+  cp "$BUILD_DIR/6_2_eco.odb" "$BUILD_DIR/6_2_eco_last.odb"
+  cp "$log" "$BUILD_DIR/logs/6_2_eco_session${number}_$label.log"
+  report="$BUILD_DIR/reports/6_2_eco_$label.rpt"
+  if [ -f "$report" ]; then
+    cp "$report" "$BUILD_DIR/reports/6_2_eco_session${number}_$label.rpt"
+  fi
+  last_report="$BUILD_DIR/reports/6_2_eco_session${number}_$label.rpt"
+  last_label="$number ($session)"
+  ended_kinds="$ended_kinds$session "
   source_stage=6_2_eco
 done
