@@ -207,6 +207,19 @@ P026   a77890f      aed_top   signoff    12        +40.7   0       +6.2   0     
 P027   a77890f      aed_top   release    12        +40.7   0       +6.2   0         0      1,959.8     SIGNOFF PASS,
        (A007's                bars                                                                     30 passed, record
        build)                                                                                          21 of 21
+A008   4413300      both      make       12        --      --      --     0         0      --          tile SIGNOFF PASS
+       (clean                 signoff                                                                  (27, release 28);
+       clone)                                                                                          top ECO stopped,
+                                                                                                       DRT-1231; SIGNOFF
+                                                                                                       ALL: FAIL
+E012   6066e4a      aed_top   ECO        12        +25.3   0       +10.4  0         0      --          A008's route by
+       (A008's                                                                                         hand; DRT-1231
+       route)                                                                                          retry held net648
+E012a  6066e4a      aed_top   ECO        12        +3.9    0       +10.4  0         0      1,970.5     E012's first func
+       (E012                                                                                           session kept,
+       session 2)                                                                                      final by hand
+P028   8faf193      aed_top   signoff    12        +3.9    0       +10.4  0         0      1,970.5     SIGNOFF PASS,
+       (E012a)                                                                                         29 passed
 =====  ===========  ========  =========  ========  ======  ======  =====  ========  =====  ==========  =================
 
 Function runs of the sign-off command, at the top level:

@@ -50,9 +50,9 @@ the sign-off's size check allows more than the specification expects; the projec
 with 25,000 and 16,000.
 
 The figures come from A007 (commit a77890f) and from P026 and P027, run by hand on A007's build with a77890f's
-configuration. Later commits add the measurement scripts and self-tests below and change
-records and documents; `make signoff` and the flow's stamps are as at a77890f but for the order of the top's
-sign-off runs (b964ae6). The layouts were built with `FLOW_THREADS=8` and the top's route and ECO with
+configuration. Later commits add the measurement scripts and self-tests below, change records and documents,
+put the top's sign-off runs in series in `make signoff` (b964ae6), and change the ECO driver (6066e4a, 83c62ac,
+which change the ECO stage's stamp at both levels); the rest of the flow's stamps are as at a77890f. The layouts were built with `FLOW_THREADS=8` and the top's route and ECO with
 `ROUTE_THREADS=7`, as `make signoff` does by default.
 
 ## Releases
@@ -75,11 +75,26 @@ sign-off runs (b964ae6). The layouts were built with `FLOW_THREADS=8` and the to
   held clock 197 of the tile's 3,561 registers and 1,048 of the top's 2,043: the kit's Liberty gives each clock
   gate's clock arc the condition `(ENA) + (!ENA * SE)`, and OpenSTA then passes no clock through a gate whose
   test enable is held. Sign-off reads Liberty without that condition and times every register.
+- A008, one call of `make signoff THREADS=8` in a clean clone of 4413300 (2 h 39 min): the tile built and signed
+  off again (whole run SIGNOFF PASS, 27 passed; release bars SIGNOFF PASS, 28 passed; setup +25.8 ps), the top's
+  detailed route clean after its 6th iteration in 1 h; the ECO's second func session at SS stopped on
+  `DRT-1231` (a scan enable pin of a free net without an access point) after the first had reached +3.9 ps, the
+  ECO discarded its database, and the call ended in `SIGNOFF ALL: FAIL` with the top's sign-off skipped.
+- Two fixes to the ECO driver: a session that stops on `DRT-1231` runs again with the pin's net held (6066e4a),
+  and a session that repeats an earlier one's mode and corners and fails leaves the ECO on the last ended
+  session's database when that session met timing (83c62ac; `make eco-driver-selftest` in CI). Run by hand on
+  A008's route with the first fix (E012), every session routed clean (the retried one in 63 min 48 s) and setup
+  at SS reached +25.3 ps. E012's database after its first func session (E012a, what the second fix keeps)
+  signs off: P028, **SIGNOFF PASS, 29 passed** (setup +3.9 ps at SS, hold +10.4 ps at FF, IR 1.83%, worst
+  register clock pin 47.8 ps at TT).
+- The long one-thread stretches of the top's detailed route are one worker of a batch in its maze search while
+  the other threads wait (a stack sample during E012); why that worker is slow was not traced.
 
 ## Open
 
 - One `make signoff` that passes end to end in one call (A007 passed every build step and own check, and its
-  top sign-off runs ran out of memory; the order was fixed in b964ae6).
+  top sign-off runs ran out of memory; A008 stopped in the ECO, fixed in 6066e4a and 83c62ac; neither fix has
+  run in a one-call run).
 - Flat timing's shift sessions and the tile flow's shift-mode sessions should free the test controls, as the
   top's flow does; until then `make shift-hold`, run by hand, stands in (Q001). Flat timing's change is ready on
   branch `exp/flat-shift-free` (F007 on A007's layout: every register clocked, PASS, shift hold +5.7 ps at FF)
@@ -126,8 +141,14 @@ sign-off runs (b964ae6). The layouts were built with `FLOW_THREADS=8` and the to
   (hold at FF -11.3 ps against +9.9 ps on E008); the cause was not traced. Sign-off and flat timing agree with the ECO.
 - The ECO's placement check fails its padding test on the routed top's tiles, so the stage checks its own new
   and resized cells for overlaps instead.
-- ECO sessions of one mode and corner write the same log name, so a later session's log replaces an earlier one;
-  the console log keeps every session's output.
+- ECO sessions of one mode and corner write the same log name; since 83c62ac each ended session's log and report
+  are also kept under its number, but a failed session's log is still replaced by a later attempt's, and the
+  console log keeps every session's output.
+- The ECO's `DRT-1231` retry holds a net that crosses the changed cells; in E012 that session's route took
+  63 min 48 s against 27 min for the session before it. The cause of `DRT-1231` is read, not proven (the router
+  takes access points once for each class of like instances).
+- When a margin session fails, the ECO keeps a database below the 40 ps margin it aims at (E012a: +3.9 ps at SS,
+  which P028 signed off); sign-off, not the ECO, then judges it.
 
 ## CI
 
