@@ -61,8 +61,11 @@ which change the ECO stage's stamp at both levels); the rest of the flow's stamp
   off from a clean checkout of fc64564 (A001), and the best routed top of its time, P015's layout, which was
   not signed off (slew and clock slew pending); its top's release bars (P020) ran on an assembled build, P015's
   final top with P012's tile build. **Release 1.0 is not signed off.**
-- Since release 1.0 the flow reached a signed-off top (records in `runs/top_n12.rst`, the steps in
-  `runs/history.rst`). The RTL is unchanged since f533d24.
+- Release 1.1 (`runs/release_1_1.rst`): the same RTL built by the flow of commit a77890f in one call of
+  `make signoff` from a clean clone (A007), the tile signed off in that call, the top by its whole run P026 and
+  release bars P027 on that build, run by hand after the call's own top runs ran out of memory. **Both levels of
+  release 1.1 are signed off**; the one-call run that passes end to end is still open. The figures of the
+  table above are release 1.1's. The steps from release 1.0 are in `runs/history.rst`.
 
 ## Since the last stop
 
