@@ -14,7 +14,7 @@ A007's draws the same picture at this size).*
 
 ## Status
 
-**Both levels are signed off** on the layout of run A007, one call of `make signoff` in a clean clone of commit
+**Both levels are signed off** (release 1.1) on the layout of run A007, one call of `make signoff` in a clean clone of commit
 a77890f with `build/` empty: `aed_tile` by that call's whole run and release bars (SIGNOFF PASS, 27 and 28
 passed), `aed_top` by its whole run P026 (SIGNOFF PASS, 29 passed) and release bars P027 (SIGNOFF PASS, 30
 passed). The call's own top runs ran the machine out of memory and ended in ERROR, so P026 and P027 were run by
