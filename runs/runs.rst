@@ -220,6 +220,8 @@ E012a  6066e4a      aed_top   ECO        12        +3.9    0       +10.4  0     
        session 2)                                                                                      final by hand
 P028   8faf193      aed_top   signoff    12        +3.9    0       +10.4  0         0      1,970.5     SIGNOFF PASS,
        (E012a)                                                                                         29 passed
+P029   6066e4a      aed_top   signoff    12        +25.3   0       +10.4  0         0      1,972.0     SIGNOFF PASS,
+       (E012)                                                                                          29 passed
 =====  ===========  ========  =========  ========  ======  ======  =====  ========  =====  ==========  =================
 
 Function runs of the sign-off command, at the top level:
@@ -266,6 +268,8 @@ L002   355d240      liberty against flat    A007's layout, 3000 tile pins in fun
                                             +25.63 ps at u_tile_2/scan_in[3]; no pin fails in either view
 I001   355d240      integration figures     A007's layout: pin map, supply pins, bumps; clk insertion 489 ps
                                             SS, 309 ps FF; clk pin transition 20.9 ps SS: PASS
+F008   8faf193      flat timing             E012a's layout: func SS +3.9 / +29.3 ps, FF +176.7 / +7.8 ps; shift
+                                            SS +464.8 / +29.3 ps, FF +467.5 / +10.4 ps: PASS
 F007   0c5a88d      flat timing, shift      A007's layout, test controls free in shift mode: 0 registers
        (branch)     with every register     unclocked (41,363 with them held); func SS +40.7 / +24.9 ps, FF
                     clocked                 +192.0 / +5.7 ps; shift SS +463.1 / +24.9 ps, FF +467.2 / +5.7 ps:

@@ -89,7 +89,8 @@ which change the ECO stage's stamp at both levels); the rest of the flow's stamp
   A008's route with the first fix (E012), every session routed clean (the retried one in 63 min 48 s) and setup
   at SS reached +25.3 ps. E012's database after its first func session (E012a, what the second fix keeps)
   signs off: P028, **SIGNOFF PASS, 29 passed** (setup +3.9 ps at SS, hold +10.4 ps at FF, IR 1.83%, worst
-  register clock pin 47.8 ps at TT).
+  register clock pin 47.8 ps at TT), and its own checks pass (F008, targets, scan shift). E012's final database
+  signs off too: P029, **SIGNOFF PASS, 29 passed** (setup +25.3 ps, hold +10.4 ps). Both ran by hand.
 - The long one-thread stretches of the top's detailed route are one worker of a batch in its maze search while
   the other threads wait (a stack sample during E012); why that worker is slow was not traced.
 
@@ -164,7 +165,9 @@ and early sign-off steps 318 s. Later dry runs with the machine shared took 918 
 `THREADS=4` beside the top's detailed route, 1,418 s); CI of the last stop passed in 1,265 s. On 79141b1 (this
 README's figures but the last edits), with `THREADS=4` beside A008's tile sign-off and top build, a dry run with an
 empty `HOME` passed in 1,286 s: bad inputs 115 s, the bench, coverage and mutants together 665 s, the tile's
-placement 155 s, the top's synthesis and placement 236 s, early sign-off 53 s, the remaining checks 62 s.
+placement 155 s, the top's synthesis and placement 236 s, early sign-off 53 s, the remaining checks 62 s. On
+5beab24 (with the ECO driver's self-test), `THREADS=4` beside P029 and F008, it passed in 1,600 s (bad inputs
+174 s, bench, coverage and mutants 739 s, the flow and early steps 625 s).
 
 ## Tools
 
