@@ -270,6 +270,8 @@ I001   355d240      integration figures     A007's layout: pin map, supply pins,
                                             SS, 309 ps FF; clk pin transition 20.9 ps SS: PASS
 F008   8faf193      flat timing             E012a's layout: func SS +3.9 / +29.3 ps, FF +176.7 / +7.8 ps; shift
                                             SS +464.8 / +29.3 ps, FF +467.5 / +10.4 ps: PASS
+F009   6066e4a      flat timing             E012's layout: func SS +26.3 / +29.5 ps, FF +179.2 / +7.8 ps; shift
+                                            SS +464.8 / +29.5 ps, FF +467.5 / +10.4 ps: PASS
 F007   0c5a88d      flat timing, shift      A007's layout, test controls free in shift mode: 0 registers
        (branch)     with every register     unclocked (41,363 with them held); func SS +40.7 / +24.9 ps, FF
                     clocked                 +192.0 / +5.7 ps; shift SS +463.1 / +24.9 ps, FF +467.2 / +5.7 ps:
@@ -286,7 +288,7 @@ the flow's own at SS and FF on the extracted wires; P010's hold is shift mode at
 sign-off deck's V6 spacing markers. G004 gives func-mode setup at SS and the worst hold over func and shift at FF
 from the mode reports after every repair session. S004 is in ``sizing.rst``, P012 in ``tile_signoff.rst``,
 M008 in ``tile_mutants_release.rst``, P013 to P015, G012 to G018, R015, R016, E006 to E009, P021, P022, G019 to G021, R017, A004, A005, A006, E010, P023, F004, E011, P024, P025, F005, A007, F006, P026 and P027, G004, G005, R003, R004, E005 and F002 in ``top_n12.rst``, and P017 in
-``tile_signoff.rst``, L002 in ``liberty_flat.rst``, F007 in ``flat_timing.rst``, I001 in ``integration_figures.rst`` and Q001 in
+``tile_signoff.rst``, L002 in ``liberty_flat.rst``, F007 in ``flat_timing.rst``, A008, E012, E012a, P028, P029, F008 and F009 in ``top_n12.rst``, I001 in ``integration_figures.rst`` and Q001 in
 ``shift_hold.rst``. R003's
 slack is from the mode reports after routing; E005's and later are the ECO's and sign-off's. The top's routing runs
 are recorded in ``top_routing.rst``, the top's whole sign-off (P010) in ``top_signoff.rst``, the tile's whole

@@ -90,7 +90,8 @@ which change the ECO stage's stamp at both levels); the rest of the flow's stamp
   at SS reached +25.3 ps. E012's database after its first func session (E012a, what the second fix keeps)
   signs off: P028, **SIGNOFF PASS, 29 passed** (setup +3.9 ps at SS, hold +10.4 ps at FF, IR 1.83%, worst
   register clock pin 47.8 ps at TT), and its own checks pass (F008, targets, scan shift). E012's final database
-  signs off too: P029, **SIGNOFF PASS, 29 passed** (setup +25.3 ps, hold +10.4 ps). Both ran by hand.
+  signs off too: P029, **SIGNOFF PASS, 29 passed** (setup +25.3 ps, hold +10.4 ps), with its own checks passing
+  (F009: flat setup +26.3 ps, hold +7.8 ps; targets; scan shift). Both ran by hand; their release bars did not run.
 - The long one-thread stretches of the top's detailed route are one worker of a batch in its maze search while
   the other threads wait (a stack sample during E012); why that worker is slow was not traced.
 
