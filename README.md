@@ -9,8 +9,8 @@ and what chip integration needs is in `doc/integration.rst`.
 
 ![aed_top routed: twelve tiles around the spine](doc/images/aed_top_routed.png)
 
-*`aed_top` routed and filled, 499.77 x 170.64 um, tiles in R0 below the spine and MX above it (P023's layout;
-A007's draws the same picture at this size).*
+*`aed_top` routed and filled, 499.77 x 170.64 um, tiles in R0 below the spine and MX above it: A007's final
+database (release 1.1), drawn by `flow/common/picture.py` with `STAGE=6_final`.*
 
 ## Status
 
