@@ -110,6 +110,11 @@ proc run_timing {} {
   step "reading the constraints in mode $mode_name"
   set ::mode $mode_name
   set ::clock_tree_built 1
+  # Leave the test controls free in shift mode. The kit's Liberty gives each clock gate's CLK to GCLK arc
+  # the condition (ENA) + (!ENA * SE), and OpenSTA then passes no clock through a gate whose test enable
+  # is held at 1, so with the controls held every register behind a gate, in the top and in the tiles,
+  # would have no clock (run Q001). Sign-off reads Liberty without that condition.
+  set ::free_test_controls [expr {$mode_name eq "shift"}]
   set tile_names {}
   foreach tile $tiles {
     lappend tile_names [get_full_name $tile]
@@ -151,6 +156,19 @@ proc run_timing {} {
   # time clock gates, recovery and removal as sign-off does
   sta::set_gated_clk_checks_enabled 1
   sta::set_recovery_removal_checks_enabled 1
+
+  # every register must have a clock
+  set unclocked 0
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || $arrival < -1e20} {
+      incr unclocked
+    }
+  }
+  figure unclocked_registers $unclocked
+  if {$unclocked > 0} {
+    fail "$unclocked registers have no clock"
+  }
 
   # summarize setup and hold
   step "timing setup and hold"
