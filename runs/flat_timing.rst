@@ -63,5 +63,8 @@ Every session reports 0 registers without a clock. Shift-mode hold at FF is +5.7
 of the 44,775 registers unclocked). With the branch's line set back to hold the controls, by hand, the shift
 session at FF failed as it should: ``FAIL: shift ff: 41363 registers have no clock``.
 
-The branch is not merged: flat timing is one of ``make signoff``'s own checks, and run A008 was in progress at
-the commit before it. It goes in with the next one-call run.
+The branch was merged at commit 4cf5c31, ahead of the one-call run A009. The self-test (``make
+flat-timing-selftest``) gained a case ``held_controls``: the SDC with ``test_mode`` and ``scan_en`` held at 1 in
+func mode (``tests/cases/bad_flat/held_controls.sed``). On A007's layout it failed as it should, with
+``FAIL: func ss: 41320 registers have no clock``, and the six earlier cases failed for their stated reasons as
+before (FLAT TIMING SELFTEST PASS, run on the build of A007 at THREADS=4).

@@ -20,7 +20,7 @@ fail() {
 rm -rf "$out"
 mkdir -p "$out/inputs"
 for file in "$top_netlist" "$top_spef" "$tile_netlist" "$tile_spef" "$cases/expected.txt" \
-    "$cases/tight_clock.sed"; do
+    "$cases/tight_clock.sed" "$cases/held_controls.sed"; do
   if [ ! -s "$file" ]; then
     echo "FAIL selftest: missing file $file"
     exit 1
@@ -33,6 +33,7 @@ sed -E 's/\b_00000_\b/_00000_renamed/g' "$tile_netlist" > "$out/inputs/renamed_n
 awk '/^\*D_NET / { count++; skipping = count <= 20 } skipping { if (/^\*END/) skipping = 0; next } { print }' \
   "$tile_spef" > "$out/inputs/missing_nets.spef"
 sed -f "$cases/tight_clock.sed" constraints/aed_top.sdc > "$out/inputs/tight_clock.sdc"
+sed -f "$cases/held_controls.sed" constraints/aed_top.sdc > "$out/inputs/held_controls.sdc"
 if cmp -s "$tile_netlist" "$out/inputs/renamed_net.v"; then
   fail "renaming _00000_ left the tile netlist unchanged"
 fi
@@ -43,6 +44,9 @@ fi
 if cmp -s constraints/aed_top.sdc "$out/inputs/tight_clock.sdc"; then
   fail "$cases/tight_clock.sed left the SDC unchanged"
 fi
+if [ "$(diff constraints/aed_top.sdc "$out/inputs/held_controls.sdc" | grep -c '^>')" -ne 2 ]; then
+  fail "$cases/held_controls.sed did not change the two case analysis lines of func mode"
+fi
 [ $failures -eq 0 ] || { echo "selftest: $failures failed"; exit 1; }
 
 # options of each case, all on func at SS
@@ -52,6 +56,7 @@ case_options() {
     wrong_tile_netlist) echo "--tile-netlist $out/inputs/renamed_net.v" ;;
     unannotated_tile) echo "--tile-spef-ss $out/inputs/missing_nets.spef" ;;
     tight_clock) echo "--sdc $out/inputs/tight_clock.sdc" ;;
+    held_controls) echo "--sdc $out/inputs/held_controls.sdc" ;;
     timeout) echo "--timeout 20" ;;
   esac
 }
