@@ -279,6 +279,9 @@ F007   0c5a88d      flat timing, shift      A007's layout, test controls free in
 Q001   355d240      shift hold, every       A007's layout: 3,364 of the tile's and 995 of the top's registers
                     register clocked        unclocked with the controls held on the kit's Liberty; free, no
                                             scan input fails: tile +10.3 ps, top +6.2 ps at FF: PASS
+T001   6856e7a      tile, controls free in  tile to GDS with the SDC's switch: the ECO's shift session
+       (branch)     its shift sessions      reads hold at FF +10.2 ps with the controls free (A009's
+                                            tile, held: +10.6 ps), no repair in either
 =====  ===========  ======================  ==============================================================
 
 Hold in P006 is the worst hold slack over the corners (FF). P007 is in the flow's mode with the tree built.
@@ -288,7 +291,7 @@ the flow's own at SS and FF on the extracted wires; P010's hold is shift mode at
 sign-off deck's V6 spacing markers. G004 gives func-mode setup at SS and the worst hold over func and shift at FF
 from the mode reports after every repair session. S004 is in ``sizing.rst``, P012 in ``tile_signoff.rst``,
 M008 in ``tile_mutants_release.rst``, P013 to P015, G012 to G018, R015, R016, E006 to E009, P021, P022, G019 to G021, R017, A004, A005, A006, E010, P023, F004, E011, P024, P025, F005, A007, F006, P026 and P027, G004, G005, R003, R004, E005 and F002 in ``top_n12.rst``, and P017 in
-``tile_signoff.rst``, L002 in ``liberty_flat.rst``, F007 in ``flat_timing.rst``, A008, E012, E012a, P028, P029, F008 and F009 in ``top_n12.rst``, I001 in ``integration_figures.rst`` and Q001 in
+``tile_signoff.rst``, L002 in ``liberty_flat.rst``, F007 in ``flat_timing.rst``, A008, E012, E012a, P028, P029, F008 and F009 in ``top_n12.rst``, I001 in ``integration_figures.rst`` and Q001 and T001 in
 ``shift_hold.rst``. R003's
 slack is from the mode reports after routing; E005's and later are the ECO's and sign-off's. The top's routing runs
 are recorded in ``top_routing.rst``, the top's whole sign-off (P010) in ``top_signoff.rst``, the tile's whole

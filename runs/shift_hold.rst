@@ -51,8 +51,28 @@ enable, which the chains leave out.
 Open
 ----
 
-Flat timing's shift sessions and the tile flow's shift-mode sessions should leave the test controls free, as
-the top's flow does, so that they time every scan input. Flat timing is one of ``make signoff``'s own checks and
-the tile's flow stamps its SDC, so the change waits for the next one-call run. Until then ``make shift-hold``
-stands in for them; it is not part of ``make signoff`` and is run by hand. Flat timing's change is ready on
-branch ``exp/flat-shift-free`` (F007, ``flat_timing.rst``).
+Flat timing's change was merged at commit 4cf5c31 and runs in ``make signoff`` from run A009 on (F007,
+``flat_timing.rst``). The tile's flow still holds the controls in its shift-mode ECO session: the ECO sets
+``free_test_controls``, but the tile's SDC has no switch that reads it. ``make shift-hold`` stands in for that
+session; it is not part of ``make signoff`` and is run by hand.
+
+T001: the tile's SDC with the switch (branch exp/tile-shift-free)
+-----------------------------------------------------------------
+
+Branch ``exp/tile-shift-free`` (commit 6856e7a) gives the tile's SDC the top's switch: in shift mode the controls
+are held only when ``free_test_controls`` is not set. Sign-off does not set it and reads the SDC as before.
+T001 built the tile to GDS with it (``make final-aed_tile views-aed_tile``, 8 threads for place, route and the
+checks, a clone of commit 945c7d9 with the branch's change) beside A009, which built the same tile without it.
+The ECO's shift session (``shift:ss_ff``), in its own extraction::
+
+    run    controls in the session  shift SS setup / hold ps  shift FF setup / hold ps  hold repair
+    A009   held                     +6627.4 / +33.0           +6771.3 / +10.6           none needed
+    T001   free                     +6631.9 / +30.2           +6777.4 / +10.2           none needed
+
+With the controls free, the session times the registers behind the tile's gates as well, and its worst hold at
+FF moves from +10.6 to +10.2 ps, with no violation, so the session changes nothing in either run. The two
+builds are not the same layout before the ECO: placement's wire length differs by 1.7 um (108,602.8 against
+108,601.1 um), although the change reaches only shift-mode sessions; the cause was not traced
+(builds of one commit also differ between calls). The branch is not merged, since it rebuilds the tile and so
+the top, and run A009 of ``make signoff`` was in progress at the commit before it. It goes in with the next
+one-call run; until then this tile's shift hold has the +9.9 ps of Q001 and the sign-off figures.
