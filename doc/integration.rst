@@ -8,11 +8,12 @@ It needs a clock, two resets, a syndrome stream, an AXI4-Lite master, two test c
 chains and a grid of supply bumps. These notes give what chip integration needs to place, feed and connect one
 block. The ports, registers and syndrome timing are in the Mantaro-AED interface guide.
 
-Every figure names the run that measured it (the table of runs lists them). The layout is that of run A007, one
-call of ``make signoff`` from a clean checkout of commit a77890f; its top was signed off by run P026 and its
-tile by A007's own sign-off runs. I001 (``make integration-figures``) measured the pin map and the clock figures
-on that layout, Q001 (``make shift-hold``) the shift-mode hold, L002 (``make liberty-vs-flat``) the tile's
-timing views against flat timing, and F006 (``make flat-timing``) flat timing.
+Every figure names the run that measured it (the table of runs lists them). The layout is that of run A009, one
+call of ``make signoff`` from a clean checkout of commit 4cf5c31 (release 1.2), which built both levels and
+signed them off in the same call. I002 (``make integration-figures``) measured the pin map and the clock figures
+on that layout, Q002 (``make shift-hold``) the shift-mode hold, and F010 (``make flat-timing``, in the call) flat
+timing. L002 (``make liberty-vs-flat``), the tile's timing views against flat timing, was run on the layout of
+release 1.1 (A007) and not again.
 
 Outline and pins
 ----------------
@@ -33,7 +34,7 @@ Supply grid      M1, M2 rails, M7, M8, M9 straps  M1, M2 rails, M5, M6 straps
 
 Place the block with its west edge toward the syndrome source and the AXI4-Lite master, and its east edge
 toward the Pauli-frame unit. The signal pins sit in a narrow band at the spine's two ends, grouped below with y
-measured from the south edge (I001, from the hand-off LEF).
+measured from the south edge (I002, from the hand-off LEF).
 
 =====  ==============================  ====  ===  ===  ================
 Edge   Ports                           Pins  M4   M6   y (um)
@@ -57,17 +58,17 @@ the M1 and M2 rails at the west and east edges.
 Routing over the block
 ----------------------
 
-The block routes its signals on M1 to M7 (sign-off's routing check in P026 found none above M7), and its supply
+The block routes its signals on M1 to M7 (sign-off's routing check in A009 found none above M7), and its supply
 grid covers the whole die on M7, M8 and M9. Keep chip routing off M8 and M9 over the block, and route chip
 signals around it. The hand-off LEF obstructs M1 to M8 over the whole die and M9 everywhere but on the supply
-straps. ``make check-handoff-lef`` holds it to that; it ran in A007's ``make handoff`` and passed.
+straps. ``make check-handoff-lef`` holds it to that; it ran in A009's ``make handoff`` and passed.
 
 Supply and bumps
 ----------------
 
 The block is fed from a bump array on M9, and each rail's bumps must be at most 50 um apart. The drop analysis
 puts a bump on every second strap of each rail in four rows, VSS staggered between VDD, each an ideal source.
-``scripts/bump_sources.tcl`` writes the array into the top's sign-off configuration (I001).
+``scripts/bump_sources.tcl`` writes the array into the top's sign-off configuration (I002).
 
 ====  ================  ===========  =========================  ===========================
 Rail  M9 straps x (um)  Bumps        Bump x (um)                Bump rows y (um)
@@ -82,10 +83,10 @@ budget of 3% is shared between them: 0.5% for a tile from its pins and 2.5% for 
 ================================  ======  ======================================  =========
 Figure                            Budget  Measured                                Run
 ================================  ======  ======================================  =========
-IR drop in a tile, from its pins  0.5%    0.27% (1.88 mV, VSS)                    A007
-IR drop in the top, from bumps    2.5%    1.90% (13.3 mV, VDD); VSS 1.55%         P026
-IR drop in all                    3%      2.17%                                   A007, P026
-Power at TT, workload at 943 ps   none    86.4 mW, 6.87 mW of it in each tile     P026, A007
+IR drop in a tile, from its pins  0.5%    0.27% (1.88 mV, VSS)                    A009
+IR drop in the top, from bumps    2.5%    1.83% (12.8 mV, VDD); VSS 1.55%         A009
+IR drop in all                    3%      2.10%                                   A009
+Power at TT, workload at 943 ps   none    86.3 mW, 6.87 mW of it in each tile     A009
 ================================  ======  ======================================  =========
 
 The drops are static, relative to the 0.7 V supply. The drop in your package and bumps comes on top of them.
@@ -100,25 +101,25 @@ Figure                      func mode                               shift mode  
 ``aclk``                    ``clk`` divided by 2, 1,886 ps          equal to ``clk``    SDC
 ``clk`` driver in the SDC   BUFx4_ASAP7_75t_L, ideal input          same                SDC
 Uncertainty                 30 ps setup, 8 ps hold                  same                SDC
-``clk`` pin transition      20.9 ps SS, 14.7 ps TT, 11.5 ps FF      same                I001
-``clk`` pin load            3.99 fF SS, 4.17 fF TT, 4.45 fF FF      same                I001
-``clk`` insertion delay     489 ps SS, 374 ps TT, 309 ps FF         494 ps SS, 312 ps   I001
+``clk`` pin transition      20.7 ps SS, 14.6 ps TT, 11.4 ps FF      same                I002
+``clk`` pin load            3.96 fF SS, 4.14 fF TT, 4.41 fF FF      same                I002
+``clk`` insertion delay     500 ps SS, 383 ps TT, 317 ps FF         505 ps SS, 320 ps   I002
                                                                     FF
-``aclk`` insertion delay    565 ps SS, 432 ps TT, 357 ps FF         none                I001
+``aclk`` insertion delay    580 ps SS, 445 ps TT, 368 ps FF         none                I002
 ==========================  ======================================  ==================  ======
 
 The insertion delay is the mean clock arrival at the top's registers, measured from the ``clk`` pin with the
 corner's nominal delays; the port budgets of the interface guide count from the register nearest it. The
-registers behind each group of ports see the clock as follows (I001, func mode; the same in shift mode):
+registers behind each group of ports see the clock as follows (I002, func mode; the same in shift mode):
 
 ===================================  ===============  ===============  ===============
 Registers                            SS (ps)          TT (ps)          FF (ps)
 ===================================  ===============  ===============  ===============
-behind ``syn_*`` (81)                506 to 516       390 to 399       323 to 333
-behind ``cor_*``, ``axi_phase``      471 to 512       362 to 398       300 to 333
+behind ``syn_*`` (81)                517 to 524       399 to 405       330 to 337
+behind ``cor_*``, ``axi_phase``      494 to 520       375 to 399       304 to 332
 (163)
-behind the AXI4-Lite inputs (127)    567 to 597       432 to 455       356 to 379
-behind the AXI4-Lite outputs (38)    578 to 597       437 to 455       357 to 373
+behind the AXI4-Lite inputs (127)    561 to 622       435 to 475       364 to 391
+behind the AXI4-Lite outputs (38)    605 to 622       459 to 475       376 to 391
 ===================================  ===============  ===============  ===============
 
 Drive ``clk`` with an edge no slower than the transition above, which the block's sign-off assumed. The port
@@ -140,9 +141,9 @@ Reset          Minimum low   After release                        Checked by
 ``rst_n``      8 clk         first syndrome at the 16th clk edge  bench runs reset_core and reset_both
                cycles        after the first edge that samples    on the RTL and, in sign-off's
                              ``rst_n`` high, or later             gate-level simulation, on the final
-                                                                  netlist (P026)
+                                                                  netlist (A009)
 ``axi_rst_n``  10 clk        a waiting request completes at the   bench runs reset_axi and reset_both,
-               cycles        6th aclk edge from the first that    as above (P026)
+               cycles        6th aclk edge from the first that    as above (A009)
                              samples ``axi_rst_n`` high
 =============  ============  ===================================  ===================================
 
@@ -158,18 +159,19 @@ Scan
 ================  =============================================  ==========
 Figure            Value                                          Run
 ================  =============================================  ==========
-Chain k           ``scan_in[k]``, tile k's six chains (3,561     A007
+Chain k           ``scan_in[k]``, tile k's six chains (3,561     A009
                   flip-flops), a DLLx1 lockup latch, 167 or 168
                   top flip-flops, ``scan_out[k]``
-Chain length      3,728 stages on even chains, 3,729 on odd      A007
-Output            inverted on the odd chains                     A007
+Chain length      3,728 stages on even chains, 3,729 on odd      A009
+Output            inverted on the odd chains                     A009
 Shift clock       ``clk`` at up to 100 MHz                       SDC
-Full load         3,729 cycles, 37.3 us at 100 MHz               A007
-Shift hold        +6.2 ps at FF at the top, +10.3 ps on the      Q001
-                  tile's scan inputs, every register clocked
+Full load         3,729 cycles, 37.3 us at 100 MHz               A009
+Shift hold        +10.4 ps at FF at the top, +10.0 ps on the     Q002
+                  tile's scan inputs, every register clocked;
+                  +7.8 ps in flat timing                         F010
 ================  =============================================  ==========
 
-The chain figures come from the scan shift simulation of A007's final netlists, which shifted all twelve chains.
+The chain figures come from the scan shift simulation of A009's final netlists, which shifted all twelve chains.
 In shift mode, drive ``test_mode`` and ``scan_en`` high. ``test_mode`` holds the aclk gate open, and ``scan_en``
 selects the scan inputs and opens every other clock gate. In func mode both must be low. Sign-off holds the two
 controls constant in each mode, and the flow bounds their paths to 10 ns, so change them with ``clk`` stopped or
@@ -189,7 +191,7 @@ Views
 
 ``make handoff`` builds both levels to their final databases, writes the views and copies them, with each
 level's SDC by mode, the reference model and its vectors, into ``build/handoff``, with a SHA256SUMS list. It ran
-whole in A007.
+whole in A009.
 
 .. list-table::
    :header-rows: 1
@@ -200,35 +202,37 @@ whole in A007.
      - What checked it
    * - GDS, ``aed_top`` with the twelve ``aed_tile`` layouts merged
      - ``flow/common/finish.tcl``, then ``flow/common/stream.py`` in KLayout with the tile's GDS
-     - sign-off DRC and LVS at each level (A007, P026)
+     - sign-off DRC and LVS at each level (A009)
    * - LEF of ``aed_top`` and ``aed_tile``
      - ``flow/common/views.tcl``, an abstract with the occupied layers blocked over the die; for the top,
        ``scripts/handoff_lef.py`` then closes M9 between the supply straps
-     - the tile's by the top's macros check (P026); the top's by ``make check-handoff-lef`` (A007), which fails
+     - the tile's by the top's macros check (A009); the top's by ``make check-handoff-lef`` (A009), which fails
        the view script's own LEF
    * - Liberty of ``aed_tile`` at SS, TT and FF
      - ``flow/common/views.tcl``, one session a corner with that corner alone loaded, flow-mode SDC without
        ``set_driving_cell``, routed parasitics
-     - the top's sign-off timing (P026), and flat timing with every tile's netlist and SPEF (F006, L002)
+     - the top's sign-off timing (A009), and flat timing with every tile's netlist and SPEF (F010; L002 on
+       release 1.1)
    * - Liberty of ``aed_top`` at SS, TT and FF
      - as the tile's
      - none
    * - Netlist of each level
      - ``flow/common/finish.tcl``
-     - sign-off equivalence and gate-level simulation (A007, P026), scan shift simulation (A007)
+     - sign-off equivalence and gate-level simulation (A009), scan shift simulation (A009)
    * - SPEF of each level
      - ``flow/common/finish.tcl``, one extraction with the kit's single RC rule set for every corner
-     - sign-off parasitics check at each level (A007, P026), flat timing (F006)
+     - sign-off parasitics check at each level (A009), flat timing (F010)
    * - SDC of each level
      - the project's SDC, which chooses its mode (func or shift) by the Tcl variable ``mode``, and a plain SDC
        for each mode written by OpenSTA from the final database (``scripts/handoff_sdc.tcl``)
-     - the project's SDC by sign-off's SDC, constraint and exception checks at each level (A007, P026); the
+     - the project's SDC by sign-off's SDC, constraint and exception checks at each level (A009); the
        plain files by no check
    * - Reference model and bench vectors
      - ``model/`` and ``tests/cases/``, copied by ``make handoff``; the vectors come from ``make vectors``
-     - model unit tests and vector checks in ``make signoff`` (A007), top-level bench (P026)
+     - model unit tests and vector checks in ``make signoff`` (A009), top-level bench (A009)
 
-The tile's Liberty views against flat timing with every tile's netlist and SPEF (L002, func mode): the largest
+The tile's Liberty views against flat timing with every tile's netlist and SPEF (L002, func mode, on release
+1.1's layout): the largest
 difference in slack on a path through a tile's pins is 33.99 ps of setup at SS, on ``u_tile_11/syn_bits[32]``
 (the view optimistic), and 25.63 ps of hold at FF, on the scan loop through ``u_tile_2/scan_in[3]`` (the view
 optimistic, flat slack +140.56 ps). Where hold is tight the view is optimistic by 15.75 ps (``u_tile_4/corr[71]``:
@@ -243,16 +247,16 @@ mode in another tool: its port budgets are written against a fixed reference pin
 What was not checked
 --------------------
 
-* Flat timing's shift sessions hold ``test_mode`` and ``scan_en`` at 1, and OpenSTA, reading the kit's Liberty,
-  then passes no clock through a clock gate: they time 197 of the tile's 3,561 registers and 1,048 of the top's
-  2,043 (Q001), 3,412 of all 44,775 flat (F007). Sign-off's shift mode times every register. ``make
-  shift-hold`` and flat timing with the controls free (F007), run by hand on A007's build, clock every register
-  and find no hold violation.
+* The tile's views were compared with flat timing (L002) on release 1.1's layout only, not on this one.
+* A session on the kit's Liberty that holds ``test_mode`` and ``scan_en`` at 1 passes no clock through a clock
+  gate (Q001). Flat timing (F010) and ``make shift-hold`` (Q002) leave the controls free and clock every
+  register; the tile's flow still holds them in its ECO's shift session, which therefore times only the tile's
+  ungated registers.
 * The kit has no antenna rules, so sign-off's antenna check did not apply at either level. No other antenna
   check was run.
 * The Liberty views were written with an ideal edge at every input and vary with output load only. They were
   not characterised for any other ``clk`` transition.
-* DRC ran on 180 windows of the top (P026) and 36 of the tile (A007), not over the whole of either die, and
+* DRC ran on 180 of the top's 900 windows and 36 of the tile's 64 (A009), not over the whole of either die, and
   does not judge rules that stock blocks break too. The kit has no LVS deck, so sign-off traced metal and vias to the cells' pins, and the top's run traced the tiles to their
   pins only.
 * Equivalence was proved with ``scan_en`` and ``test_mode`` at 0, and ``scan_out`` was not compared. The scan

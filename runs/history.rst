@@ -164,3 +164,11 @@ ALL: FAIL``, because its top runs ran out of memory, so one ``make signoff` that
   +6.2 ps at FF, worst register clock pin 44.9 ps at TT, IR 1.90%).
 
 - P027, the top's release bars on A007's build, alone: **SIGNOFF PASS, 30 passed** (record 21 of 21).
+
+- A008, one call at 4413300 (2 h 39 min): the tile signed off again; the top's ECO stopped on ``DRT-1231`` in its
+  second func session, and the call ended in ``SIGNOFF ALL: FAIL``. Fixes 6066e4a (run again with the pin's net
+  held) and 83c62ac (keep the last session's database that met timing). E012, the fixed ECO on A008's route by
+  hand, and P029 on it: SIGNOFF PASS, 29 passed (setup +25.3 ps).
+- A009, one call of ``make signoff THREADS=8`` in a clean clone of 4cf5c31 with ``build/`` empty (3 h 36 min):
+  **SIGNOFF ALL: PASS**. Both levels built, signed off by their whole runs (27 and 29 passed) and release bars
+  (28 and 30 passed), with every own check passing, flat timing clocking every register (F010). Release 1.2.

@@ -41,3 +41,21 @@ Clock figures in ps (arrivals from the ``clk`` pin, latest rising edge)::
 The port registers' arrivals are the same in shift mode, since the tree is the same; in shift mode the
 AXI4-Lite registers run on ``clk`` through the open gate. The full list is in ``build/integration/figures.txt``
 of the run.
+
+I002, on A009's build (commit 4cf5c31), by hand after the call, ``INTEGRATION FIGURES PASS``. The pin map, supply
+pins and bump array equal I001's line for line (``pins.txt`` compared). Clock figures in ps::
+
+    figure                               func SS  func TT  func FF  shift SS  shift FF
+    clk pin transition, rise               20.7     14.6     11.4     20.7      11.4
+    clk pin load (fF)                     3.956    4.136    4.413    3.956     4.413
+    clk mean arrival, budgets' reference  500.1    383.4    316.7    505.2     320.0
+    aclk mean arrival                     579.9    445.0    368.3       -         -
+    syndrome input registers (81)     517.0-524.1  398.6-405.2  330.1-337.0
+    correction output registers (163) 493.7-520.2  374.6-398.6  303.7-331.5
+    AXI4-Lite input registers (127)   560.5-621.5  435.0-475.1  364.1-391.3
+    AXI4-Lite output registers (38)   604.7-621.5  459.2-475.1  375.9-391.3
+    tiles' clk pins (12)              289.0-319.5  221.7-253.0  183.3-214.9
+
+Against A007 (I001) the clock reaches the registers 8 to 11 ps later at SS, and the AXI4-Lite registers spread
+over 61 ps at SS (I001: 30 ps); the tiles' clk pins are 10 ps later. The two layouts differ in placement, route
+and ECO; which of their differences moved the arrivals was not traced.

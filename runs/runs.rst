@@ -282,6 +282,19 @@ Q001   355d240      shift hold, every       A007's layout: 3,364 of the tile's a
 T001   6856e7a      tile, controls free in  tile to GDS with the SDC's switch: the ECO's shift session
        (branch)     its shift sessions      reads hold at FF +10.2 ps with the controls free (A009's
                                             tile, held: +10.6 ps), no repair in either
+A009   4cf5c31      both levels, one call   make signoff THREADS=8 from a clean clone, 12,959 s: SIGNOFF ALL:
+                    of make signoff         PASS. Tile PASS 27 / release PASS 28 (setup +25.8 ps, hold
+                                            +10.0 ps); top PASS 29 / release PASS 30 (setup +25.3 ps, hold
+                                            +10.4 ps, IR 1.83%, clock slew 47.8 ps TT); route 0 markers
+                                            after the 6th iteration, ECO clean with the DRT-1231 retry
+F010   4cf5c31      flat timing, in A009    every register clocked in all sessions; func SS +26.3 / +29.5 ps,
+                                            FF +179.2 / +7.8 ps; shift SS +464.8 / +29.5 ps, FF +467.5 /
+                                            +7.8 ps: PASS
+Q002   4cf5c31      shift hold, every       A009's layout, by hand: no scan input fails; tile +10.0 ps, top
+                    register clocked        +10.4 ps at FF: PASS
+I002   4cf5c31      integration figures     A009's layout, by hand: pin map and bumps as I001; clk insertion
+                                            500 ps SS, 317 ps FF; aclk 580 / 368 ps; clk pin transition
+                                            20.7 ps SS: PASS
 =====  ===========  ======================  ==============================================================
 
 Hold in P006 is the worst hold slack over the corners (FF). P007 is in the flow's mode with the tree built.
@@ -291,7 +304,7 @@ the flow's own at SS and FF on the extracted wires; P010's hold is shift mode at
 sign-off deck's V6 spacing markers. G004 gives func-mode setup at SS and the worst hold over func and shift at FF
 from the mode reports after every repair session. S004 is in ``sizing.rst``, P012 in ``tile_signoff.rst``,
 M008 in ``tile_mutants_release.rst``, P013 to P015, G012 to G018, R015, R016, E006 to E009, P021, P022, G019 to G021, R017, A004, A005, A006, E010, P023, F004, E011, P024, P025, F005, A007, F006, P026 and P027, G004, G005, R003, R004, E005 and F002 in ``top_n12.rst``, and P017 in
-``tile_signoff.rst``, L002 in ``liberty_flat.rst``, F007 in ``flat_timing.rst``, A008, E012, E012a, P028, P029, F008 and F009 in ``top_n12.rst``, I001 in ``integration_figures.rst`` and Q001 and T001 in
+``tile_signoff.rst``, L002 in ``liberty_flat.rst``, F007 in ``flat_timing.rst``, A008, E012, E012a, P028, P029, F008 and F009 in ``top_n12.rst``, A009 and F010 in ``top_n12.rst``, I001 and I002 in ``integration_figures.rst`` and Q001, T001 and Q002 in
 ``shift_hold.rst``. R003's
 slack is from the mode reports after routing; E005's and later are the ECO's and sign-off's. The top's routing runs
 are recorded in ``top_routing.rst``, the top's whole sign-off (P010) in ``top_signoff.rst``, the tile's whole

@@ -76,3 +76,20 @@ builds are not the same layout before the ECO: placement's wire length differs b
 (builds of one commit also differ between calls). The branch is not merged, since it rebuilds the tile and so
 the top, and run A009 of ``make signoff`` was in progress at the commit before it. It goes in with the next
 one-call run; until then this tile's shift hold has the +9.9 ps of Q001 and the sign-off figures.
+
+Q002: A009's layout
+-------------------
+
+``make shift-hold`` on A009's build (commit 4cf5c31), by hand after the call::
+
+    level     controls  corner  clocked  unclocked SI timed  SI fail  SI hold ps  hold ps
+    aed_tile  held      ff          197       3364        -        -           -        -
+    aed_tile  free      ff         3561          0     3561        0        10.0      9.4
+    aed_tile  free      ss         3561          0     3561        0        30.4     30.4
+    aed_top   held      ff         1048        995        -        -           -        -
+    aed_top   free      ff         2043          0     2010        0        10.4     10.4
+    aed_top   free      ss         2043          0     2010        0        31.1     31.1
+    SHIFT HOLD PASS
+
+No scan input fails at either level. The call's own flat timing (F010) now clocks every register in its shift
+sessions as well, and reads +7.8 ps of shift-mode hold at FF through the tiles.

@@ -9,51 +9,50 @@ and what chip integration needs is in `doc/integration.rst`.
 
 ![aed_top routed: twelve tiles around the spine](doc/images/aed_top_routed.png)
 
-*`aed_top` routed and filled, 499.77 x 170.64 um, tiles in R0 below the spine and MX above it: A007's final
-database (release 1.1), drawn by `flow/common/picture.py` with `STAGE=6_final`.*
+*`aed_top` routed and filled, 499.77 x 170.64 um, tiles in R0 below the spine and MX above it: A009's final
+database (release 1.2), drawn by `flow/common/picture.py` with `STAGE=6_final`.*
 
 ## Status
 
-**Both levels are signed off** (release 1.1) on the layout of run A007, one call of `make signoff` in a clean clone of commit
-a77890f with `build/` empty: `aed_tile` by that call's whole run and release bars (SIGNOFF PASS, 27 and 28
-passed), `aed_top` by its whole run P026 (SIGNOFF PASS, 29 passed) and release bars P027 (SIGNOFF PASS, 30
-passed). The call's own top runs ran the machine out of memory and ended in ERROR, so P026 and P027 were run by
-hand on its build afterwards, nothing rebuilt; `make signoff` now runs them one after the other (commit b964ae6).
-`signoff/pending` is empty. Open: one `make signoff` that passes end to end in one call.
+**Both levels are signed off, from one call** (release 1.2). Run A009 is one call of `make signoff THREADS=8` in a
+clean clone of commit 4cf5c31 with `build/` empty: it built both levels to GDS, ran the whole sign-off run and the
+release bars at each level, the hand-off views and the project's own checks, and ended in `SIGNOFF ALL: PASS`
+after 12,959 s (3 h 36 min). `aed_tile`: SIGNOFF PASS, 27 passed (whole run) and 28 passed (release bars).
+`aed_top`: SIGNOFF PASS, 29 passed (whole run) and 30 passed (release bars). `signoff/pending` is empty.
 
 Targets of the specification against measured results. Each figure names its run (`runs/runs.rst` lists every
 run with its commit).
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 943 ps at SS with 5% OCV, 30 ps setup uncertainty | tile +25.1 ps; top +40.7 ps; flat timing +40.7 ps | A007, P026, F006 | met |
-| Hold at FF, 8 ps uncertainty | tile +10.2 ps; top +6.2 ps; flat +5.7 ps in func and +6.2 ps in shift mode; every scan input with every register clocked: tile +10.3 ps, top +6.2 ps | A007, P026, F006, Q001 | met |
-| Slew at most 0.32 ns at SS | met at both levels | A007, P026 | met |
-| Clock slew at most 60 ps at TT | tile met; top 44.9 ps at the worst register clock pin | A007, P026 | met |
-| DRC, LVS, IR, mutants, coverage, gate-level simulation | pass at both levels, whole runs and release bars | A007, P026, P027 | met |
-| AXI4-Lite clock 1,886 ps, divided from clk | timed as a generated clock; its paths meet setup (+40.7 ps, `s_axi_araddr[2]` to `s_axi_rdata[27]`) and hold | P026 | met |
-| Scan shift at 100 MHz | shift-mode setup +6.63 ns (tile), +4.68 ns (top); all 12 top chains (3,728 and 3,729 stages) shift in the final netlists | A007, P026 | met |
-| Port budgets (425, 470, 755 ps) | in the SDC; met at both levels | A007, P026 | met |
-| Tile utilization 62% | 62.34% of the core (cells and taps); die 1.017 times the cell area at 62% (limit 1.03) | A007 | met |
-| Channels at most 10 um | 8.262 um, no cell in a channel | A007 (`make check-targets-aed_top`) | met |
-| Routing layers: tile M1-M5, top M1-M7 | both pass the routing check | A007, P026 | met |
-| Static IR drop 3% (0.5% tile, 2.5% top) | tile 0.27% from its pins; top 1.90% on VDD from bumps 43.2 um apart; 2.17% in all | A007, P026 | met |
-| SLVT at most 28% of cells | 0% at both levels | A007 | met |
-| Hold buffers under 8% of cell area | tile 1.87%; top 6.02% (1,618 buffers) | A007 | met |
-| Latency at most 3456/N + 12 = 300 cycles, the same every decode | 298 in every run of the top-level bench | P026 | met |
-| Decode interval 3456/N + 8 = 296 cycles | 296 | P026 | met |
-| Register fanout at most 24 sink pins in a tile | 24 (23 data pins and one scan input) | A007 (`make check-targets-aed_tile`) | met |
-| Size: tile about 25,000 cells, top 16,000; about 316,000 in all | tile 23,025 synthesised, 24,347 placed; top 14,853 placed; 307,017 placed in all, taps and fill not counted; N = 12, the largest the rule allows | A007, S004 | estimate |
+| Core clock 943 ps at SS with 5% OCV, 30 ps setup uncertainty | tile +25.8 ps; top +25.3 ps; flat timing +26.3 ps | A009, F010 | met |
+| Hold at FF, 8 ps uncertainty | tile +10.0 ps; top +10.4 ps; flat +7.8 ps in func and shift mode, every register clocked; every scan input: tile +10.0 ps, top +10.4 ps | A009, F010, Q002 | met |
+| Slew at most 0.32 ns at SS | met at both levels (worst 0.280 ns tile, 0.261 ns top at SS) | A009 | met |
+| Clock slew at most 60 ps at TT | tile 56.0 ps; top 47.8 ps at the worst register clock pin | A009 | met |
+| DRC, LVS, IR, mutants, coverage, gate-level simulation | pass at both levels, whole runs and release bars | A009 | met |
+| AXI4-Lite clock 1,886 ps, divided from clk | timed as a generated clock; its paths meet setup (+43.3 ps, `s_axi_araddr[3]` to `s_axi_rdata[6]`) and hold | A009 | met |
+| Scan shift at 100 MHz | shift-mode setup +6.63 ns (tile), +4.67 ns (top); all 12 top chains (3,728 and 3,729 stages) shift in the final netlists | A009 | met |
+| Port budgets (425, 470, 755 ps) | in the SDC; met at both levels | A009 | met |
+| Tile utilization 62% | 62.34% of the core (cells and taps); die 1.017 times the cell area at 62% (limit 1.03) | A009 | met |
+| Channels at most 10 um | 8.262 um, no cell in a channel | A009 (`make check-targets-aed_top`) | met |
+| Routing layers: tile M1-M5, top M1-M7 | both pass the routing check | A009 | met |
+| Static IR drop 3% (0.5% tile, 2.5% top) | tile 0.27% from its pins; top 1.83% on VDD from bumps 43.2 um apart; 2.10% in all | A009 | met |
+| SLVT at most 28% of cells | 0% at both levels | A009 | met |
+| Hold buffers under 8% of cell area | tile 1.87%; top 6.91% (1,866 buffers) | A009 | met |
+| Latency at most 3456/N + 12 = 300 cycles, the same every decode | 298 in every run of the top-level bench | A009 | met |
+| Decode interval 3456/N + 8 = 296 cycles | 296 | A009 | met |
+| Register fanout at most 24 sink pins in a tile | 24 (23 data pins and one scan input) | A009 (`make check-targets-aed_tile`) | met |
+| Size: tile about 25,000 cells, top 16,000; about 316,000 in all | tile 23,025 synthesised, 24,345 placed; top 15,110 placed; 307,250 placed in all, taps and fill not counted; N = 12, the largest the rule allows | A009, S004 | estimate |
 
 The locked limits plan 50,000 cells for the tile and 32,000 for the top, twice the specification's estimates, so
 the sign-off's size check allows more than the specification expects; the project compares its cell counts
 with 25,000 and 16,000.
 
-The figures come from A007 (commit a77890f) and from P026 and P027, run by hand on A007's build with a77890f's
-configuration. Later commits add the measurement scripts and self-tests below, change records and documents,
-put the top's sign-off runs in series in `make signoff` (b964ae6), and change the ECO driver (6066e4a, 83c62ac,
-which change the ECO stage's stamp at both levels); the rest of the flow's stamps are as at a77890f. The layouts were built with `FLOW_THREADS=8` and the top's route and ECO with
-`ROUTE_THREADS=7`, as `make signoff` does by default.
+The figures come from A009 (commit 4cf5c31), with Q002 and I002 run by hand on its build after the call. Later
+commits change records, documents, the README, the routed picture and the flat timing self-test's cases
+(`tests/cases/bad_flat`, `scripts/flat_timing_selftest.sh`); none of them changes what `make signoff` builds or
+checks. The layouts were built with `FLOW_THREADS=8` and the top's route and ECO with `ROUTE_THREADS=7`, as
+`make signoff` does by default.
 
 ## Releases
 
@@ -63,50 +62,38 @@ which change the ECO stage's stamp at both levels); the rest of the flow's stamp
   final top with P012's tile build. **Release 1.0 is not signed off.**
 - Release 1.1 (`runs/release_1_1.rst`): the same RTL built by the flow of commit a77890f in one call of
   `make signoff` from a clean clone (A007), the tile signed off in that call, the top by its whole run P026 and
-  release bars P027 on that build, run by hand after the call's own top runs ran out of memory. **Both levels of
-  release 1.1 are signed off**; the one-call run that passes end to end is still open. The figures of the
-  table above are release 1.1's. The steps from release 1.0 are in `runs/history.rst`.
+  release bars P027 on that build, run by hand after the call's own top runs ran out of memory. Both levels
+  signed off.
+- Release 1.2 (`runs/release_1_2.rst`): the same RTL built by the flow of commit 4cf5c31 and signed off at both
+  levels in one call of `make signoff` (A009). **Both levels signed off in one call.** The figures of the table
+  above are release 1.2's. The steps from release 1.0 are in `runs/history.rst`.
 
 ## Since the last stop
 
-- `make integration-figures` measures the integration notes' pin map, supply pins, bump array and clock figures
-  on the final top (I001, on A007's build), and `doc/integration.rst` now gives them, with the tile's views
-  against flat timing again (L002: the views optimistic by up to 33.99 ps of setup and 25.63 ps of hold on a
-  path through a tile pin).
-- `make shift-hold` times shift-mode hold at both levels with every register clocked (Q001: no violation; tile
-  +10.3 ps, top +6.2 ps at FF). It stands in for flat timing's shift sessions, which with the test controls
-  held clock 197 of the tile's 3,561 registers and 1,048 of the top's 2,043: the kit's Liberty gives each clock
-  gate's clock arc the condition `(ENA) + (!ENA * SE)`, and OpenSTA then passes no clock through a gate whose
-  test enable is held. Sign-off reads Liberty without that condition and times every register.
-- A008, one call of `make signoff THREADS=8` in a clean clone of 4413300 (2 h 39 min): the tile built and signed
-  off again (whole run SIGNOFF PASS, 27 passed; release bars SIGNOFF PASS, 28 passed; setup +25.8 ps), the top's
-  detailed route clean after its 6th iteration in 1 h; the ECO's second func session at SS stopped on
-  `DRT-1231` (a scan enable pin of a free net without an access point) after the first had reached +3.9 ps, the
-  ECO discarded its database, and the call ended in `SIGNOFF ALL: FAIL` with the top's sign-off skipped.
-- Two fixes to the ECO driver: a session that stops on `DRT-1231` runs again with the pin's net held (6066e4a),
-  and a session that repeats an earlier one's mode and corners and fails leaves the ECO on the last ended
-  session's database when that session met timing (83c62ac; `make eco-driver-selftest` in CI). Run by hand on
-  A008's route with the first fix (E012), every session routed clean (the retried one in 63 min 48 s) and setup
-  at SS reached +25.3 ps. E012's database after its first func session (E012a, what the second fix keeps)
-  signs off: P028, **SIGNOFF PASS, 29 passed** (setup +3.9 ps at SS, hold +10.4 ps at FF, IR 1.83%, worst
-  register clock pin 47.8 ps at TT), and its own checks pass (F008, targets, scan shift). E012's final database
-  signs off too: P029, **SIGNOFF PASS, 29 passed** (setup +25.3 ps, hold +10.4 ps), with its own checks passing
-  (F009: flat setup +26.3 ps, hold +7.8 ps; targets; scan shift). Both ran by hand; their release bars did not run.
-- The long one-thread stretches of the top's detailed route are one worker of a batch in its maze search while
-  the other threads wait (a stack sample during E012); why that worker is slow was not traced.
+- A009, one call of `make signoff THREADS=8` in a clean clone of 4cf5c31: `SIGNOFF ALL: PASS` in 12,959 s. The
+  top's detailed route reached no marker after its 6th iteration (42 min), and the ECO's third session stopped on
+  `DRT-1231` as in A008 and ran again with the pin's net held (6066e4a), routing clean in 43 min. The layout
+  equals E012's (P029) to the picosecond. The five worst setup paths of each level at SS and the worst hold
+  paths at FF are in `runs/top_n12.rst`.
+- Flat timing leaves the test controls free in shift mode and fails on any register without a clock (branch
+  `exp/flat-shift-free`, merged at 4cf5c31): in A009 (F010) every register is clocked in all four sessions, and
+  shift-mode hold at FF reads +7.8 ps. Its self-test gained a case with the controls held in func mode, which
+  fails on 41,320 registers without a clock.
+- T001 (branch `exp/tile-shift-free`, not merged): the tile's SDC with the same switch, so that the tile ECO's
+  shift session clocks every register; on the tile its worst hold at FF moves from +10.6 to +10.2 ps and the
+  session still changes nothing.
+- `doc/integration.rst` now gives A009's figures (I002: pin map and bumps unchanged; clk insertion 500 ps SS,
+  317 ps FF; aclk 580 / 368 ps).
 
 ## Open
 
-- One `make signoff` that passes end to end in one call (A007 passed every build step and own check, and its
-  top sign-off runs ran out of memory; A008 stopped in the ECO, fixed in 6066e4a and 83c62ac; neither fix has
-  run in a one-call run).
-- Flat timing's shift sessions and the tile flow's shift-mode sessions should free the test controls, as the
-  top's flow does; until then `make shift-hold`, run by hand, stands in (Q001). Flat timing's change is ready on
-  branch `exp/flat-shift-free` (F007 on A007's layout: every register clocked, PASS, shift hold +5.7 ps at FF)
-  and goes in with the next one-call run; the tile's SDC needs the same switch, which rebuilds the tile.
+- The tile's flow holds the test controls in its ECO's shift session (T001 on branch `exp/tile-shift-free`: no
+  change on this tile); `make shift-hold`, run by hand, stands in. The branch rebuilds the tile, so it waits for
+  the next one-call run.
 - The aclk gate's registers end 170 ps after the register target on some placements (A004, G021); the loop that
   would balance them (branch `exp/delay-step`) is not in the flow.
-- The end-stack blockages and the ECO's 1 um window are judged on two routes (A006, A007).
+- The end-stack blockages and the ECO's 1 um window are judged on three routes (A006, A007, A008/A009).
+- The tile's Liberty views against flat timing (L002) were measured on release 1.1's layout, not on A009's.
 
 ## Known weaknesses of the verification
 
@@ -117,8 +104,6 @@ which change the ECO stage's stamp at both levels); the rest of the flow's stamp
   `rst_n` no minimum length.
 - The scan shift simulation runs without delays, so it cannot see a lockup latch's phase; the chain check
   covers the latch's place and clock.
-- Flat timing's shift sessions in `make signoff` clock only the registers that no clock gate feeds: 3,412 of
-  44,775 on A007's layout (Q001, F007); `make shift-hold` and F007 cover the rest by hand.
 - The tile's Liberty views take their checks with a sharp input edge and carry one arrival for both checks; they
   are optimistic against flat timing by up to 33.99 ps of setup and 25.63 ps of hold (L002; 50.9 and 21.7 ps in
   L001). The top's flow adds 25 ps of hold uncertainty at the tiles' clock pins for this error, 0.63 ps less
@@ -149,8 +134,8 @@ which change the ECO stage's stamp at both levels); the rest of the flow's stamp
 - ECO sessions of one mode and corner write the same log name; since 83c62ac each ended session's log and report
   are also kept under its number, but a failed session's log is still replaced by a later attempt's, and the
   console log keeps every session's output.
-- The ECO's `DRT-1231` retry holds a net that crosses the changed cells; in E012 that session's route took
-  63 min 48 s against 27 min for the session before it. The cause of `DRT-1231` is read, not proven (the router
+- The ECO's `DRT-1231` retry holds a net that crosses the changed cells; that session's route took 63 min 48 s
+  in E012 and 42 min 56 s in A009, against 27 and 18.5 min for the session before it. The cause of `DRT-1231` is read, not proven (the router
   takes access points once for each class of like instances).
 - When a margin session fails, the ECO keeps a database below the 40 ps margin it aims at (E012a: +3.9 ps at SS,
   which P028 signed off); sign-off, not the ECO, then judges it.
