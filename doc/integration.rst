@@ -11,9 +11,8 @@ block. The ports, registers and syndrome timing are in the Mantaro-AED interface
 Every figure names the run that measured it (the table of runs lists them). The layout is that of run A009, one
 call of ``make signoff`` from a clean checkout of commit 4cf5c31 (release 1.2), which built both levels and
 signed them off in the same call. I002 (``make integration-figures``) measured the pin map and the clock figures
-on that layout, Q002 (``make shift-hold``) the shift-mode hold, and F010 (``make flat-timing``, in the call) flat
-timing. L002 (``make liberty-vs-flat``), the tile's timing views against flat timing, was run on the layout of
-release 1.1 (A007) and not again.
+on that layout, Q002 (``make shift-hold``) the shift-mode hold, F010 (``make flat-timing``, in the call) flat
+timing, and L003 (``make liberty-vs-flat``) the tile's timing views against flat timing.
 
 Outline and pins
 ----------------
@@ -211,8 +210,7 @@ whole in A009.
    * - Liberty of ``aed_tile`` at SS, TT and FF
      - ``flow/common/views.tcl``, one session a corner with that corner alone loaded, flow-mode SDC without
        ``set_driving_cell``, routed parasitics
-     - the top's sign-off timing (A009), and flat timing with every tile's netlist and SPEF (F010; L002 on
-       release 1.1)
+     - the top's sign-off timing (A009), and flat timing with every tile's netlist and SPEF (F010, L003)
    * - Liberty of ``aed_top`` at SS, TT and FF
      - as the tile's
      - none
@@ -231,15 +229,16 @@ whole in A009.
      - ``model/`` and ``tests/cases/``, copied by ``make handoff``; the vectors come from ``make vectors``
      - model unit tests and vector checks in ``make signoff`` (A009), top-level bench (A009)
 
-The tile's Liberty views against flat timing with every tile's netlist and SPEF (L002, func mode, on release
-1.1's layout): the largest
-difference in slack on a path through a tile's pins is 33.99 ps of setup at SS, on ``u_tile_11/syn_bits[32]``
-(the view optimistic), and 25.63 ps of hold at FF, on the scan loop through ``u_tile_2/scan_in[3]`` (the view
-optimistic, flat slack +140.56 ps). Where hold is tight the view is optimistic by 15.75 ps (``u_tile_4/corr[71]``:
-+21.46 ps in the view, +5.71 ps flat). The views take their setup and hold checks with a sharp input edge and no
+The tile's Liberty views against flat timing with every tile's netlist and SPEF (L003, func mode): the largest
+difference in slack on a path through a tile's pins is 40.33 ps of setup at SS, on ``u_tile_7/shift_x[0]``
+(the view optimistic, flat slack +472.81 ps), and 21.44 ps of hold at FF, on the scan loop through
+``u_tile_3/scan_in[3]`` (the view optimistic, flat slack +127.52 ps). Where hold is tight the view is optimistic
+by 15.84 ps (``u_tile_1/scan_out[5]``: +23.65 ps in the view, +7.81 ps flat); on release 1.1's layout (L002) the
+largest differences were 33.99 ps of setup and 25.63 ps of hold. The views take their setup and hold checks with a sharp input edge and no
 derate inside the tile, and their clock-to-output arcs carry one arrival for both checks. Time the block flat for
 sign-off, or keep that much margin where you time it with the views. The top's flow adds 25 ps to the hold
-uncertainty at the tiles' clock pins for this error, 0.63 ps less than the largest difference.
+uncertainty at the tiles' clock pins for this error, more than L003's largest difference and 0.63 ps less than
+L002's.
 
 The project's SDC sources the sign-off tool's ``sdc.tcl`` for ``at_mean_arrival``. Read the plain SDC of each
 mode in another tool: its port budgets are written against a fixed reference pin.
@@ -247,7 +246,6 @@ mode in another tool: its port budgets are written against a fixed reference pin
 What was not checked
 --------------------
 
-* The tile's views were compared with flat timing (L002) on release 1.1's layout only, not on this one.
 * A session on the kit's Liberty that holds ``test_mode`` and ``scan_en`` at 1 passes no clock through a clock
   gate (Q001). Flat timing (F010) and ``make shift-hold`` (Q002) leave the controls free and clock every
   register; the tile's flow still holds them in its ECO's shift session, which therefore times only the tile's

@@ -182,3 +182,36 @@ margin does not cover every pin; the pins where hold is tight are covered: the s
 tile pin is +5.71 ps at ``u_tile_4/corr[71]`` (+21.46 ps in the view, 15.75 ps optimistic), and the smallest
 flat setup slack +59.06 ps at ``u_tile_10/consistent`` (+44.36 ps in the view). Flat timing stays the top's
 reference: F006 on the same layout passes (setup +40.7 ps, hold +5.7 ps).
+
+L003: the views of A009's build
+-------------------------------
+
+``make liberty-vs-flat THREADS=4`` on A009's build (commit 4cf5c31), by hand after the call, 9 min 2 s,
+``LIBERTY AGAINST FLAT PASS``::
+
+    session    check       WNS      TNS  failing   data  untimed  clock  seconds listed s
+    liberty_ss setup     24.94     0.00        0   3000       60     12       75       10
+    flat_ss    setup     26.34     0.00        0   3000       36     12      316      208
+    liberty_ff hold      10.36     0.00        0   3000       60     12       88       11
+    flat_ff    hold       7.81     0.00        0   3000       36     12      321      217
+
+=====  ==========================  ===========  =========  ==========
+Check  Pin                         Liberty ps   Flat ps    Difference
+=====  ==========================  ===========  =========  ==========
+setup  ``u_tile_7/shift_x[0]``     +513.14      +472.81    +40.33
+setup  ``u_tile_11/scan_in[2]``    +499.77      +526.98    -27.21
+hold   ``u_tile_3/scan_in[3]``     +148.96      +127.52    +21.44
+hold   ``u_tile_7/shift_x[0]``     +108.08      +111.28    -3.20
+=====  ==========================  ===========  =========  ==========
+
+The largest setup difference, +40.33 ps, is on ``u_tile_7/shift_x[0]`` from the top's ``lane_shift_x[28]``
+register, with +472.81 ps of flat slack; the next are the syndrome inputs of the two east tiles of the lower row
+(+29.9 to +31.5 ps), as in L002. The arrival at the tile's edge agrees within 2.8 ps on each of these, so the
+difference lies inside the tile. The largest hold difference, +21.44 ps, is on the scan loop of ``u_tile_3``
+(``scan_out[2]`` to ``scan_in[3]``), with +127.52 ps of flat slack; it lies within the 25 ps that the top's flow
+adds to the hold uncertainty at the tiles' clock pins, which L002's +25.63 ps did not. Where slack is smallest the
+view is optimistic on hold and pessimistic on setup: the smallest flat hold slack through a tile pin is +7.81 ps at
+``u_tile_1/scan_out[5]`` (+23.65 ps in the view, 15.84 ps optimistic), and the smallest flat setup slack
++54.91 ps at ``u_tile_10/consistent`` (+40.02 ps in the view, which the top's sign-off reads: its path to
+``lane_fail_count[335]`` is the top's second worst setup path in A009). Flat timing stays the top's reference:
+F010 on the same layout passes (setup +26.3 ps, hold +7.8 ps).

@@ -23,8 +23,8 @@ decode interval 296 cycles. The own checks of the call pass: flat timing with ev
 targets at both levels, scan shift of the final netlists at both levels, the four-state reset simulation, the
 plan's points, the model tests and vector checks, and ``make handoff`` with its LEF check.
 
-By hand on A009's build after the call: ``make shift-hold`` (Q002, PASS) and ``make integration-figures`` (I002,
-PASS). The integration notes give I002's clock figures for this layout.
+By hand on A009's build after the call: ``make shift-hold`` (Q002, PASS), ``make integration-figures`` (I002,
+PASS) and ``make liberty-vs-flat`` (L003, PASS). The integration notes give I002's clock figures for this layout.
 
 Against release 1.1 (A007's layout), the top's setup slack at SS is smaller (+25.3 against +40.7 ps; the ECO's
 margin sessions reached +25.3 ps on this route) and its hold larger (+10.4 against +6.2 ps); it has 248 more hold
@@ -34,6 +34,4 @@ Open or not run:
 
 * The tile's flow still holds the test controls in its ECO's shift session (branch ``exp/tile-shift-free``, T001:
   no change to that session's outcome on this tile); ``make shift-hold`` stands in.
-* The comparison of the tile's Liberty views with flat timing (L002) was not run again on this layout; its
-  figures are A007's.
 * The known weaknesses of the verification listed in the README stand.

@@ -292,6 +292,9 @@ F010   4cf5c31      flat timing, in A009    every register clocked in all sessio
                                             +7.8 ps: PASS
 Q002   4cf5c31      shift hold, every       A009's layout, by hand: no scan input fails; tile +10.0 ps, top
                     register clocked        +10.4 ps at FF: PASS
+L003   4cf5c31      liberty against flat    A009's layout, by hand: the view less flat: setup at SS +40.33 ps
+                                            at u_tile_7/shift_x[0], hold at FF +21.44 ps at
+                                            u_tile_3/scan_in[3]; no pin fails in either view: PASS
 I002   4cf5c31      integration figures     A009's layout, by hand: pin map and bumps as I001; clk insertion
                                             500 ps SS, 317 ps FF; aclk 580 / 368 ps; clk pin transition
                                             20.7 ps SS: PASS
@@ -304,7 +307,7 @@ the flow's own at SS and FF on the extracted wires; P010's hold is shift mode at
 sign-off deck's V6 spacing markers. G004 gives func-mode setup at SS and the worst hold over func and shift at FF
 from the mode reports after every repair session. S004 is in ``sizing.rst``, P012 in ``tile_signoff.rst``,
 M008 in ``tile_mutants_release.rst``, P013 to P015, G012 to G018, R015, R016, E006 to E009, P021, P022, G019 to G021, R017, A004, A005, A006, E010, P023, F004, E011, P024, P025, F005, A007, F006, P026 and P027, G004, G005, R003, R004, E005 and F002 in ``top_n12.rst``, and P017 in
-``tile_signoff.rst``, L002 in ``liberty_flat.rst``, F007 in ``flat_timing.rst``, A008, E012, E012a, P028, P029, F008 and F009 in ``top_n12.rst``, A009 and F010 in ``top_n12.rst``, I001 and I002 in ``integration_figures.rst`` and Q001, T001 and Q002 in
+``tile_signoff.rst``, L002 and L003 in ``liberty_flat.rst``, F007 in ``flat_timing.rst``, A008, E012, E012a, P028, P029, F008 and F009 in ``top_n12.rst``, A009 and F010 in ``top_n12.rst``, I001 and I002 in ``integration_figures.rst`` and Q001, T001 and Q002 in
 ``shift_hold.rst``. R003's
 slack is from the mode reports after routing; E005's and later are the ECO's and sign-off's. The top's routing runs
 are recorded in ``top_routing.rst``, the top's whole sign-off (P010) in ``top_signoff.rst``, the tile's whole

@@ -83,7 +83,8 @@ checks. The layouts were built with `FLOW_THREADS=8` and the top's route and ECO
   shift session clocks every register; on the tile its worst hold at FF moves from +10.6 to +10.2 ps and the
   session still changes nothing.
 - `doc/integration.rst` now gives A009's figures (I002: pin map and bumps unchanged; clk insertion 500 ps SS,
-  317 ps FF; aclk 580 / 368 ps).
+  317 ps FF; aclk 580 / 368 ps), and the tile's views against flat timing on A009's layout (L003: the views
+  optimistic by up to 40.33 ps of setup and 21.44 ps of hold, the latter within the flow's 25 ps margin).
 
 ## Open
 
@@ -93,7 +94,6 @@ checks. The layouts were built with `FLOW_THREADS=8` and the top's route and ECO
 - The aclk gate's registers end 170 ps after the register target on some placements (A004, G021); the loop that
   would balance them (branch `exp/delay-step`) is not in the flow.
 - The end-stack blockages and the ECO's 1 um window are judged on three routes (A006, A007, A008/A009).
-- The tile's Liberty views against flat timing (L002) were measured on release 1.1's layout, not on A009's.
 
 ## Known weaknesses of the verification
 
@@ -105,10 +105,10 @@ checks. The layouts were built with `FLOW_THREADS=8` and the top's route and ECO
 - The scan shift simulation runs without delays, so it cannot see a lockup latch's phase; the chain check
   covers the latch's place and clock.
 - The tile's Liberty views take their checks with a sharp input edge and carry one arrival for both checks; they
-  are optimistic against flat timing by up to 33.99 ps of setup and 25.63 ps of hold (L002; 50.9 and 21.7 ps in
-  L001). The top's flow adds 25 ps of hold uncertainty at the tiles' clock pins for this error, 0.63 ps less
-  than L002's largest, on a path with +140.56 ps of flat slack; a pin whose view errs by more and whose slack is
-  small would be seen only by flat timing.
+  are optimistic against flat timing by up to 40.33 ps of setup and 21.44 ps of hold on A009's layout (L003;
+  33.99 and 25.63 ps in L002, 50.9 and 21.7 ps in L001). The top's flow adds 25 ps of hold uncertainty at the
+  tiles' clock pins for this error, which L002's largest exceeded by 0.63 ps on a path with +140.56 ps of flat
+  slack; a pin whose view errs by more and whose slack is small would be seen only by flat timing.
 - The timing ECO's wire check allows the nets whose M1 or M2 wires cross a new or resized cell to be routed
   again; on the top's ECO 7 of 32 such nets have new wires.
 - The top's detailed route has iterations that run on one thread for a long time (40 minutes in A007's 6th); the
@@ -153,7 +153,9 @@ README's figures but the last edits), with `THREADS=4` beside A008's tile sign-o
 empty `HOME` passed in 1,286 s: bad inputs 115 s, the bench, coverage and mutants together 665 s, the tile's
 placement 155 s, the top's synthesis and placement 236 s, early sign-off 53 s, the remaining checks 62 s. On
 5beab24 (with the ECO driver's self-test), `THREADS=4` beside P029 and F008, it passed in 1,600 s (bad inputs
-174 s, bench, coverage and mutants 739 s, the flow and early steps 625 s).
+174 s, bench, coverage and mutants 739 s, the flow and early steps 625 s). On 204472f (the A009 records), with
+the default `THREADS=8` and an empty `HOME` on an otherwise idle machine, it passed in 790 s (bad inputs 72 s,
+the bench, coverage and mutants together 383 s, the flow and early steps 335 s).
 
 ## Tools
 
