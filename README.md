@@ -92,7 +92,8 @@ checks. The layouts were built with `FLOW_THREADS=8` and the top's route and ECO
   change on this tile); `make shift-hold`, run by hand, stands in. The branch rebuilds the tile, so it waits for
   the next one-call run.
 - The aclk gate's registers end 170 ps after the register target on some placements (A004, G021); the loop that
-  would balance them (branch `exp/delay-step`) is not in the flow.
+  would balance them (branch `exp/delay-step`) is not in the flow. On A009 their mean clock arrival at SS is
+  580 ps against 500 ps for the registers on clk (I002), and the AXI4-Lite paths meet setup by +43.3 ps.
 - The end-stack blockages and the ECO's 1 um window are judged on three routes (A006, A007, A008/A009).
 
 ## Known weaknesses of the verification
