@@ -8,9 +8,8 @@ FLOW_THREADS ?= 8
 ROUTE_THREADS ?= $(FLOW_THREADS)
 FLOW_HOME ?= /opt/orfs/flow
 SYNTH_MAPPING ?=
-TILE_SIDE ?=
 VIEW_SOURCE ?= 6_final
-export FLOW_HOME THREADS SYNTH_MAPPING TILE_SIDE VIEW_SOURCE
+export FLOW_HOME THREADS SYNTH_MAPPING VIEW_SOURCE
 
 FLOW_BUILD := build
 YOSYS ?= yosys
@@ -147,7 +146,7 @@ $(FLOW_BUILD)/$1/1_synth.v: $(FLOW_BUILD)/$1/stamps/synth $(synth_views_$1)
 
 # floorplan
 $(FLOW_BUILD)/$1/stamps/floorplan: flow-force
-	@$(STAMP) $$@ "side=$(TILE_SIDE)" $(FLOW_COMMON) $(sdc_$1) flow/$1/settings.tcl \
+	@$(STAMP) $$@ "" $(FLOW_COMMON) $(sdc_$1) flow/$1/settings.tcl \
 	  flow/$1/floorplan.tcl
 
 $(FLOW_BUILD)/$1/2_floorplan.odb: $(FLOW_BUILD)/$1/stamps/floorplan $(FLOW_BUILD)/$1/1_synth.v \

@@ -33,3 +33,8 @@ uncertainty_ns = [0.008, 0.030]
 figure = "outline_ratio"
 value = "die_area_um2 * 0.62 / cell_area_um2"
 max = 1.03
+
+# outline fixed at RTL freeze: 76.41 um square at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5838.5

@@ -3,16 +3,15 @@
 source [file join [file dirname [info script]] .. common setup.tcl]
 source $flow_dir/common/scan.tcl
 
-# The core is sized for 62% after routing. Scan, clones, the clock tree, hold buffers and
-# repair grew the routed tile's cell area by 16.2% over the synthesised area at N = 9 (run P009),
-# so the synthesised area is grown by 16%. One row of margin keeps the edge rails and their vias
-# inside the die.
+# The outline is fixed at RTL freeze: a 76.41 um square, the side that release 1.2 derived from its
+# synthesised cell area, so that the tile's LEF, pins and views keep their shape from build to build.
+# One row of margin keeps the edge rails and their vias inside the die, which leaves a core of 281
+# rows. The floorplan still works out the core that the logic needs at 62% after routing, with the
+# 16.2% that scan, clones, the clock tree, hold buffers and repair added to the synthesised cell area
+# at N = 9 (run P009), and stops if that core is larger than the fixed one.
+set tile_side 76.41
 set area_growth 1.16
 set core_margin 0.27
-set tile_side {}
-if {[info exists ::env(TILE_SIDE)] && $::env(TILE_SIDE) ne ""} {
-  set tile_side $::env(TILE_SIDE)
-}
 set pin_length 0.2
 set pin_corner_keepout 1.0
 set tap_distance 25
@@ -27,28 +26,33 @@ read_constraints
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# size the square outline from the synthesised cell area
+# check the fixed outline against the synthesised cell area
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set core_side [expr {sqrt($area_growth * $cell_area / $utilization_target)}]
-if {$tile_side ne ""} {
-  set core_side [expr {$tile_side - 2 * $core_margin}]
-}
 set row_units [expr {round($row_height * $dbu)}]
-set core_units [expr {int(ceil($core_side * $dbu / $row_units - 1e-6)) * $row_units}]
-set core_side [expr {double($core_units) / $dbu}]
-set tile_side [expr {$core_side + 2 * $core_margin}]
+set needed_side [expr {sqrt($area_growth * $cell_area / $utilization_target)}]
+set needed_units [expr {int(ceil($needed_side * $dbu / $row_units - 1e-6)) * $row_units}]
+set needed_side [expr {double($needed_units) / $dbu}]
+set core_side [expr {$tile_side - 2 * $core_margin}]
+set core_units [expr {round($core_side * $dbu)}]
+if {$core_units % $row_units != 0} {
+  error "the fixed tile side of $tile_side um leaves a core of [format %.3f $core_side] um, not a whole number of [format %.3f $row_height] um rows"
+}
 set channel [open $report_dir/tile_side.rpt w]
 puts $channel "synthesised cell area um2  [format %.1f $cell_area]"
 puts $channel "area growth                $area_growth"
 puts $channel "utilization target         $utilization_target"
+puts $channel "core side needed um        [format %.3f $needed_side]"
 puts $channel "core side um               [format %.3f $core_side]"
-puts $channel "tile side um               [format %.3f $tile_side]"
+puts $channel "tile side um               [format %.3f $tile_side] (fixed)"
 close $channel
 puts [exec cat $report_dir/tile_side.rpt]
+if {$needed_units > $core_units} {
+  error "the logic no longer fits the fixed tile: [format %.1f $cell_area] um2 of synthesised cells, grown by $area_growth, need a core of [format %.3f $needed_side] um at [expr {round(100 * $utilization_target)}]% utilization, and the fixed 76.41 um outline has [format %.3f $core_side] um; the outline is the tile's hand-off shape, so shrink the logic or plan a new outline"
+}
 
 set core_end [expr {$tile_side - $core_margin}]
 initialize_floorplan -die_area [list 0 0 $tile_side $tile_side] \
