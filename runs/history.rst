@@ -1,8 +1,9 @@
 Closure history of the top
 ==========================
 
-The steps from release 1.0 to the signed-off top, as the README gave them at each stop (moved here from the README
-at commit 4413300, unchanged but for the markup). The runs are in ``runs.rst`` and ``top_n12.rst``.
+The steps from release 1.0 to the signed-off top, as the README gave them from run to run (moved here from the
+README at commit 4413300, unchanged but for the markup). The last section, on release 1.2 and the runs after it,
+comes from the README at commit c41fd6f. The runs are in ``runs.rst`` and ``top_n12.rst``.
 
 Release 1.0
 -----------
@@ -127,8 +128,8 @@ Since P023: the top signed off
 
 Records in ``runs/top_n12.rst`` (E011, P024, P025, F005, A007, F006, P026, P027). **Both levels pass their whole sign-off
 on a layout built in one call from a clean checkout (A007, P026), and both pass their release bars (the tile in
-A007, the top in P027 on A007's build)**; the one call itself ended in `SIGNOFF
-ALL: FAIL``, because its top runs ran out of memory, so one ``make signoff` that passes end to end is still open.
+A007, the top in P027 on A007's build)**; the one call itself ended in ``SIGNOFF
+ALL: FAIL``, because its top runs ran out of memory, so one ``make signoff`` that passes end to end is still open.
 
 - P023's clock slew miss had two causes in the ECO: its guard ``set_max_transition -clock_path`` flags no pin in
   the installed OpenSTA (none on the whole top even at 10 ps), and clock gates, being on the dont-use list, were
@@ -172,3 +173,23 @@ ALL: FAIL``, because its top runs ran out of memory, so one ``make signoff` that
 - A009, one call of ``make signoff THREADS=8`` in a clean clone of 4cf5c31 with ``build/`` empty (3 h 36 min):
   **SIGNOFF ALL: PASS**. Both levels built, signed off by their whole runs (27 and 29 passed) and release bars
   (28 and 30 passed), with every own check passing, flat timing clocking every register (F010). Release 1.2.
+
+Release 1.2 and the runs after it
+---------------------------------
+
+- A009, one call of ``make signoff THREADS=8`` in a clean clone of 4cf5c31: ``SIGNOFF ALL: PASS`` in 12,959 s. The
+  top's detailed route reached no marker after its 6th iteration (42 min), and the ECO's third session stopped on
+  ``DRT-1231`` as in A008 and ran again with the pin's net held (6066e4a), routing clean in 43 min. The layout
+  equals E012's (P029) to the picosecond. The five worst setup paths of each level at SS and the worst hold
+  paths at FF are in ``top_n12.rst``.
+- Flat timing leaves the test controls free in shift mode and fails on any register without a clock (branch
+  ``exp/flat-shift-free``, merged at 4cf5c31). In A009 (F010) every register is clocked in all four sessions,
+  and shift-mode hold at FF reads +7.8 ps. Commit 945c7d9 gave its self-test a case with the controls held in
+  func mode, which fails on 41,320 registers without a clock.
+- T001 (branch ``exp/tile-shift-free``, not merged) builds the tile with the same switch in its SDC, so that the
+  tile ECO's shift session clocks every register. On the tile its worst hold at FF moves from +10.6 to +10.2 ps,
+  and the session still changes nothing.
+- The integration notes give A009's figures since commit 204472f (I002: pin map and bumps unchanged; clk
+  insertion 500 ps SS, 317 ps FF; aclk 580 / 368 ps), and the tile's views against flat timing on A009's layout
+  since commit 0fc05e3 (L003: the views optimistic by up to 40.33 ps of setup and 21.44 ps of hold, the latter
+  within the flow's 25 ps margin).

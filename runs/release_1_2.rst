@@ -34,4 +34,4 @@ Open or not run:
 
 * The tile's flow still holds the test controls in its ECO's shift session (branch ``exp/tile-shift-free``, T001:
   no change to that session's outcome on this tile); ``make shift-hold`` stands in.
-* The known weaknesses of the verification listed in the README stand.
+* The known weaknesses of the verification (``weaknesses.rst``, one line each in the README) stand.

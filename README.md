@@ -12,13 +12,7 @@ and what chip integration needs is in `doc/integration.rst`.
 *`aed_top` routed and filled, 499.77 x 170.64 um, tiles in R0 below the spine and MX above it: A009's final
 database (release 1.2), drawn by `flow/common/picture.py` with `STAGE=6_final`.*
 
-## Status
-
-**Both levels are signed off, from one call** (release 1.2). Run A009 is one call of `make signoff THREADS=8` in a
-clean clone of commit 4cf5c31 with `build/` empty: it built both levels to GDS, ran the whole sign-off run and the
-release bars at each level, the hand-off views and the project's own checks, and ended in `SIGNOFF ALL: PASS`
-after 12,959 s (3 h 36 min). `aed_tile`: SIGNOFF PASS, 27 passed (whole run) and 28 passed (release bars).
-`aed_top`: SIGNOFF PASS, 29 passed (whole run) and 30 passed (release bars). `signoff/pending` is empty.
+## Targets
 
 Targets of the specification against measured results. Each figure names its run (`runs/runs.rst` lists every
 run with its commit).
@@ -49,10 +43,24 @@ the sign-off's size check allows more than the specification expects; the projec
 with 25,000 and 16,000.
 
 The figures come from A009 (commit 4cf5c31), with Q002 and I002 run by hand on its build after the call. Later
-commits change records, documents, the README, the routed picture and the flat timing self-test's cases
-(`tests/cases/bad_flat`, `scripts/flat_timing_selftest.sh`); none of them changes what `make signoff` builds or
-checks. The layouts were built with `FLOW_THREADS=8` and the top's route and ECO with `ROUTE_THREADS=7`, as
-`make signoff` does by default.
+commits up to 3f38e9e change records, documents, the README, the routed picture and the flat timing self-test's
+cases (`tests/cases/bad_flat`, `scripts/flat_timing_selftest.sh`); none of them changes what `make signoff` builds
+or checks. Commit c41fd6f fixes the tile's outline at 76.41 um, release 1.2's side, and adds a goal on the tile's
+die area to its locked limits, and no run in `runs/runs.rst` was made on it. The layouts were built with
+`FLOW_THREADS=8` and the top's route and ECO with `ROUTE_THREADS=7`, as `make signoff` does by default.
+
+## Status
+
+**Both levels are signed off, from one call** (release 1.2). Run A009 is one call of `make signoff THREADS=8` in a
+clean clone of commit 4cf5c31 with `build/` empty: it built both levels to GDS, ran the whole sign-off run and the
+release bars at each level, the hand-off views and the project's own checks, and ended in `SIGNOFF ALL: PASS`
+after 12,959 s (3 h 36 min). `aed_tile`: SIGNOFF PASS, 27 passed (whole run) and 28 passed (release bars).
+`aed_top`: SIGNOFF PASS, 29 passed (whole run) and 30 passed (release bars). `signoff/pending` is empty.
+
+Since A009's commit 4cf5c31, commit 945c7d9 gave the flat timing self-test a case with the test controls held
+in func mode, run T001 built the tile with those controls free on branch `exp/tile-shift-free` (not merged), and
+runs I002 and L003 brought the integration notes to A009's layout. The details are in `runs/history.rst`,
+section Release 1.2 and the runs after it.
 
 ## Releases
 
@@ -68,24 +76,6 @@ checks. The layouts were built with `FLOW_THREADS=8` and the top's route and ECO
   levels in one call of `make signoff` (A009). **Both levels signed off in one call.** The figures of the table
   above are release 1.2's. The steps from release 1.0 are in `runs/history.rst`.
 
-## Since the last stop
-
-- A009, one call of `make signoff THREADS=8` in a clean clone of 4cf5c31: `SIGNOFF ALL: PASS` in 12,959 s. The
-  top's detailed route reached no marker after its 6th iteration (42 min), and the ECO's third session stopped on
-  `DRT-1231` as in A008 and ran again with the pin's net held (6066e4a), routing clean in 43 min. The layout
-  equals E012's (P029) to the picosecond. The five worst setup paths of each level at SS and the worst hold
-  paths at FF are in `runs/top_n12.rst`.
-- Flat timing leaves the test controls free in shift mode and fails on any register without a clock (branch
-  `exp/flat-shift-free`, merged at 4cf5c31): in A009 (F010) every register is clocked in all four sessions, and
-  shift-mode hold at FF reads +7.8 ps. Its self-test gained a case with the controls held in func mode, which
-  fails on 41,320 registers without a clock.
-- T001 (branch `exp/tile-shift-free`, not merged): the tile's SDC with the same switch, so that the tile ECO's
-  shift session clocks every register; on the tile its worst hold at FF moves from +10.6 to +10.2 ps and the
-  session still changes nothing.
-- `doc/integration.rst` now gives A009's figures (I002: pin map and bumps unchanged; clk insertion 500 ps SS,
-  317 ps FF; aclk 580 / 368 ps), and the tile's views against flat timing on A009's layout (L003: the views
-  optimistic by up to 40.33 ps of setup and 21.44 ps of hold, the latter within the flow's 25 ps margin).
-
 ## Open
 
 - The tile's flow holds the test controls in its ECO's shift session (T001 on branch `exp/tile-shift-free`: no
@@ -98,65 +88,31 @@ checks. The layouts were built with `FLOW_THREADS=8` and the top's route and ECO
 
 ## Known weaknesses of the verification
 
-- Four mutants of the tile's draw survive the tile's own bench, and no input at the tile's pins can reveal them
-  (run M008, `runs/tile_mutants_release.rst`). The top-level bench catches every mutant of the top's draw at
-  N = 12 (P014).
-- The tile bench's `reset` run treats a one-cycle reset of the tile as legal, since the plan gives the tile's
-  `rst_n` no minimum length.
-- The scan shift simulation runs without delays, so it cannot see a lockup latch's phase; the chain check
-  covers the latch's place and clock.
-- The tile's Liberty views take their checks with a sharp input edge and carry one arrival for both checks; they
-  are optimistic against flat timing by up to 40.33 ps of setup and 21.44 ps of hold on A009's layout (L003;
-  33.99 and 25.63 ps in L002, 50.9 and 21.7 ps in L001). The top's flow adds 25 ps of hold uncertainty at the
-  tiles' clock pins for this error, which L002's largest exceeded by 0.63 ps on a path with +140.56 ps of flat
-  slack; a pin whose view errs by more and whose slack is small would be seen only by flat timing.
-- The timing ECO's wire check allows the nets whose M1 or M2 wires cross a new or resized cell to be routed
-  again; on the top's ECO 7 of 32 such nets have new wires.
-- The top's detailed route has iterations that run on one thread for a long time (40 minutes in A007's 6th); the
-  cause was not traced, and the route took 1 h 59 min against A006's 41 minutes.
-- The tree builder clones the register file's gate in every recent build and hangs 28 registers on the clone
-  without a buffer; the ECO then sizes the clone up. The tree stage itself does not buffer below a clone.
-- The ECO judges register clock slew at SS against 72 ps as a stand-in for sign-off's 60 ps at TT (112.5 ps at
-  SS stood for 77.4 ps at TT on P023's clone); the ECO does not time the TT corner.
-- Builds of one commit are not the same to the byte between calls: the tile's setup slack read +25.1 ps in A004
-  and A007 and +25.8 ps in A006, at the same thread counts, with other runs beside each; the cause was not traced.
-- The ECO's sessions stop on `RSZ-0074` (no buffer tree from a net's global route) and run again with that net
-  held (one to eleven nets a session). Why the resizer finds no tree in those routes was not traced.
-- On A004's placement the aclk gate's registers come 170 ps after the register target even with the balancing
-  loop of G021, since the register file's branch (feed chain, gate and its own tree) is that much longer; the
-  flow does not move a gate to an earlier point of the tree.
-- The route repair's rounds have not been seen to reach zero markers (R012); recent routes needed none.
-- The plain SDC that `make handoff` writes for each mode, and the top's Liberty view, are checked by no tool.
-- The grid DRC check leaves M1 and V1 out, and reads the tiles as their abstracts' pins.
-- The routed top's mode reports and the ECO's own extraction of the same wires disagree by a few picoseconds
-  (hold at FF -11.3 ps against +9.9 ps on E008); the cause was not traced. Sign-off and flat timing agree with the ECO.
-- The ECO's placement check fails its padding test on the routed top's tiles, so the stage checks its own new
-  and resized cells for overlaps instead.
-- ECO sessions of one mode and corner write the same log name; since 83c62ac each ended session's log and report
-  are also kept under its number, but a failed session's log is still replaced by a later attempt's, and the
-  console log keeps every session's output.
-- The ECO's `DRT-1231` retry holds a net that crosses the changed cells; that session's route took 63 min 48 s
-  in E012 and 42 min 56 s in A009, against 27 and 18.5 min for the session before it. The cause of `DRT-1231` is read, not proven (the router
-  takes access points once for each class of like instances).
-- When a margin session fails, the ECO keeps a database below the 40 ps margin it aims at (E012a: +3.9 ps at SS,
-  which P028 signed off); sign-off, not the ECO, then judges it.
+Each weakness is given in full, with its runs, in `runs/weaknesses.rst`.
+
+- Four mutants of the tile's draw survive the tile's bench, and no input at its pins can reveal them (M008).
+- The tile bench's `reset` run treats a one-cycle reset of the tile as legal.
+- The scan shift simulation runs without delays, so it cannot see a lockup latch's phase.
+- The tile's Liberty views are optimistic against flat timing (L003 on A009's layout).
+- The ECO's wire check lets nets whose M1 or M2 wires cross a changed cell be routed again.
+- The top's detailed route has long one-thread iterations whose cause was not traced (A007).
+- The tree builder clones the register file's gate and hangs registers on the clone without a buffer.
+- The ECO judges register clock slew at SS as a stand-in for sign-off's limit at TT.
+- Builds of one commit are not the same to the byte between calls (A004, A006, A007).
+- ECO sessions that stop on `RSZ-0074` run again with the net held, and why the resizer fails was not traced.
+- The aclk gate's registers come late on A004's placement, and the flow cannot move a gate up the tree.
+- The route repair's rounds have not been seen to reach zero markers (R012).
+- The plain SDC that `make handoff` writes and the top's Liberty view are checked by no tool.
+- The grid DRC check leaves M1 and V1 out and reads the tiles as their abstracts' pins.
+- The routed top's mode reports and the ECO's own extraction disagree by a few picoseconds (E008).
+- The ECO's placement check fails its padding test on the top's tiles, so the ECO checks its own cells.
+- A failed ECO session's log is replaced by a later attempt's of the same mode and corner.
+- The ECO's `DRT-1231` retry slows that session's route (E012, A009), and the error's cause is a reading.
+- When a margin session fails, the ECO keeps a database below its 40 ps margin (E012a, P028).
 
 ## CI
 
-CI (`make ci`, `.ci/run`, empty `HOME`) runs the project's checks on their bad inputs, the sign-off bench,
-coverage and the mutants side by side, the tile through placement, early sign-off of both levels and the
-floorplan and target checks; `make ci` prints the time of every step. A dry run on a clean clone of commit
-9dd608a with `.ci/run`'s default `THREADS=8` on an otherwise idle machine passed in 812 s (13.5 minutes), within
-the specification's 20-minute aim: the bad inputs 84 s, the bench, coverage and mutants together 410 s, the flow
-and early sign-off steps 318 s. Later dry runs with the machine shared took 918 to 1,431 s (on a77890f with
-`THREADS=4` beside the top's detailed route, 1,418 s); CI of the last stop passed in 1,265 s. On 79141b1 (this
-README's figures but the last edits), with `THREADS=4` beside A008's tile sign-off and top build, a dry run with an
-empty `HOME` passed in 1,286 s: bad inputs 115 s, the bench, coverage and mutants together 665 s, the tile's
-placement 155 s, the top's synthesis and placement 236 s, early sign-off 53 s, the remaining checks 62 s. On
-5beab24 (with the ECO driver's self-test), `THREADS=4` beside P029 and F008, it passed in 1,600 s (bad inputs
-174 s, bench, coverage and mutants 739 s, the flow and early steps 625 s). On 204472f (the A009 records), with
-the default `THREADS=8` and an empty `HOME` on an otherwise idle machine, it passed in 790 s (bad inputs 72 s,
-the bench, coverage and mutants together 383 s, the flow and early steps 335 s).
+CI runs `.ci/run`, which calls `make ci` (the test command below). Its dry-run times are in `runs/ci.rst`.
 
 ## Tools
 
