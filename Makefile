@@ -93,3 +93,4 @@ ci:
 -include scripts/flat.mk
 -include tb/tile_bench.mk
 -include scripts/handoff.mk
+-include eco/eco.mk
