@@ -6,7 +6,8 @@ it: area and pin counts against the floorplan, timing budgets across the boundar
 power plans, and the design's own hazards. Each row below is a fault that a case showed, with the fix that the
 plan now carries and the test or run in this repository that covers it. Rows S1 to S3 come from a second
 reading of the plan, S4 from the tile-level bench, N1 to N3 from a review of the change to N = 12, and I1 to I4
-from a reading of the RTL against the plan for the interface guide.
+from a reading of the RTL against the plan for the interface guide. Rows L1 to L5, in section Lane enable ECO,
+come from a review of release 1.3's lane enable change.
 
 ====  ==============================================================  ========  ==========================================  ==============================
 ID    Failing case                                                    Severity  Fix                                         Covered by
@@ -101,3 +102,63 @@ Cases that were worked through and held: the twelve conflict offsets, partitions
 N = 6, 8, 9 and 12, the Z-type wiring against H_Z on 200 random errors, the selector's ties and its no-consistent-lane
 case, the pin count on the tile edge, the spine's track count at 15 um, the port budgets against the mean clock
 arrival, and the hold-buffer share.
+
+Lane enable ECO
+---------------
+
+The plan of the lane enable change in release 1.3 (plan, sections Lane enable and Lane enable ECO) was reviewed
+against the requirements and the design as built in release 1.2, and each finding was checked against the RTL.
+The plan was then fixed as below.
+
+====  ==============================================================  ========  ==========================================  ==============================
+ID    Failing case                                                    Severity  Fix                                         Covered by
+====  ==============================================================  ========  ==========================================  ==============================
+L1    The per-decode copy of LANE_ENABLE had no reset. After          medium    The core reset sets the copy to 0xFFF.      four-state reset simulation of
+      power-up it is unknown, so the done qualifier, ``cor_valid``                                                          the ECO netlist; scan shift
+      and the counters' gate enable go unknown from E1 + 4 and the                                                          simulation of the ECO netlist:
+      four-state check fails. After a scan shift that leaves the                                                            a scan load of all zeros
+      copy at 0x000, the qualifier is true at every edge, so                                                                followed by ``rst_n``, alone
+      ``cor_valid`` stays high from E1 + 7 and a failed decode is                                                           and with ``axi_rst_n``, and
+      counted in every cycle until the first accepted syndrome                                                              ``cor_valid`` low until the
+      reloads the copy.                                                                                                     first correction
+L2    With LANE_ENABLE reset by ``axi_rst_n``, a reset of the         medium    LANE_ENABLE is reset by ``rst_n`` only and  bench run
+      AXI4-Lite domain alone enabled again a lane that had been                 keeps its value through ``axi_rst_n``. The  ``+test=lane_reset_axi``:
+      taken out at test. A syndrome accepted before the register was            core reset opens the register's clock       ``axi_rst_n`` alone in
+      written again, about 16 clk cycles after the shortest reset,              gate.                                       mid-traffic with a lane
+      was decoded with the faulty lane, which could win with                                                                disabled, which is never
+      ``cor_fail`` = 0 and count in its WIN_k.                                                                              started and never counted
+L3    The ``[frozen]`` placement check rejected the ECO as planned.   medium    Fillers are excepted by pattern, with the   the ECO configuration's frozen
+      The new cells replace fillers, each of them a removed start               reason. Every start cell is ``dont_touch``  check; its goals on cells
+      cell, and the timing ECO resizes old cells on paths below its             during the ECO, and a failing path through  added and removed
+      40 ps aim (``cor_tag[1]`` at +25.3 ps in A009, the consistent             an old cell is fixed in the patch. The
+      path, the AXI4-Lite read path), which the legalizer then                  cell goals count logic cells only.
+      moves.
+L4    Sign-off takes each tile instance's power from the tile's own   medium    The tile gets a second power figure from a  the tile's idle power run
+      run, so the top's power_mw would read about 86.3 mW (A009)                workload with start held low. The six-lane  (start held low); the ECO's
+      with six lanes disabled as with twelve, and a power goal on it            power is computed from the top's own        six-lane power goal
+      is either vacuous or fails.                                               logic, six busy and six idle tiles, and
+                                                                                the ECO's power goal is stated on it.
+L5    The statement that the block at 0xFFF behaves as release 1.2    medium    The plan and the interface guide state the  bench run
+      was false. 0xAC reads 0xFFF with OKAY instead of 0 with                   three differences, and the undefined        ``+test=lane_registers``:
+      SLVERR, a write there gets OKAY, and ``s_axi_wstrb[1]``                   addresses start at 0xB0. The guide's        reads and writes of 0xAC and
+      selects bits 11:8. The release 1.2 bench lists 0xAC as                    tables and the bench's address lists        of 0xB0 to 0xFF, strobe cases
+      undefined and fails.                                                      change with them.                           on bits 11:8
+====  ==============================================================  ========  ==========================================  ==============================
+
+The all-zero copy of L1 is made by a scan load in the scan shift simulation, not forced by the testbench,
+because the sign-off bench also runs on netlists and cannot use hierarchical references.
+
+Cases that were worked through and held:
+
+* a mask write at the accept edge and at the aclk edges on either side of it, and a write during a decode
+  (bench run +test=lane_timing)
+* one lane, six lanes, lanes 4 to 7 only at a latency of 298 cycles, lane 0 disabled, and the fallback to the
+  lowest enabled lane when no enabled lane is consistent, with its counts (bench run +test=lane_masks)
+* ``rst_n`` alone in mid-decode with lanes disabled, with the fix of L1, and the first access after it (bench
+  run +test=lane_reset_core)
+* the all-zero write judged on the merged value, and masking only the top bit of the selector's key
+* one copy at the peak rate, as for the tag, and the copy from aclk to clk
+* scan shift and test mode
+* one added gate on the consistent path, which is at +40.0 ps in A009, and the start path to column 5 within
+  its 550 ps budget, to be judged in flat timing
+* about 30 new hold buffers, and about 300 to 400 new cells against the top's estimate

@@ -12,6 +12,16 @@ The figures are for the configuration that the ID register reports, with twelve 
 N = 12 check-node units a tile. Where a figure depends on N, its formula is given as well. Edges are rising
 ``clk`` edges, numbered in order. An aclk edge is a ``clk`` edge at which ``aclk`` rises too.
 
+This guide describes release 1.3, which adds the LANE_ENABLE register (section Lane enable) to release 1.2.
+Table rows that are new in release 1.3 say so, and new paragraphs begin with "Release 1.3". With LANE_ENABLE
+at its reset value 0xFFF, the block decodes, corrects and counts as release 1.2 did, but its register map
+differs from release 1.2 in three points:
+
+* ID reads revision 1, 0x010C0C0C instead of 0x000C0C0C.
+* 0xAC is a defined register, LANE_ENABLE, which reads 0xFFF with OKAY and takes writes. In release 1.2 it was
+  undefined, read 0 with SLVERR and refused writes with SLVERR. The undefined addresses are now 0xB0 to 0xFF.
+* ``s_axi_wstrb[1]`` now selects LANE_ENABLE bits 11:8. In release 1.2 no strobe but bit 0 selected a field.
+
 Ports
 -----
 
@@ -92,7 +102,8 @@ and A3 are defined under Resets.
      - out
      - 1
      - clk
-     - 1 when no lane was consistent, in which case the correction and weight are lane 0's
+     - 1 when no enabled lane was consistent, in which case the correction and weight are those of the
+       lowest enabled lane (release 1.3; lane 0 in release 1.2)
      - as ``cor_bits``
    * - ``axi_phase``
      - out
@@ -128,7 +139,8 @@ and A3 are defined under Resets.
      - in
      - 4
      - aclk
-     - byte strobes, of which only bit 0 selects a field
+     - byte strobes. Bit 0 selects byte 0 of a register, and bit 1 selects LANE_ENABLE bits 11:8 (new in
+       release 1.3). Bits 3 and 2 select nothing.
      -
    * - ``s_axi_wvalid``
      - in
@@ -265,19 +277,42 @@ Count edges from the edge n that samples ``syn_valid`` high.
 * The overrun guard accepts the syndrome when the last accepted syndrome was sampled at edge n - 296
   (n - 3456/N - 8) or earlier. Otherwise it drops the syndrome and counts it in OVERRUNS.
 * ``cor_valid`` rises at edge n + 297 (n + 3456/N + 9) and falls at the next edge, so you sample the correction
-  at edge n + 298. The latency is 298 cycles (3456/N + 10) for every decode.
+  at edge n + 298. The latency is 298 cycles (3456/N + 10) for every decode and every LANE_ENABLE value.
 * ``cor_bits``, ``cor_weight``, ``cor_tag`` and ``cor_fail`` are valid only while ``cor_valid`` is high.
 * The decode uses the PRIOR and SHIFT_k values that the register file holds after edge n. Each tile captures
   them when its decode starts and holds them until the decode ends.
+* Release 1.3. The decode uses the LANE_ENABLE value that the register file holds after edge n in the same
+  way. The top copies it at edge n + 1 and the decode keeps that copy to its end.
 * At the peak rate, syndromes are sampled 296 edges apart and the corrections leave 296 edges apart, each with
   its own tag. Two decodes then overlap in the top for two cycles.
 
-Among the consistent lanes the lowest weight wins, and the lowest lane wins a tie. The selection and the lane
-arithmetic are given in the plan.
+Among the enabled lanes that are consistent, the lowest weight wins, and the lowest lane wins a tie. Release
+1.2 had every lane enabled, and release 1.3 lets you disable lanes (section Lane enable). The selection and the
+lane arithmetic are given in the plan.
 
 STATUS.BUSY, read with handshake edge E, is 1 exactly when a syndrome sampled at E would be dropped, which is for
 E from n + 1 to n + 295 after a syndrome accepted at n. BUSY reads 0 during the core reset and the warm-up after
 it, although syndromes are ignored then.
+
+Lane enable
+-----------
+
+Release 1.3. LANE_ENABLE holds one bit for each lane, and a decode runs only in the lanes whose bit is 1. The
+top takes its copy of the register for each accepted syndrome as given above, so every decode sees one mask
+from its start to its correction.
+
+* A disabled lane's tile is not started. Its ``start`` pin stays low for that decode, so its idle clock gate
+  stays closed.
+* Only enabled lanes take part in the selection.
+* If no enabled lane is consistent, ``cor_fail`` is 1, and ``cor_bits`` and ``cor_weight`` are those of the
+  lowest enabled lane. Release 1.2 returned lane 0's, which is still the case whenever lane 0 is enabled.
+* The correction is qualified when every enabled lane is done, so ``cor_valid`` rises at edge n + 297 and the
+  latency is 298 cycles for every mask, with one lane enabled as with twelve. The decode interval stays 296
+  edges, and the overrun guard and STATUS.BUSY do not depend on the mask.
+* WIN_k and LANE_FAIL_k count only for enabled lanes, as given under Counters.
+
+LANE_ENABLE can never be written to 0, so every decode has at least one lane that finishes and raises its done.
+At 0xFFF every lane runs, and decodes, corrections and counts are those of release 1.2.
 
 AXI4-Lite transfers
 -------------------
@@ -296,22 +331,43 @@ edges, and the master presents its request just after edge T0.
   earliest, so a channel carries at most one transfer every three aclk periods.
 * A response holds its valid, code and data until the master's ready is sampled high.
 
-==========================================================  ==========================================
-Access                                                      Outcome
-==========================================================  ==========================================
-read of a defined register                                  value, RRESP OKAY (00)
-read of an undefined address (0xAC to 0xFF)                 0, RRESP SLVERR (10)
-write to PRIOR or CONTROL                                   takes effect, BRESP OKAY
-write to SHIFT_k with x <= 11 and y <= 5                    takes effect, BRESP OKAY
-write to SHIFT_k with x >= 12 or y >= 6 and strobe 0 set    no change, BRESP SLVERR
-write to a read-only register or an undefined address       no change, BRESP SLVERR
-write with ``s_axi_wstrb[0]`` = 0 to a writable register    no change, BRESP OKAY
-==========================================================  ==========================================
+================================================================  ==========================================
+Access                                                            Outcome
+================================================================  ==========================================
+read of a defined register                                        value, RRESP OKAY (00)
+read of an undefined address (0xB0 to 0xFF)                       0, RRESP SLVERR (10)
+write to PRIOR or CONTROL                                         takes effect, BRESP OKAY
+write to SHIFT_k with x <= 11 and y <= 5                          takes effect, BRESP OKAY
+write to SHIFT_k with x >= 12 or y >= 6 and strobe 0 set          no change, BRESP SLVERR
+write to LANE_ENABLE, merged value not 0 (new in release 1.3)     takes the merged value, BRESP OKAY
+write to LANE_ENABLE, merged value 0 (new in release 1.3)         no change, BRESP SLVERR
+write to a read-only register or an undefined address             no change, BRESP SLVERR
+write to PRIOR, CONTROL or SHIFT_k with ``s_axi_wstrb[0]`` = 0    no change, BRESP OKAY
+================================================================  ==========================================
 
-Address bits 1 and 0 are ignored, so 0x0F reads PRIOR. Bits of a register that the map does not define read
-as 0 and ignore writes, and the upper write data bits are ignored too, so a SHIFT_k write with bit 7 set is
-legal. Every writable field lies in byte 0, so a write takes effect on ``s_axi_wstrb[0]`` alone, and the other
-strobes select nothing.
+In release 1.2 the undefined addresses began at 0xAC. Address bits 1 and 0 are ignored, so 0x0F reads PRIOR.
+Bits of a register that the map does not define read as 0 and ignore writes, and the upper write data bits are
+ignored too, so a SHIFT_k write with bit 7 set is legal. A write to PRIOR, CONTROL or SHIFT_k takes effect on
+``s_axi_wstrb[0]`` alone, since their fields lie in byte 0, and the other strobes select nothing.
+
+Release 1.3. A write to LANE_ENABLE takes effect on the bytes whose strobes are set. ``s_axi_wstrb[0]`` selects
+bits 7:0 and ``s_axi_wstrb[1]`` bits 11:8, while ``s_axi_wstrb[3:2]`` and data bits 31:12 are ignored. The
+merged value takes the selected bits from the write data W and the others from the register's old value V. A
+merged value of 0 would leave no lane enabled, so such a write is refused with SLVERR and the register keeps V.
+Any other merged value is taken with OKAY.
+
+==================  ===================  ==========================================================
+``wstrb[1:0]``      Merged value         Outcome
+==================  ===================  ==========================================================
+00                  V                    no change, BRESP OKAY
+01                  {V[11:8], W[7:0]}    refused when W[7:0] = 0 and V[11:8] = 0, otherwise taken
+10                  {W[11:8], V[7:0]}    refused when W[11:8] = 0 and V[7:0] = 0, otherwise taken
+11                  W[11:0]              refused when W[11:0] = 0, otherwise taken
+==================  ===================  ==========================================================
+
+With LANE_ENABLE at 0x30F, for example, a write of 0 with strobe 0 alone leaves 0x300 (lanes 8 and 9) with
+OKAY, while at 0x0FF the same write is refused. To move from lanes 0 to 7 (0x0FF) to lanes 8 to 11 (0xF00),
+write both bytes at once, or write bits 11:8 first.
 
 Registers
 ---------
@@ -329,8 +385,9 @@ Registers
    * - ID
      - 0x00
      - RO
-     - [7:0] lanes (12), [15:8] N (12), [23:16] iterations (12), [31:24] 0
-     - 0x000C0C0C
+     - [7:0] lanes (12), [15:8] N (12), [23:16] iterations (12), [31:24] revision (1, new in release 1.3; 0
+       in release 1.2)
+     - 0x010C0C0C (release 1.2: 0x000C0C0C)
      - constant
    * - CONTROL
      - 0x04
@@ -365,7 +422,7 @@ Registers
    * - LANE_FAIL_k
      - 0x70 + 4k
      - RO
-     - [31:0] decodes in which lane k was not consistent
+     - [31:0] decodes in which lane k was enabled (release 1.3) and not consistent
      - 0
      - ``rst_n``
    * - DECODES
@@ -386,6 +443,12 @@ Registers
      - [31:0] syndromes dropped by the overrun guard
      - 0
      - ``rst_n``
+   * - LANE_ENABLE (new in release 1.3)
+     - 0xAC
+     - RW
+     - [11:0] lane k enabled when bit k is 1. A write that would leave every bit 0 is refused.
+     - 0xFFF
+     - ``rst_n`` only, kept through ``axi_rst_n``
 
 Counters
 --------
@@ -394,8 +457,10 @@ The counters are 32 bits wide, wrap at 2^32 and live in the clk domain. A read t
 handshake edge.
 
 * WIN_k, LANE_FAIL_k, DECODES and FAILURES count at the edge that raises ``cor_valid`` for the correction they
-  concern. A failed decode counts in FAILURES and in every LANE_FAIL_k, and in no WIN_k, so DECODES equals
-  FAILURES plus the sum of WIN_k between clears.
+  concern. A failed decode counts in FAILURES and in the LANE_FAIL_k of every enabled lane, and in no WIN_k,
+  so DECODES equals FAILURES plus the sum of WIN_k between clears, whatever the masks were.
+* Release 1.3. Whether lane k was enabled for a decode is judged by the decode's own copy of LANE_ENABLE. A
+  disabled lane never wins, so it counts in neither WIN_k nor LANE_FAIL_k for that decode.
 * OVERRUNS counts at edge m + 1 for a syndrome sampled at edge m and dropped. Syndromes dropped on consecutive
   edges count once each.
 * A CLEAR whose handshake is at aclk edge E takes effect at the next aclk edge E', normally E + 2 and E + 3 when
@@ -425,6 +490,17 @@ Requests that meet
      - used by that decode
    * - PRIOR or SHIFT_k write with its handshake at n + 1 or later
      - not used by that decode, whose tiles hold what they captured, but by the next one
+   * - LANE_ENABLE write with its handshake at edge n of a syndrome or earlier, which includes n - 1 when n is
+       not an aclk edge (new in release 1.3)
+     - used by that decode, which starts its tiles, selects its result and makes its counts with the new value
+   * - LANE_ENABLE write with its handshake at n + 1 or later (new in release 1.3)
+     - not used by that decode but by the next accepted one. A lane that the write enables is not started
+       until then, and a lane that it disables finishes the decode and takes part in its selection and counts.
+   * - LANE_ENABLE write refused during a decode (new in release 1.3)
+     - no change, so the decode in flight and the next one both use the old value
+   * - syndromes at the peak rate with a LANE_ENABLE write between them (new in release 1.3)
+     - each correction, its ``cor_fail`` and its counts follow its own decode's mask, also in the two cycles in
+       which the two decodes overlap in the top
    * - syndrome sampled less than 296 edges after the last accepted one
      - dropped and counted. The decode in flight, its tag and the guard's timing are unchanged.
    * - counter read while it counts
@@ -432,6 +508,12 @@ Requests that meet
    * - CLEAR while a counter counts
      - increments at edges before E' are cleared, one at E' is lost, and later ones count. A read with its
        handshake at E or at E' returns the value from before the clear.
+
+Release 1.3. A LANE_ENABLE write takes effect at its handshake edge, which is an aclk edge and so also a clk
+edge. aclk edges fall on every second clk edge, and a period stretches only at the edges of the core reset,
+when no syndrome is accepted. Around the edge n that accepts a syndrome, therefore, either n is an aclk edge
+and the aclk edges beside it are n - 2 and n + 2, or n is not and they are n - 1 and n + 1. A write at n or at
+n - 1 is used by that decode, and a write at n + 1 or n + 2 is not.
 
 Resets
 ------
@@ -451,6 +533,9 @@ F + 1                last edge at which ``cor_valid`` can rise, for a syndrome s
                      transfer so started completes at F + 4 at the latest, with its response.
 F + 2                the core logic is reset. ``cor_valid`` falls, every counter is 0, and every decode whose
                      correction has not risen is abandoned.
+F + 2 or F + 4       LANE_ENABLE is 0xFFF from the first aclk edge at which the core reset acts, F + 2 when an
+                     aclk edge falls there and F + 4 otherwise (new in release 1.3). A LANE_ENABLE write whose
+                     handshake falls at F + 1 or later completes with its response, but leaves 0xFFF.
 F + 2 to E1 + 3      no ready is raised. An owed B or R response stays up and completes when the master accepts
                      it. If an aclk edge falls at F + 1, the next one is at F + 4.
 E1 + 3               last edge at which the reset acts
@@ -463,6 +548,12 @@ E1 + 16              first edge at which a syndrome is accepted whichever edge t
 A syndrome sampled from F to E1 + 14 is ignored and not counted. PRIOR and SHIFT_k keep their values through
 ``rst_n``. Hold ``rst_n`` low for at least 8 clk cycles.
 
+Release 1.3. LANE_ENABLE does not keep its value through ``rst_n``. Every lane is enabled again after the reset,
+and decodes in flight are abandoned as in release 1.2, whatever lanes they ran in. The first access after the
+reset completes at E1 + 6 at the earliest, and a read of LANE_ENABLE there returns 0xFFF. If a lane must stay
+out, write LANE_ENABLE again before you send the first syndrome. A write whose handshake comes at or before the
+edge that accepts the first syndrome (E1 + 15 at the earliest) applies to that decode.
+
 For ``axi_rst_n``, A1, A2 and so on are the aclk edges from the first that samples it low, and B1, B2 and so on
 the aclk edges from the first that samples it high again.
 
@@ -472,7 +563,8 @@ Edge                 What happens
 A3                   the slave is reset. ``s_axi_bvalid`` and ``s_axi_rvalid`` fall and owed responses are
                      dropped, and PRIOR and SHIFT_k take their reset values. A handshake whose ready rose at A2
                      still completes at A3 without a response. A PRIOR or SHIFT_k write made there is lost, but a
-                     CLEAR made there still clears the counters.
+                     CLEAR made there still clears the counters. LANE_ENABLE keeps its value, and a LANE_ENABLE
+                     write made at A3 takes effect without a response, as a CLEAR does (new in release 1.3).
 A3 to B4             no ready is raised
 B6                   first handshake of a request that waited through the reset
 ===================  ===========================================================================================
@@ -482,9 +574,19 @@ Decoding goes on through ``axi_rst_n``. A decode in flight keeps the settings th
 correction is returned, and the counters keep counting. A syndrome sampled at A3 or later is decoded with the
 reset values of PRIOR and SHIFT_k.
 
+Release 1.3. LANE_ENABLE keeps its value through ``axi_rst_n``, because it records which lanes of the hardware
+may run rather than a setting of the software. A disabled lane stays out of every decode through the reset and
+after it, and counts in no WIN_k or LANE_FAIL_k. The first access after the reset completes at B6 at the
+earliest, and a read of LANE_ENABLE there returns the value from before the reset. When both resets overlap,
+``rst_n`` sets LANE_ENABLE to 0xFFF.
+
 Scan and test
 -------------
 
 In func mode ``test_mode`` and ``scan_en`` must be 0. In shift mode both are 1, the clock runs at up to 100 MHz,
 and every scan flip-flop shifts from ``scan_in`` toward ``scan_out`` on ``clk``. The chains are stitched after
 placement, and until then ``scan_out`` is 0.
+
+Release 1.3. LANE_ENABLE and the top's copy of it for the running decode are scan flip-flops, and a scan load
+can leave either at 0, a value that no write can set. Apply ``rst_n`` after shift mode and before the first
+syndrome, alone or with ``axi_rst_n``, which sets both to 0xFFF. ``axi_rst_n`` alone resets neither.

@@ -8,6 +8,9 @@ order meets the parity checks in a different order in every lane. The top (``aed
 selects the result, and holds the AXI4-Lite registers. The block is a hard macro on ASAP7 at 1,060 MHz, about
 316,000 placed cells, with no SRAM.
 
+Release 1.3 adds a register, LANE_ENABLE, that takes lanes out of the ensemble. It is made as an ECO on the
+routed top of release 1.2, and the tile does not change (sections Lane enable and Lane enable ECO).
+
 This page is the specification. The ports and registers, with every outcome that a test needs, are in the
 Mantaro-AED interface guide. The Z-type wiring and the board-level rules are in the integration notes.
 
@@ -36,8 +39,8 @@ is unchanged.
 The reset shifts are (k, k mod 6) for lane k, and the reset prior is 4. In a run of the reference model on 60
 random errors of weight 7 to 12 (seed 5), the ensemble returned a consistent correction for 46 at prior 4, 44
 at prior 3 and 5, and 19 at prior 8, against 37, 35, 39 and 11 for lane 0 alone. At higher priors the largest
-message, 5, can no longer turn a posterior negative, and the lanes stop differing. Lane 0 is at (0, 0), so the fallback correction is that of the
-unshifted decoder.
+message, 5, can no longer turn a posterior negative, and the lanes stop differing. Lane 0 is at (0, 0), so the
+fallback correction is that of the unshifted decoder. From release 1.3 this holds while lane 0 is enabled.
 
 Layers
 ------
@@ -92,7 +95,8 @@ keeps every message and posterior at zero and returns the zero correction.
 
 Selection. Among the consistent lanes, the lowest weight wins, and the lowest lane wins a tie. The correction
 and weight are the winner's, and ``cor_fail`` is 0. If no lane is consistent, ``cor_fail`` is 1 and the
-correction and weight are lane 0's.
+correction and weight are lane 0's. Release 1.3 applies both rules to the enabled lanes only, so the fallback
+is the lowest enabled lane (section Lane enable).
 
 Tile
 ----
@@ -139,13 +143,15 @@ Top
 ==================  =============================================================================================
 Unit                Contents
 ==================  =============================================================================================
-syndrome input      input register at the west end, then one broadcast register that drives all twelve tiles
+syndrome input      input register at the west end, then one broadcast register that drives all twelve tiles;
+                    from release 1.3 also the per-decode copy of LANE_ENABLE and a start gate for each tile
 overrun guard       drops and counts a syndrome that arrives before the tiles are free, from the fixed occupancy
 tag pipeline        one tag register, loaded at start and copied to ``cor_tag`` at every edge
 selector            two-stage compare tree over (consistent, weight, lane), then a one-hot AND-OR multiplexer of
                     the 144-bit corrections along the spine, registered at the spine's centre and at the output
 AXI4-Lite slave     8-bit byte address, 32-bit data, one write and one read in flight
-register file       ID, control, status, prior, twelve shifts; counters in the core clock domain
+register file       ID, control, status, prior, twelve shifts, LANE_ENABLE (release 1.3); counters in the core
+                    clock domain
 clock and reset     aclk enable and gate, ``axi_phase``, reset synchronizers, scan and test-mode distribution
 ==================  =============================================================================================
 
@@ -179,7 +185,8 @@ held in a single register instead, which the next accepted syndrome reloads at e
 the earliest. That is the edge at which ``cor_tag`` copies the old tag for the correction.
 
 A decode uses the prior and shift values that the register file holds after edge n. A register write that
-takes effect at edge n or earlier is used, and one that takes effect later is not.
+takes effect at edge n or earlier is used, and one that takes effect later is not. From release 1.3 the same
+holds for LANE_ENABLE.
 
 Clocks
 ------
@@ -226,10 +233,12 @@ Reset          Minimum low time       What it does
                                       and sets the aclk enable; a decode in flight is abandoned without a
                                       correction. The slave raises no ready while it lasts, but a transfer whose
                                       ready rose just before it completes with its response, and owed B and R
-                                      responses complete. Prior and shifts keep their values.
+                                      responses complete. Prior and shifts keep their values, and LANE_ENABLE
+                                      returns to 0xFFF (release 1.3).
 ``axi_rst_n``  10 clk cycles          resets the AXI4-Lite slave, the prior and the shifts; outstanding transfers
                                       are abandoned, with the master reset alongside. Decoding goes on with the
                                       shift and prior that each tile captured at start. Counters keep counting.
+                                      LANE_ENABLE keeps its value (release 1.3).
 =============  =====================  ==============================================================================
 
 The lengths cover four edges of each clock that the reset must clear, with aclk periods stretched to three clk
@@ -259,6 +268,9 @@ low), because the chain changes from the tile's clock branch to the top's there.
 of the top's own flip-flops to ``scan_out[k]``, 3,728 or 3,729 stages in all at N = 12, so a full load takes
 about 37.3 us at 100 MHz. The scan ports stand in the RTL of both levels, their outputs tied low until stitching, so that LEF and
 RTL agree.
+
+These counts are release 1.2's. Release 1.3 stitches LANE_ENABLE and its per-decode copy into the top's chains
+as scan flip-flops, which lengthens the top's part of the chains that take them.
 
 Floorplan
 ---------
@@ -298,3 +310,98 @@ tile outline at 76.41 um square. The reason for that change after the first free
 finding N1 to N3 of the design review: the rule that sets N was applied to part of its range. The routed tile,
 the tile's whole sign-off and the top's layout all use that RTL. From here on, an RTL change needs a reason
 from a report, a review finding or a failing test, and is recorded with it.
+
+Lane enable
+-----------
+
+Release 1.3 adds a register that selects the lanes taking part in each decode. The controller uses it to take
+out a lane that fails at test, or half of the lanes at low error rates, where fewer lanes save power at a small
+cost in accuracy.
+
+===========  ======  ======  ============================================  ===========  ==============
+Register     Offset  Access  Fields                                        Reset value  Reset by
+===========  ======  ======  ============================================  ===========  ==============
+LANE_ENABLE  0xAC    RW      [11:0] one bit a lane, 1 = enabled (new in    0xFFF        ``rst_n`` only
+                             release 1.3)
+ID           0x00    RO      [31:24] revision (1, new in release 1.3, 0    0x010C0C0C   constant
+                             in release 1.2), other fields unchanged
+===========  ======  ======  ============================================  ===========  ==============
+
+With LANE_ENABLE at 0xFFF, decodes, corrections and counters are those of release 1.2. The register map differs
+from release 1.2 in three points. ID reads revision 1. 0xAC is a defined register, so the undefined addresses
+now run from 0xB0 to 0xFF. ``s_axi_wstrb[1]`` now selects LANE_ENABLE bits 11:8, where it selected nothing
+before. The other registers still take writes on ``s_axi_wstrb[0]`` alone.
+
+A decode uses the LANE_ENABLE value that the register file holds after the edge n that accepts its syndrome, as
+it does for the prior and the shifts. The top loads a per-decode copy (``u_syndrome_input.decode_lane_enable``)
+at edge n + 1 together with the broadcast start, and the decode keeps it until its correction leaves. A write
+takes effect at its aclk edge, and aclk edges fall on every second clk edge. A write at n, or at n - 1 when n
+is not an aclk edge, is therefore used, and one at n + 1 or n + 2 is used only by the next decode. A write
+during a decode leaves that decode's copy alone. At the peak rate the copy is reloaded at n + 297 at the
+earliest, the edge at which the correction of the previous decode is counted, as for the tag.
+
+The copy drives the decode:
+
+* Tile k's start is its column's start ANDed with bit k of the copy, so a disabled lane's tile is not started.
+  Its start pin stays low and its idle clock gate stays closed for that decode.
+* The selector masks the keys of the disabled lanes. Among the enabled lanes that are consistent, the lowest
+  weight wins, and the lowest lane wins a tie.
+* If no enabled lane is consistent, ``cor_fail`` is 1 and the correction and weight are those of the lowest
+  enabled lane.
+* The result is qualified when every enabled lane is done. Every tile that is started finishes at the same
+  edge, so the latency stays 3456/N + 10 = 298 cycles for every decode and every mask, and the decode interval
+  stays 296 cycles.
+* WIN_k counts as before, since the winner is always an enabled lane. LANE_FAIL_k counts a decode only if lane
+  k was enabled for it and not consistent, so DECODES still equals FAILURES plus the sum of WIN_k.
+
+A write takes effect on the bytes whose strobes are set, ``s_axi_wstrb[0]`` for bits 7:0 and
+``s_axi_wstrb[1]`` for bits 11:8. It is judged on the merged value, which keeps the old bits where no strobe is
+set. A write whose merged value is 0 would leave no lane to raise done, so it is refused with SLVERR and the
+register keeps its value. A write with strobe 0 alone and zero data is therefore refused only when bits 11:8
+are already 0, one with strobe 1 alone and zero data only when bits 7:0 are 0, one with both strobes whenever
+data bits 11:0 are 0, and one with neither strobe is taken with OKAY and changes nothing.
+
+LANE_ENABLE is reset by ``rst_n`` and keeps its value through ``axi_rst_n``, because it records which lanes of
+the hardware may run rather than a setting of the software. A lane taken out at test then stays out across a
+reset of the AXI4-Lite domain alone (design review, finding L2). The core reset is ORed into the register's
+clock-gate enable, as for the other gated registers, and wins over a write handshake at the same aclk edge. The
+per-decode copy is reset to 0xFFF by the core reset, so that the done qualifier and ``cor_valid`` are defined
+from the reset on, whatever scan or power-up left in it (finding L1).
+
+* ``rst_n`` alone in mid-traffic abandons the decodes in flight as in release 1.2 and sets LANE_ENABLE and the
+  copy to 0xFFF. The first access after it reads 0xFFF, so a lane that must stay out is written again before
+  the first syndrome. That syndrome is accepted at the 15th edge after the first edge that samples ``rst_n``
+  high at the earliest.
+* ``axi_rst_n`` alone leaves LANE_ENABLE and the copy as they are, so a disabled lane stays out of every decode
+  and its counters. The first access after it reads the value from before the reset.
+
+The interface guide gives the outcome at each edge, the strobe cases and the reset edges.
+
+Lane enable ECO
+---------------
+
+The change comes after RTL freeze, so it is made as a functional ECO on the routed top of release 1.2. The tile
+keeps its GDS, LEF and views, and the top keeps its pins, pin order and outline.
+
+The RTL and scripts of release 1.2 stay as they are, so that ``make`` still rebuilds the base database. The RTL
+and testbench changes are a patch in ``eco/``, which ``make`` applies to a copy under ``build/``. The patched
+RTL adds ``u_register_file.lane_enable`` on the register file's gated aclk and
+``u_syndrome_input.decode_lane_enable`` on clk, and drives tile k's start with
+``column_start[k/2] & decode_lane_enable[k]``.
+
+The ECO script starts from the routed top's final database that ``make`` builds. It adds and connects the new
+cells by query: the register and its read path in the register file, the per-decode copy beside the syndrome
+input, a start gate beside each column's start register for each of its two tiles, the masking of the
+selector's keys and of its done qualifier, the fallback select, and the counters' enables. It places them
+legally near their loads, routes only the changed nets and then runs the existing timing ECO on the routed
+wires. Every cell of the start database is ``dont_touch`` during the ECO, so that timing repair sizes and
+buffers only new cells and changed nets. A path through an old cell that then fails is fixed in the patch, not
+by resizing the old cell. The new registers are scan flip-flops stitched into the top's chains, and the scan
+shift simulation runs through every chain of the ECO netlist.
+
+The ECO has its own sign-off configuration, ``signoff/aed_top_lane_enable.toml``, which includes the locked top
+limits. Equivalence compares the ECO netlist with the synthesised patched RTL. Its ``[frozen]`` table names the
+release 1.2 final database as the start and keeps ports, pins, pin order, outline and placement. The filler
+cells that the new cells replace are excepted by pattern, with that reason. Its own targets are goals on the
+logic cells added and removed, fillers not counted. ``make signoff`` builds and signs off release 1.2's layout,
+then runs the ECO and its sign-off, and the release record names both.
