@@ -3,11 +3,16 @@
 source [file join [file dirname [info script]] .. common setup.tcl]
 source $flow_dir/common/scan.tcl
 
-# Nothing crosses a channel, so it is only as wide as alignment needs. From 8 um it widens
-# until the column pitch is a multiple of 1.728 um, the common grid of sites (0.054) and M5
-# and M7 tracks (0.048, 0.064), so that all twelve tiles land on the same track phase.
+# The outline and the pins are fixed at release 1.2, so that chip integration keeps the block's
+# shape and pin map from build to build. The die is 499.77 x 170.64 um. Nothing crosses a channel,
+# so it is only as wide as alignment needs: from 8 um it widens until the column pitch is a multiple
+# of 1.728 um, the common grid of sites (0.054) and M5 and M7 tracks (0.048, 0.064), so that all
+# twelve tiles land on the same track phase. The spine takes the height that the tiles leave.
+set die_width 499.77
+set die_height 170.64
 set channel_minimum 8.0
 set column_grid 1.728
+set pin_table [file join $flow_dir aed_top pins.tcl]
 
 # Wires cross the spine lengthwise on M2, M4 and M6. M2 keeps a fifth of its tracks beside the
 # cells' pins, M4 and M6 half of theirs. Sized for 350 wires, the routed spine carried up to 348 across
@@ -20,8 +25,6 @@ set spine_track_share {M2 0.2 M4 0.5 M6 0.5}
 set spine_utilization 0.5
 set spine_keepout 0.27
 set area_growth 1.17
-set pin_length 0.2
-set pin_end_keepout 0.5
 
 # read the netlist
 read_physical_views
@@ -42,9 +45,12 @@ set tile_height [expr {double([$tile getHeight]) / $dbu}]
 # size the channels
 set column_pitch [expr {ceil(($tile_width + $channel_minimum) / $column_grid - 1e-6) * $column_grid}]
 set channel_width [expr {$column_pitch - $tile_width}]
-set die_width [expr {($tile_columns - 1) * $column_pitch + $tile_width}]
+set columns_width [expr {($tile_columns - 1) * $column_pitch + $tile_width}]
+if {abs($columns_width - $die_width) > 0.0005} {
+  error "the tile columns are [format %.3f $columns_width] um wide, and the fixed die is $die_width um: the tile's outline has changed"
+}
 
-# size the spine from the top's cell area and from the wires at its west end
+# check the spine against the top's cell area and the wires at its west end
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -58,9 +64,13 @@ dict for {layer share} $spine_track_share {
   set tracks_per_um [expr {$tracks_per_um + $share / $pitch}]
 }
 set wire_height [expr {$spine_crossing_wires / $tracks_per_um}]
-set spine_height [expr {max($area_height, $wire_height)}]
-set spine_height [expr {ceil($spine_height / (2 * $row_height) - 1e-6) * 2 * $row_height}]
-set spine_height [expr {$spine_height + 2 * $spine_keepout}]
+set needed_height [expr {max($area_height, $wire_height)}]
+set needed_height [expr {ceil($needed_height / (2 * $row_height) - 1e-6) * 2 * $row_height}]
+set needed_height [expr {$needed_height + 2 * $spine_keepout}]
+set spine_height [expr {$die_height - 2 * $tile_height}]
+if {$needed_height > $spine_height + 0.0005} {
+  error "the logic no longer fits the fixed spine: [format %.1f $cell_area] um2 of cells at [expr {round(100 * $spine_utilization)}]% and $spine_crossing_wires crossing wires need [format %.2f $needed_height] um, and the fixed die leaves [format %.2f $spine_height] um between the tile rows"
+}
 set spine_bottom $tile_height
 set spine_top [expr {$tile_height + $spine_height}]
 set die_height [expr {2 * $tile_height + $spine_height}]
@@ -72,8 +82,9 @@ lappend lines "column pitch um       [format %.3f $column_pitch]"
 lappend lines "top cell area um2     [format %.1f $cell_area]"
 lappend lines "spine height by area  [format %.2f $area_height]"
 lappend lines "spine height by wires [format %.2f $wire_height]"
+lappend lines "spine height needed   [format %.2f $needed_height]"
 lappend lines "spine height um       [format %.2f $spine_height]"
-lappend lines "die um                [format %.3f $die_width] x [format %.3f $die_height]"
+lappend lines "die um                [format %.3f $die_width] x [format %.3f $die_height] (fixed)"
 set channel [open $report_dir/top_floorplan.rpt w]
 puts $channel [join $lines "\n"]
 close $channel
@@ -119,59 +130,27 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_wi
 repair_tie_fanout [get_lib_pins */[join $tie_low_cell /]]
 repair_tie_fanout [get_lib_pins */[join $tie_high_cell /]]
 
-# Order the ports that match a list of patterns, by pattern, bus and bit.
-proc ordered_ports {patterns} {
-  set ports {}
-  set position 0
-  foreach pattern $patterns {
-    set buses {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-      if {[$bterm getSigType] ne "SIGNAL"} continue
-      set name [$bterm getName]
-      set bus $name
-      set bit 0
-      regexp {^(.*)\[(\d+)\]$} $name -> bus bit
-      if {![string match $pattern $bus]} continue
-      if {![dict exists $buses $bus]} {
-        dict set buses $bus [incr position]
-      }
-      lappend ports [list $name [dict get $buses $bus] $bit]
-    }
+# place the pins from the table
+# Every signal port must have a row, and every row a port, so that no pin is left to the placer.
+source $pin_table
+set placed {}
+foreach row $pins {
+  lassign $row name layer x_min y_min x_max y_max
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "the pin table names $name, which is not a port of $design"
   }
-  set ports [lsort -integer -index 2 $ports]
-  set ports [lsort -integer -index 1 $ports]
-  return [lmap port $ports {lindex $port 0}]
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}]] \
+    -pin_size [list [expr {$x_max - $x_min}] [expr {$y_max - $y_min}]] -force_to_die_boundary -placed_status
+  dict set placed $name 1
 }
-
-# find free tracks across the spine's end, on both pin layers
-set pin_slots {}
-foreach layer $pin_layers {
-  set layer_object [[ord::get_db_tech] findLayer $layer]
-  foreach track [[$block findTrackGrid $layer_object] getGridY] {
-    set y [expr {double($track) / $dbu}]
-    if {$y < $spine_bottom + $pin_end_keepout || $y > $spine_top - $pin_end_keepout} continue
-    lappend pin_slots [list $y $layer [expr {double([$layer_object getWidth]) / $dbu}]]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} continue
+  if {![dict exists $placed [$bterm getName]]} {
+    error "port [$bterm getName] has no row in the pin table"
   }
 }
-set pin_slots [lsort -real -index 0 $pin_slots]
-
-# Spread ports evenly over the free tracks at one end of the spine.
-proc place_end_pins {ports x} {
-  global pin_slots pin_length
-  set count [llength $ports]
-  if {$count > [llength $pin_slots]} {
-    error "$count pins need more than the [llength $pin_slots] free tracks at the spine's end"
-  }
-  for {set i 0} {$i < $count} {incr i} {
-    set index [expr {$count == 1 ? 0 : round(double($i) * ([llength $pin_slots] - 1) / ($count - 1))}]
-    lassign [lindex $pin_slots $index] y layer width
-    place_pin -pin_name [lindex $ports $i] -layer $layer -location [list $x $y] \
-      -pin_size [list $pin_length $width] -force_to_die_boundary -placed_status
-  }
-}
-
-place_end_pins [ordered_ports $west_ports] [expr {$pin_length / 2}]
-place_end_pins [ordered_ports $east_ports] [expr {$die_width - $pin_length / 2}]
+puts "pins placed from the table: [dict size $placed]"
 
 # swap flops for scan flops
 puts "scan flops swapped: [swap_scan_flops]"
