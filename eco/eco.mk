@@ -4,6 +4,11 @@ LANE_COPY := $(FLOW_BUILD)/lane_enable
 LANE_BUILD := $(FLOW_BUILD)/aed_top_lane_enable
 LANE_PATCHES := eco/lane_enable/rtl.patch eco/lane_enable/bench.patch
 
+# lane_openroad SCRIPT LOG [ENVIRONMENT]
+lane_openroad = set -o pipefail; mkdir -p $(LANE_BUILD)/logs $(LANE_BUILD)/reports; \
+  THREADS=$(FLOW_THREADS) $3 DESIGN=aed_top BUILD_DIR=$(LANE_BUILD) $(OPENROAD) -no_init -no_splash -exit $1 2>&1 \
+  | tee $(LANE_BUILD)/logs/$2.log
+
 # patched copy of the RTL and the bench
 # The frozen RTL and bench stay as they are, so that make still rebuilds release 1.2's database.
 $(LANE_COPY)/stamps/source: flow-force
@@ -35,3 +40,58 @@ $(LANE_COPY)/1_synth.v: $(LANE_COPY)/stamps/synth $(LANE_COPY)/design.json $(FLO
 .PHONY: lane-enable-source lane-enable-synth
 lane-enable-source: $(LANE_COPY)/design.json
 lane-enable-synth: $(LANE_COPY)/1_synth.v
+
+# Functional ECO on release 1.2's final top
+# The new cells replace fillers, and only the changed nets are routed; every start cell is then set
+# dont_touch, so that the timing ECO sizes and buffers only new cells and changed nets.
+$(LANE_BUILD)/stamps/functional: flow-force
+	@$(STAMP) $@ "" $(FLOW_COMMON) flow/aed_top/settings.tcl flow/aed_top/closure_settings.tcl \
+	  eco/lane_enable/eco.tcl
+
+$(LANE_BUILD)/6_route.odb: $(LANE_BUILD)/stamps/functional $(FLOW_BUILD)/aed_top/6_final.odb
+	@echo "adding lane enable to the routed aed_top"
+	$(call lane_openroad,eco/lane_enable/eco.tcl,6_route_lane_enable,\
+	  THREADS=$(ROUTE_THREADS) START=$(FLOW_BUILD)/aed_top/6_final.odb)
+
+# Timing ECO on the new wires, with the top's sessions and margins
+# Slew upsizing is left out, because it swaps the masters of old cells.
+$(LANE_BUILD)/stamps/eco: flow-force
+	@$(STAMP) $@ "sessions=$(eco_sessions_aed_top) margin=$(eco_setup_margin_aed_top) halo=$(eco_free_halo_aed_top)" \
+	  $(FLOW_COMMON) $(sdc_aed_top) flow/aed_top/settings.tcl flow/aed_top/closure_settings.tcl \
+	  flow/common/eco.tcl flow/common/eco.sh eco/lane_enable/release.tcl
+
+$(LANE_BUILD)/6_2_eco.odb: $(LANE_BUILD)/stamps/eco $(LANE_BUILD)/6_route.odb
+	@echo "repairing timing of the lane enable ECO on its routed wires"
+	DESIGN=aed_top BUILD_DIR=$(LANE_BUILD) OPENROAD=$(OPENROAD) THREADS=$(ROUTE_THREADS) \
+	  ROUTE_END_ITERATION=$(route_end_aed_top) ECO_SLEW_UPSIZING=0 ECO_SETUP_MARGIN=$(eco_setup_margin_aed_top) \
+	  ECO_FREE_HALO=$(eco_free_halo_aed_top) flow/common/eco.sh $(eco_sessions_aed_top)
+	$(call lane_openroad,eco/lane_enable/release.tcl,6_2_release)
+
+# fill, outputs and the routed timing
+$(LANE_BUILD)/stamps/final: flow-force
+	@$(STAMP) $@ "" $(FLOW_COMMON) $(sdc_aed_top) flow/aed_top/settings.tcl flow/aed_top/closure_settings.tcl \
+	  flow/common/finish.tcl flow/common/corner_timing.tcl
+
+$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/stamps/final $(LANE_BUILD)/6_2_eco.odb
+	@echo "finishing the lane enable ECO"
+	$(call lane_openroad,flow/common/finish.tcl,6_final,ROUTE_STAGE=6_2_eco)
+	$(foreach corner,$(final_corners),($(call lane_openroad,flow/common/corner_timing.tcl,6_final_$(corner),\
+	  STAGE=6_final CORNER=$(corner))) && ) true
+
+$(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_final.odb flow/common/stream.py $(macro_lefs_aed_top) \
+  $(macro_gds_aed_top)
+	@echo "streaming the GDS of the lane enable ECO"
+	set -o pipefail; DESIGN=aed_top BUILD_DIR=$(LANE_BUILD) MACRO_LEFS="$(macro_lefs_aed_top)" \
+	  MACRO_GDS="$(macro_gds_aed_top)" $(KLAYOUT) -zz -r flow/common/stream.py 2>&1 \
+	  | tee $(LANE_BUILD)/logs/6_final_gds.log
+
+.PHONY: lane-enable-functional lane-enable-eco lane-enable-final
+lane-enable-functional: $(LANE_BUILD)/6_route.odb
+lane-enable-eco: $(LANE_BUILD)/6_2_eco.odb
+lane-enable-final: $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.gds $(LANE_COPY)/1_synth.v
+
+# sign-off function checks of the patched copy, which CI runs
+.PHONY: bench-lane-enable
+bench-lane-enable: $(LANE_COPY)/design.json
+	signoff run signoff/aed_top_lane_enable.toml --only lock,design,bench -j $(THREADS) \
+	  --out build/signoff/bench-aed_top_lane_enable

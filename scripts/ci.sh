@@ -58,6 +58,7 @@ step bad-inputs make check-floorplan-bad check-targets-selftest reset-xcheck-sel
 side_start=$(date +%s)
 side_by_side bench coverage mutants
 times+=("$(printf '%-28s %6d s' "bench+coverage+mutants" $(( $(date +%s) - side_start )))")
+step bench-lane-enable make bench-lane-enable THREADS="$threads"
 step place-aed_tile make place-aed_tile THREADS="$threads"
 step synth-aed_top make views-aed_tile synth-aed_top THREADS="$threads"
 step early make early THREADS="$threads"

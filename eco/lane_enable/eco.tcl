@@ -347,61 +347,62 @@ proc load_kind {iterm} {
   return [lsort [dict keys $kinds]]
 }
 
+# A masked copy of lane's consistent: the key (a disabled lane reads inconsistent) or the failure count
+# (a disabled lane reads consistent), true or inverted, made once
+proc masked {lane kind inverted} {
+  set key "$lane $kind $inverted"
+  if {![dict exists $::masks $key]} {
+    set consistent [pin_net [find_inst u_tile_$lane] consistent]
+    if {$kind eq "selector"} {
+      set cell [expr {$inverted ? "NAND2x1_ASAP7_75t_L" : "AND2x2_ASAP7_75t_L"}]
+      set other [lindex $::decode_enable $lane]
+    } else {
+      set cell [expr {$inverted ? "NOR2x1_ASAP7_75t_L" : "OR2x2_ASAP7_75t_L"}]
+      set other [lindex $::decode_disable $lane]
+    }
+    set name eco_lane_[expr {$kind eq "selector" ? "key" : "counted"}][expr {$inverted ? "_inverse" : ""}]_$lane
+    dict set ::masks $key [add_cell $cell $name [list A $consistent B $other]]
+  }
+  return [dict get $::masks $key]
+}
+set masks {}
+
+# Move the counter loads behind a buffer or inverter that now carries the masked key to their own mask.
+proc split_behind {lane inst inverted} {
+  if {![regexp {^(INV|BUF)x} [[$inst getMaster] getName] -> shape]} {
+    error "lane enable ECO: [$inst getName] feeds both the keys and the failure counts of lane $lane"
+  }
+  set inverted [expr {$shape eq "INV" ? !$inverted : $inverted}]
+  foreach iterm [[pin_net $inst Y] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set kind [load_kind $iterm]
+    if {$kind eq "counters"} {
+      move_pin $iterm [masked $lane counters $inverted]
+      dict incr ::moved counters
+    } elseif {$kind ne "selector"} {
+      split_behind $lane [$iterm getInst] $inverted
+    }
+  }
+}
+
 # mask the keys and the failure counts
-# A disabled lane's key reads inconsistent and its failure count reads consistent. Where one inverter
-# or buffer feeds both, it takes the masked key, and its counter loads move to a mask of their own.
+# Where one buffer or inverter feeds both, it takes the masked key, and its counter loads move on.
 for {set lane 0} {$lane < 12} {incr lane} {
   set consistent [pin_net [find_inst u_tile_$lane] consistent]
-  set enable [lindex $decode_enable $lane]
-  set disable [lindex $decode_disable $lane]
   set loads [lmap iterm [$consistent getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  set keyed [add_cell AND2x2_ASAP7_75t_L eco_lane_key_$lane [list A $consistent B $enable]]
-  set counted [add_cell OR2x2_ASAP7_75t_L eco_lane_counted_$lane [list A $consistent B $disable]]
   set moved {selector 0 counters 0 shared 0}
   foreach iterm $loads {
     set kind [load_kind $iterm]
-    if {$kind eq "selector"} {
-      move_pin $iterm $keyed
-      dict incr moved selector
+    if {$kind eq "selector" || $kind eq "counters"} {
+      move_pin $iterm [masked $lane $kind 0]
+      dict incr moved $kind
       continue
     }
-    if {$kind eq "counters"} {
-      move_pin $iterm $counted
-      dict incr moved counters
-      continue
-    }
-    set shared [$iterm getInst]
-    set shared_master [[$shared getMaster] getName]
-    if {![regexp {^(INV|BUF)x} $shared_master -> shared_kind]} {
-      error "lane enable ECO: $shared_master [$shared getName] on lane $lane's consistent reaches $kind"
-    }
-    set output [pin_net $shared Y]
-    set counter_loads {}
-    foreach load [$output getITerms] {
-      if {![$load isInputSignal]} continue
-      set load_kinds [load_kind $load]
-      if {$load_kinds eq "counters"} {
-        lappend counter_loads $load
-      } elseif {$load_kinds ne "selector"} {
-        error "lane enable ECO: [[$load getInst] getName] behind [$shared getName] reaches $load_kinds"
-      }
-    }
-    move_pin $iterm $keyed
-    if {[llength $counter_loads] > 0} {
-      if {$shared_kind eq "INV"} {
-        set counted_shared [add_cell NOR2x1_ASAP7_75t_L eco_lane_counted_inverse_$lane [list A $consistent \
-          B $disable]]
-      } else {
-        set counted_shared $counted
-      }
-      foreach load $counter_loads {
-        move_pin $load $counted_shared
-      }
-    }
+    move_pin $iterm [masked $lane selector 0]
     dict incr moved shared
+    split_behind $lane [$iterm getInst] 0
   }
-  if {[dict get $moved selector] + [dict get $moved shared] == 0 ||
-      [dict get $moved counters] + [dict get $moved shared] == 0} {
+  if {![dict exists $masks "$lane selector 0"] || [dict get $moved counters] == 0} {
     error "lane enable ECO: lane $lane's consistent feeds no key or no failure counter ($moved)"
   }
   lappend report "lane $lane consistent: $moved"
