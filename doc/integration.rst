@@ -48,9 +48,11 @@ east   ``cor_*``                       162   100  62   76.928 to 92.576
 east   ``scan_out``                    12    6    6    92.640 to 93.728
 =====  ==============================  ====  ===  ===  ================
 
-Each pin is 0.2 um deep, 24 nm wide on M4 and 32 nm wide on M6. The pin placer spreads every bus over both
-layers, so take each pin's layer and position from the LEF; they may move between builds. ``clk`` is on M4 at
-x = 0, y = 92.352 to 92.376 um. The supply pins are the M9 straps, 1.6 um wide over the full height (VDD from
+Each pin is 0.2 um deep, 24 nm wide on M4 and 32 nm wide on M6. Every bus is spread over both layers, so
+take each pin's layer and position from the LEF or from the pin table ``flow/aed_top/pins.tcl``. The outline and
+the pin map are fixed at release 1.2's values: the floorplan places every pin from that table and stops if a
+port and the table disagree, so they do not move between builds or releases (run G022). ``clk`` is on M4 at
+x = 0, y = 92.352 to 92.376 um. The tile's outline is fixed at 76.41 um in the same way. The supply pins are the M9 straps, 1.6 um wide over the full height (VDD from
 x = 7.2 to 482.4 um, VSS from 4.0 to 479.2 um, each rail every 21.6 um), and the ends of the M8 straps and of
 the M1 and M2 rails at the west and east edges.
 

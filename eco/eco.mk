@@ -95,3 +95,28 @@ lane-enable-final: $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.gds $(LANE_CO
 bench-lane-enable: $(LANE_COPY)/design.json
 	signoff run signoff/aed_top_lane_enable.toml --only lock,design,bench -j $(THREADS) \
 	  --out build/signoff/bench-aed_top_lane_enable
+
+# The project's own checks on the ECO's final database
+.PHONY: flat-timing-lane-enable check-targets-lane-enable eco-wires-lane-enable signoff-lane-enable
+
+# flat timing with every tile's netlist and parasitics, func and shift at SS and FF
+flat-timing-lane-enable: $(LANE_BUILD)/6_final.odb
+	scripts/flat_timing.sh --out build/flat_timing_lane_enable $(LANE_BUILD)/6_final.v $(LANE_BUILD)/6_final.spef
+
+# the targets that sign-off does not measure: hold buffers, channels, SLVT
+check-targets-lane-enable: $(LANE_BUILD)/6_final.odb
+	mkdir -p build/checks
+	set -o pipefail; TARGETS_LEVEL=aed_top TARGETS_DB=$(LANE_BUILD)/6_final.odb \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_targets.tcl 2>&1 \
+	  | tee build/checks/targets-aed_top_lane_enable.log
+
+# every net that the functional and timing ECOs did not route again keeps its wires
+eco-wires-lane-enable: $(LANE_BUILD)/6_2_eco.odb
+	BEFORE=$(FLOW_BUILD)/aed_top/6_2_eco.odb AFTER=$(LANE_BUILD)/6_2_eco.odb \
+	  NETS="$(LANE_BUILD)/reports/lane_enable_nets.txt $$(ls $(LANE_BUILD)/reports/6_2_eco_*_nets.txt | tr '\n' ' ')" \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/eco_wires.tcl
+
+# the whole sign-off run of the ECO, recorded, then its release bars
+signoff-lane-enable: lane-enable-final
+	signoff run signoff/aed_top_lane_enable.toml -j $(THREADS) --record --out build/signoff/aed_top_lane_enable
+	signoff run signoff/aed_top_lane_enable.toml -j $(THREADS) --release --out build/signoff/aed_top_lane_enable_release
