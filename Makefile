@@ -14,8 +14,8 @@ help:
 	@echo "make mutants        mutant runs of the top-level bench"
 	@echo "make early          early sign-off of constraints on the placed tile and synthesised top"
 	@echo "make place-aed_tile flow of the tile through placement (see flow/flow.mk for all stages)"
-	@echo "make signoff        both levels from RTL to GDS, the whole sign-off and its release bars at each level, hand-off views and the own checks"
-	@echo "make handoff        hand-off views of both levels in build/handoff"
+	@echo "make signoff        both levels from RTL to GDS, the lane enable ECO, the whole sign-off and its release bars of each, hand-off views and the own checks"
+	@echo "make handoff        hand-off views of release 1.3 (the tile and the lane enable ECO's top) in build/handoff"
 	@echo "make ci             what CI runs"
 
 # reference model
@@ -53,24 +53,27 @@ early: build/aed_tile/4_place.odb build/aed_top/1_synth.v
 signoff:
 	THREADS=$(THREADS) scripts/signoff_all.sh
 
-# hand-off views of both levels, from the final databases
+# hand-off views of release 1.3: the tile's, and the lane enable ECO's top, from the final databases
 # Each Liberty corner comes from a session of its own, and the SDC of each mode is written as plain
 # SDC by OpenSTA. The top's LEF gets obstructions on M8 and M9 and is checked against them.
 HANDOFF_FILES = 6_final.gds $$level.lef $${level}_SS.lib $${level}_TT.lib $${level}_FF.lib 6_final.v \
   parasitics_ss.spef parasitics_tt.spef parasitics_ff.spef
-handoff: final-aed_tile views-aed_tile final-aed_top views-aed_top
+handoff_build_aed_tile := build/aed_tile
+handoff_build_aed_top := build/aed_top_lane_enable
+handoff: final-aed_tile views-aed_tile lane-enable-final lane-enable-views
 	rm -rf build/handoff
 	for level in aed_tile aed_top; do \
+	  source=$$(case $$level in aed_tile) echo $(handoff_build_aed_tile) ;; *) echo $(handoff_build_aed_top) ;; esac); \
 	  mkdir -p build/handoff/$$level; \
-	  for file in $(HANDOFF_FILES); do cp build/$$level/$$file build/handoff/$$level/ || exit 1; done; \
+	  for file in $(HANDOFF_FILES); do cp $$source/$$file build/handoff/$$level/ || exit 1; done; \
 	  cp constraints/$$level.sdc build/handoff/$$level/ || exit 1; \
 	  for mode in func shift; do \
-	    DESIGN=$$level BUILD_DIR=build/$$level THREADS=1 MODE=$$mode OUT_DIR=build/handoff/$$level \
+	    DESIGN=$$level BUILD_DIR=$$source THREADS=1 MODE=$$mode OUT_DIR=build/handoff/$$level \
 	      $(OPENROAD) -no_init -no_splash -exit scripts/handoff_sdc.tcl > build/handoff/$$level/sdc_$$mode.log 2>&1 \
 	      || { tail -n 20 build/handoff/$$level/sdc_$$mode.log; exit 1; }; \
 	  done; \
 	done
-	$(MAKE) handoff-lef-aed_top check-handoff-lef
+	$(MAKE) handoff-lef-aed_top check-handoff-lef HANDOFF_LEF_IN=$(handoff_build_aed_top)/aed_top.lef
 	mkdir -p build/handoff/model/vectors
 	cp model/*.py model/partition.json build/handoff/model/
 	cp tests/cases/*.hex tests/cases/tile_vectors.svh build/handoff/model/vectors/

@@ -120,3 +120,16 @@ eco-wires-lane-enable: $(LANE_BUILD)/6_2_eco.odb
 signoff-lane-enable: lane-enable-final
 	signoff run signoff/aed_top_lane_enable.toml -j $(THREADS) --record --out build/signoff/aed_top_lane_enable
 	signoff run signoff/aed_top_lane_enable.toml -j $(THREADS) --release --out build/signoff/aed_top_lane_enable_release
+
+# views of the ECO'd top for chip integration
+$(LANE_BUILD)/aed_top.lef: $(FLOW_BUILD)/aed_top/stamps/views $(LANE_BUILD)/6_final.odb
+	@echo "writing the abstract of the lane enable ECO"
+	$(call lane_openroad,flow/common/views.tcl,views_lef,VIEW=lef VIEW_SOURCE=6_final)
+
+$(LANE_BUILD)/aed_top_%.lib: $(FLOW_BUILD)/aed_top/stamps/views $(LANE_BUILD)/6_final.odb
+	@echo "writing the $* timing view of the lane enable ECO"
+	$(call lane_openroad,flow/common/views.tcl,views_$*,VIEW=$* VIEW_SOURCE=6_final)
+
+.PHONY: lane-enable-views
+lane-enable-views: $(LANE_BUILD)/aed_top.lef $(LANE_BUILD)/aed_top_SS.lib $(LANE_BUILD)/aed_top_TT.lib \
+  $(LANE_BUILD)/aed_top_FF.lib

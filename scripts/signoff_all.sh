@@ -1,11 +1,13 @@
 #!/usr/bin/env bash
-# Full sign-off of both levels, and the release bars
+# Full sign-off of both levels, the lane enable ECO, and the release bars
 #
-# Order: the tile is built to GDS and its views written; its whole sign-off run (with --record) and
-# then its release run go on in the background while the top is built, since the top reads only the
-# tile's views. The top's whole run needs the tile's run to have said PASS (check levels), so it
-# waits for it. The top's whole run, its release run and the project's own checks then go one after
-# the other. Every step's log is in build/signoff_all, and the summary lists each step's outcome.
+# Order: the tile is built to GDS and its views written; its whole sign-off run (with --record), its
+# release run and its idle power go on in the background while the top is built, since the top reads only
+# the tile's views. The top's whole run needs the tile's run to have said PASS (check levels), so it
+# waits for it. The lane enable ECO is built from the top's final database beside the top's whole and
+# release runs; its own whole and release runs, the hand-off of release 1.3 and the project's own checks
+# then go one after the other. Every step's log is in build/signoff_all, and the summary lists each
+# step's outcome.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -43,12 +45,15 @@ step() {
 # the tile to GDS, with its views
 step build-aed_tile make final-aed_tile views-aed_tile FLOW_THREADS="$flow_threads" ROUTE_THREADS="$tile_route_threads"
 
-# the tile's sign-off in the background: the whole run, recorded, then the release bars
+# the tile's sign-off in the background: the whole run, recorded, then the release bars, then the power of
+# an idle tile, which the lane enable ECO's six-lane power goal reads
 (
   step signoff-aed_tile signoff run signoff/aed_tile.toml -j "$side_threads" --record \
     --out build/signoff/aed_tile
   step release-aed_tile signoff run signoff/aed_tile.toml -j "$side_threads" --release \
     --out build/signoff/aed_tile_release
+  step power-aed_tile_idle signoff run signoff/aed_tile_idle.toml -j "$side_threads" --only power --record \
+    --out build/signoff/aed_tile_idle
 ) &
 tile_runs=$!
 
@@ -67,8 +72,13 @@ top_step() {
     echo "FAIL  $1 (skipped, since build-aed_top failed)" > "$log_dir/$1.result"
   fi
 }
-top_step handoff make handoff FLOW_THREADS="$flow_threads" ROUTE_THREADS="$top_route_threads"
 wait "$tile_runs"
+
+# the lane enable ECO on release 1.2's final top, in the background beside the top's sign-off
+(
+  top_step build-lane-enable make lane-enable-final FLOW_THREADS="$flow_threads" ROUTE_THREADS="$top_route_threads"
+) &
+eco_build=$!
 
 # the top's whole run (recorded), then its release run, then the project's own checks
 # Side by side, the three ran the machine (47 GB) out of memory in run A007: the kernel killed two of the
@@ -77,6 +87,24 @@ wait "$tile_runs"
 top_step signoff-aed_top signoff run signoff/aed_top.toml -j "$threads" --record --out build/signoff/aed_top
 top_step release-aed_top signoff run signoff/aed_top.toml -j "$threads" --release \
   --out build/signoff/aed_top_release
+wait "$eco_build"
+
+# the ECO's whole run (recorded) and release run, then the hand-off of release 1.3
+eco_built=0
+grep -q '^pass' "$log_dir/build-lane-enable.result" 2>/dev/null && eco_built=1
+eco_step() {
+  if [ "$eco_built" -eq 1 ]; then
+    step "$@"
+  else
+    echo "== $1 skipped"
+    echo "FAIL  $1 (skipped, since build-lane-enable failed)" > "$log_dir/$1.result"
+  fi
+}
+eco_step signoff-lane-enable signoff run signoff/aed_top_lane_enable.toml -j "$threads" --record \
+  --out build/signoff/aed_top_lane_enable
+eco_step release-lane-enable signoff run signoff/aed_top_lane_enable.toml -j "$threads" --release \
+  --out build/signoff/aed_top_lane_enable_release
+eco_step handoff make handoff FLOW_THREADS="$flow_threads" ROUTE_THREADS="$top_route_threads"
 # The own checks name the final databases as make targets, so they get the flow's thread count too;
 # the top's route count is not stamped.
 flow_counts=(FLOW_THREADS="$flow_threads" THREADS="$threads")
@@ -90,13 +118,20 @@ flow_counts=(FLOW_THREADS="$flow_threads" THREADS="$threads")
   top_step scan-shift-aed_top make scan-shift-final-aed_top "${flow_counts[@]}"
   step targets-aed_tile make check-targets-aed_tile TARGETS_STAGE=6_final "${flow_counts[@]}"
   top_step targets-aed_top make check-targets-aed_top TARGETS_STAGE=6_final "${flow_counts[@]}"
+  eco_step eco-wires-lane-enable make eco-wires-lane-enable "${flow_counts[@]}"
+  eco_step flat-timing-lane-enable make flat-timing-lane-enable "${flow_counts[@]}"
+  eco_step reset-xcheck-lane-enable make reset-xcheck-lane-enable "${flow_counts[@]}"
+  eco_step scan-shift-lane-enable make scan-shift-lane-enable "${flow_counts[@]}"
+  eco_step targets-lane-enable make check-targets-lane-enable "${flow_counts[@]}"
 )
 
 # list the outcome in the order of the steps
 echo "== summary ($(( $(date +%s) - start )) s)"
-for name in build-aed_tile signoff-aed_tile release-aed_tile build-aed_top handoff signoff-aed_top \
-  release-aed_top model-test vectors plan-points flat-timing reset-xcheck scan-shift-aed_tile \
-  scan-shift-aed_top targets-aed_tile targets-aed_top; do
+for name in build-aed_tile signoff-aed_tile release-aed_tile power-aed_tile_idle build-aed_top signoff-aed_top \
+  release-aed_top build-lane-enable signoff-lane-enable release-lane-enable handoff model-test vectors \
+  plan-points flat-timing reset-xcheck scan-shift-aed_tile scan-shift-aed_top targets-aed_tile targets-aed_top \
+  eco-wires-lane-enable flat-timing-lane-enable reset-xcheck-lane-enable scan-shift-lane-enable \
+  targets-lane-enable; do
   if [ -f "$log_dir/$name.result" ]; then
     cat "$log_dir/$name.result"
     grep -q '^pass' "$log_dir/$name.result" || failed=1
@@ -107,7 +142,8 @@ for name in build-aed_tile signoff-aed_tile release-aed_tile build-aed_top hando
 done | tee "$log_dir/summary.txt"
 grep -q '^FAIL' "$log_dir/summary.txt" && failed=1
 # the verdict lines of the sign-off runs
-for name in signoff-aed_tile release-aed_tile signoff-aed_top release-aed_top; do
+for name in signoff-aed_tile release-aed_tile power-aed_tile_idle signoff-aed_top release-aed_top \
+  signoff-lane-enable release-lane-enable; do
   grep -h '^SIGNOFF' "$log_dir/$name.log" 2>/dev/null | sed "s/^/$name: /"
 done | tee -a "$log_dir/summary.txt"
 echo "wall time $(( $(date +%s) - start )) s" | tee -a "$log_dir/summary.txt"
