@@ -53,10 +53,13 @@ $(LANE_BUILD)/6_route.odb: $(LANE_BUILD)/stamps/functional $(FLOW_BUILD)/aed_top
 	$(call lane_openroad,eco/lane_enable/eco.tcl,6_route_lane_enable,\
 	  THREADS=$(ROUTE_THREADS) START=$(FLOW_BUILD)/aed_top/6_final.odb)
 
-# Timing ECO on the new wires, with the top's sessions and margins
-# Slew upsizing is left out, because it swaps the masters of old cells.
+# Timing ECO on the new wires, with the top's margins
+# Slew upsizing is left out, because it swaps the masters of old cells, so the top's third func session at
+# SS, which serves it, is left out too.
+lane_eco_sessions := shift:ff func:ss func:ss func:ff
+
 $(LANE_BUILD)/stamps/eco: flow-force
-	@$(STAMP) $@ "sessions=$(eco_sessions_aed_top) margin=$(eco_setup_margin_aed_top) halo=$(eco_free_halo_aed_top)" \
+	@$(STAMP) $@ "sessions=$(lane_eco_sessions) margin=$(eco_setup_margin_aed_top) halo=$(eco_free_halo_aed_top)" \
 	  $(FLOW_COMMON) $(sdc_aed_top) flow/aed_top/settings.tcl flow/aed_top/closure_settings.tcl \
 	  flow/common/eco.tcl flow/common/eco.sh eco/lane_enable/release.tcl
 
@@ -64,7 +67,7 @@ $(LANE_BUILD)/6_2_eco.odb: $(LANE_BUILD)/stamps/eco $(LANE_BUILD)/6_route.odb
 	@echo "repairing timing of the lane enable ECO on its routed wires"
 	DESIGN=aed_top BUILD_DIR=$(LANE_BUILD) OPENROAD=$(OPENROAD) THREADS=$(ROUTE_THREADS) \
 	  ROUTE_END_ITERATION=$(route_end_aed_top) ECO_SLEW_UPSIZING=0 ECO_SETUP_MARGIN=$(eco_setup_margin_aed_top) \
-	  ECO_FREE_HALO=$(eco_free_halo_aed_top) flow/common/eco.sh $(eco_sessions_aed_top)
+	  ECO_FREE_HALO=$(eco_free_halo_aed_top) flow/common/eco.sh $(lane_eco_sessions)
 	$(call lane_openroad,eco/lane_enable/release.tcl,6_2_release)
 
 # fill, outputs and the routed timing
