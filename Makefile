@@ -4,11 +4,12 @@ SHELL := /bin/bash
 PYTHON ?= python3
 THREADS ?= 4
 
-.PHONY: help model-test vectors vectors-check bench coverage mutants early ci signoff handoff
+.PHONY: help model-test vectors vectors-check lane-vectors lane-vectors-check bench coverage mutants early ci signoff handoff
 
 help:
 	@echo "make model-test     reference model unit tests"
 	@echo "make vectors        regenerate tests/cases from the reference model"
+	@echo "make lane-vectors   regenerate tests/cases/lane_enable, the LANE_ENABLE vectors, from the reference model"
 	@echo "make bench          sign-off function checks (lock, design, bench) at both levels"
 	@echo "make coverage       line and branch coverage at both levels"
 	@echo "make mutants        mutant runs of the top-level bench"
@@ -22,16 +23,27 @@ help:
 model-test:
 	$(PYTHON) -m unittest discover -s model -v
 
-vectors:
+vectors: lane-vectors
 	$(PYTHON) model/make_vectors.py
 
 # regenerate the vectors into a scratch folder and compare with the committed ones
-vectors-check:
+vectors-check: lane-vectors-check
 	rm -rf build/vectors-check
 	mkdir -p build/vectors-check
 	$(PYTHON) model/make_vectors.py --out build/vectors-check
 	for file in build/vectors-check/*.hex; do cmp $$file tests/cases/$$(basename $$file) || exit 1; done
 	@echo "vectors match their generator"
+
+lane-vectors:
+	$(PYTHON) model/make_lane_vectors.py
+
+# compare both ways, so that a committed file the generator no longer writes fails too
+lane-vectors-check:
+	rm -rf build/lane-vectors-check
+	mkdir -p build/lane-vectors-check
+	$(PYTHON) model/make_lane_vectors.py --out build/lane-vectors-check
+	diff -r --brief build/lane-vectors-check tests/cases/lane_enable
+	@echo "lane enable vectors match their generator"
 
 # sign-off function checks
 bench:

@@ -243,24 +243,64 @@ def decode_lane(syndrome_bits, prior, shift_x, shift_y, layers, iterations=ITERA
     return LaneResult(decision, consistent, weight(decision), messages, trace_data)
 
 
-TopResult = namedtuple("TopResult", "winner fail weight correction consistent lanes")
+TopResult = namedtuple("TopResult", "winner fail weight correction consistent lanes mask")
+
+ALL_LANES = (1 << LANES) - 1
 
 
-def select(lanes):
+def enabled_lanes(mask):
+    # Refuse a mask of 0 as LANE_ENABLE does, since no lane would then raise done
+    if not isinstance(mask, int) or isinstance(mask, bool) or not 0 < mask <= ALL_LANES:
+        raise ValueError(f"lane mask {mask!r} is not a nonzero {LANES}-bit value")
+    return [k for k in range(LANES) if (mask >> k) & 1]
+
+
+def select(lanes, mask=ALL_LANES):
+    enabled = enabled_lanes(mask)
+    consistent = [k in enabled and lanes[k].consistent for k in range(LANES)]
+
+    # Pick the lightest enabled consistent lane, lowest lane on a tie
     winner = None
-    for k, lane in enumerate(lanes):
-        if lane.consistent and (winner is None or lane.weight < lanes[winner].weight):
+    for k in enabled:
+        if consistent[k] and (winner is None or lanes[k].weight < lanes[winner].weight):
             winner = k
-    if winner is None:
-        return TopResult(0, True, lanes[0].weight, list(lanes[0].decision),
-                         [lane.consistent for lane in lanes], lanes)
-    return TopResult(winner, False, lanes[winner].weight, list(lanes[winner].decision),
-                     [lane.consistent for lane in lanes], lanes)
+
+    # Fall back to the lowest enabled lane
+    fail = winner is None
+    if fail:
+        winner = enabled[0]
+    return TopResult(winner, fail, lanes[winner].weight, list(lanes[winner].decision), consistent, lanes, mask)
 
 
-def decode(syndrome_bits, prior, shifts, layers, iterations=ITERATIONS):
-    lanes = [decode_lane(syndrome_bits, prior, sx, sy, layers, iterations) for sx, sy in shifts]
-    return select(lanes)
+def decode(syndrome_bits, prior, shifts, layers, iterations=ITERATIONS, mask=ALL_LANES):
+    enabled = enabled_lanes(mask)
+
+    # Start only the enabled lanes
+    lanes = [decode_lane(syndrome_bits, prior, sx, sy, layers, iterations) if k in enabled else None
+             for k, (sx, sy) in enumerate(shifts)]
+    return select(lanes, mask)
+
+
+class Counters:
+
+    def __init__(self):
+        self.clear()
+
+    def clear(self):
+        self.wins = [0] * LANES
+        self.lane_fails = [0] * LANES
+        self.decodes = 0
+        self.failures = 0
+
+    def count(self, result):
+        self.decodes += 1
+        if result.fail:
+            self.failures += 1
+        else:
+            self.wins[result.winner] += 1
+        for k in enabled_lanes(result.mask):
+            if not result.consistent[k]:
+                self.lane_fails[k] += 1
 
 
 # Z-type wiring, H_Z = [B^T | A^T]

@@ -1,14 +1,20 @@
 # Reference model tests
 
+import functools
+import glob
 import os
 import random
 import re
 import unittest
+from unittest import mock
 
 import aed_model as model
 from aed_model import CHECK_EDGES, CHECKS, QUBITS, ROWS, COLUMNS
 
-PACKAGE_PATH = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "rtl", "aed_layers_pkg.sv")
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+PACKAGE_PATH = os.path.join(ROOT, "rtl", "aed_layers_pkg.sv")
+RELEASE_VECTORS = sorted(glob.glob(os.path.join(ROOT, "tests", "cases", "*.hex")))
+LANE_VECTORS = os.path.join(ROOT, "tests", "cases", "lane_enable")
 UNIT_COUNTS = (6, 8, 9, 12)
 PLANNED_UNITS = 8
 
@@ -366,6 +372,179 @@ class TopSelection(unittest.TestCase):
                 self.assertEqual(lane.consistent, model.syndrome(lane.decision) == bits, f"lane {k}")
             if not result.fail:
                 self.assertEqual(model.syndrome(result.correction), bits)
+
+
+class LaneEnable(unittest.TestCase):
+
+    def counted(self, *results):
+        counters = model.Counters()
+        for result in results:
+            counters.count(result)
+        self.assertEqual(counters.decodes, counters.failures + sum(counters.wins))
+        return counters
+
+    def test_mask_outside_twelve_bits_is_refused(self):
+        lanes = [lane_result(True, 3, k) for k in range(12)]
+        for mask in (0, 0x1000, -1, 0x1FFF):
+            with self.subTest(mask=mask):
+                with self.assertRaises(ValueError):
+                    model.select(lanes, mask)
+        layers = model.load_partitions()[PLANNED_UNITS]
+        with self.assertRaises(ValueError):
+            model.decode([0] * CHECKS, 4, model.RESET_SHIFTS, layers, mask=0)
+
+    def test_full_mask_is_the_default(self):
+        lanes = [lane_result(k % 3 == 2, 9 - k // 2, k) for k in range(12)]
+        self.assertEqual(model.select(lanes), model.select(lanes, 0xFFF))
+        self.assertEqual(model.select(lanes).mask, 0xFFF)
+
+    def test_one_lane(self):
+        # Lane 11 alone wins although the others are lighter
+        lanes = [lane_result(True, 2 if k < 11 else 7, k) for k in range(12)]
+        result = model.select(lanes, 0x800)
+        self.assertEqual((result.winner, result.fail, result.weight), (11, False, 7))
+        self.assertEqual(result.correction, lanes[11].decision)
+        self.assertEqual(result.consistent, [False] * 11 + [True])
+
+        # Lane 0 alone, not consistent, while every other lane is
+        lanes = [lane_result(k > 0, 4 + k, k) for k in range(12)]
+        result = model.select(lanes, 0x001)
+        self.assertEqual((result.winner, result.fail, result.weight), (0, True, 4))
+        self.assertEqual(result.correction, lanes[0].decision)
+        counters = self.counted(result)
+        self.assertEqual(counters.lane_fails, [1] + [0] * 11)
+        self.assertEqual(counters.wins, [0] * 12)
+
+    def test_six_lanes(self):
+        # Lightest lanes 1 and 6; within each mask the lightest enabled lane wins, lowest lane on a tie
+        weights = [5, 1, 3, 3, 6, 3, 1, 3, 4, 3, 2, 3]
+        lanes = [lane_result(True, weight, k) for k, weight in enumerate(weights)]
+        for mask, winner in ((0x03F, 1), (0xFC0, 6), (0x555, 6), (0xAAA, 1), (0xF0C, 10), (0xAAC, 2)):
+            with self.subTest(mask=f"0x{mask:03x}"):
+                result = model.select(lanes, mask)
+                self.assertEqual((result.winner, result.fail), (winner, False))
+                self.assertEqual(result.weight, weights[winner])
+                self.assertEqual(result.correction, lanes[winner].decision)
+                self.assertEqual(sum(result.consistent), 6)
+
+    def test_lane_zero_disabled(self):
+        lanes = [lane_result(k in (0, 3, 4), 2 if k == 0 else 5, k) for k in range(12)]
+        result = model.select(lanes, 0xFFE)
+        self.assertEqual((result.winner, result.fail, result.weight), (3, False, 5))
+        self.assertFalse(result.consistent[0])
+        self.assertEqual(model.select(lanes).winner, 0)
+
+        # No consistent lane among 1 to 11: lane 1's result, not lane 0's
+        lanes = [lane_result(k == 0, 2 + k, k) for k in range(12)]
+        result = model.select(lanes, 0xFFE)
+        self.assertEqual((result.winner, result.fail, result.weight), (1, True, 3))
+        self.assertEqual(result.correction, lanes[1].decision)
+        counters = self.counted(result)
+        self.assertEqual(counters.lane_fails, [0] + [1] * 11)
+
+    def test_no_enabled_lane_consistent(self):
+        # Only lanes outside each mask are consistent
+        for mask in (0x001, 0x800, 0x03F, 0xFC0, 0x555, 0xFFE):
+            with self.subTest(mask=f"0x{mask:03x}"):
+                enabled = [k for k in range(12) if (mask >> k) & 1]
+                lanes = [lane_result(k not in enabled, 3 + k, k) for k in range(12)]
+                result = model.select(lanes, mask)
+                self.assertEqual((result.winner, result.fail), (enabled[0], True))
+                self.assertEqual(result.weight, lanes[enabled[0]].weight)
+                self.assertEqual(result.correction, lanes[enabled[0]].decision)
+                self.assertEqual(result.consistent, [False] * 12)
+                self.assertFalse(model.select(lanes).fail)
+                counters = self.counted(result)
+                self.assertEqual((counters.decodes, counters.failures, counters.wins), (1, 1, [0] * 12))
+                self.assertEqual(counters.lane_fails, [int(k in enabled) for k in range(12)])
+
+    def test_counters_over_masks(self):
+        lanes = [lane_result(k % 2 == 1, 3 + k, k) for k in range(12)]
+        results = [model.select(lanes, mask) for mask in (0xFFF, 0x555, 0xAAA, 0x00C, 0x800)]
+        self.assertEqual([(r.winner, r.fail) for r in results], [(1, False), (0, True), (1, False), (3, False),
+                                                                  (11, False)])
+        counters = self.counted(*results)
+        self.assertEqual((counters.decodes, counters.failures), (5, 1))
+        self.assertEqual(counters.wins, [0, 2, 0, 1] + [0] * 7 + [1])
+        self.assertEqual(counters.lane_fails, [2, 0, 3, 0, 2, 0, 2, 0, 2, 0, 2, 0])
+
+    def test_disabled_lanes_take_no_part(self):
+        layers = model.load_partitions()[PLANNED_UNITS]
+        rng = random.Random(61)
+        bits = model.syndrome(random_error(rng, 8))
+        full = model.decode(bits, 4, model.RESET_SHIFTS, layers)
+        for mask in (0x001, 0x800, 0x555, 0xFFE):
+            with self.subTest(mask=f"0x{mask:03x}"):
+                result = model.decode(bits, 4, model.RESET_SHIFTS, layers, mask=mask)
+                self.assertEqual([lane is None for lane in result.lanes], [not (mask >> k) & 1 for k in range(12)])
+                self.assertEqual(result, model.select(full.lanes, mask)._replace(lanes=result.lanes))
+
+    def test_lane_vectors_read_back(self):
+        # Read the committed files by their documented layout, not by the generator's code
+        with open(os.path.join(LANE_VECTORS, "lane_masks.hex")) as handle:
+            lines = handle.read().splitlines()
+        self.assertIn("Generated by model/make_lane_vectors.py", lines[0])
+        units = int(re.search(r"CHECK_UNITS = (\d+)", lines[1]).group(1))
+        layers = model.load_partitions()[units]
+        rows = [line for line in lines if not line.startswith("//")]
+        self.assertTrue(all(len(line) == 88 for line in rows))
+        counters = model.Counters()
+        masks = set()
+        hidden_fail = False
+        for number, line in enumerate(rows):
+            row = int(line, 16)
+            mask = row >> 340
+            shifts = [((row >> (252 + 7 * k)) & 0xF, (row >> (256 + 7 * k)) & 0x7) for k in range(12)]
+            bits = [(row >> (180 + c)) & 1 for c in range(CHECKS)]
+            result = model.decode(bits, (row >> 336) & 0xF, shifts, layers, mask=mask)
+            expected = ((row >> 171) & 1, (row >> 163) & 0xFF, [(row >> (19 + q)) & 1 for q in range(QUBITS)],
+                        (row >> 7) & 0xFFF, (row >> 3) & 0xF, row & 0x7)
+            found = (int(result.fail), result.weight, result.correction,
+                     sum(int(flag) << k for k, flag in enumerate(result.consistent)), result.winner, 0)
+            self.assertEqual(found, expected, f"line {number}")
+            counters.count(result)
+            masks.add(mask)
+            if result.fail and not model.decode(bits, (row >> 336) & 0xF, shifts, layers).fail:
+                hidden_fail = True
+        self.assertTrue({0x001, 0x800, 0x03F, 0xFC0, 0x555, 0xFFE, 0xFFF} <= masks)
+        self.assertTrue(hidden_fail, "no line where only disabled lanes are consistent")
+
+        # Compare the counters file
+        with open(os.path.join(LANE_VECTORS, "lane_masks_counters.hex")) as handle:
+            values = [int(line, 16) for line in handle.read().splitlines() if not line.startswith("//")]
+        registers = {value >> 32: value & 0xFFFFFFFF for value in values}
+        expected = {0x40 + 4 * k: counters.wins[k] for k in range(12)}
+        expected.update({0x70 + 4 * k: counters.lane_fails[k] for k in range(12)})
+        expected.update({0xA0: counters.decodes, 0xA4: counters.failures})
+        self.assertEqual(registers, expected)
+        print(f"\n  lane_masks.hex: {len(rows)} lines, masks {sorted(masks)}", end="", flush=True)
+
+    def test_full_mask_matches_release_vectors(self):
+        partitions = model.load_partitions()
+        self.assertEqual(len(RELEASE_VECTORS), 6)
+        lane_cache = functools.lru_cache(maxsize=None)(model.decode_lane)
+
+        def cached_lane(bits, prior, shift_x, shift_y, layers, iterations=model.ITERATIONS):
+            return lane_cache(tuple(bits), prior, shift_x, shift_y, tuple(map(tuple, layers)), iterations)
+
+        # Decode each line with mask 0xFFF, one lane decode for each syndrome, prior and shift
+        with mock.patch.object(model, "decode_lane", cached_lane):
+            for path in RELEASE_VECTORS:
+                with open(path) as handle:
+                    lines = handle.read().splitlines()
+                units = int(re.search(r"CHECK_UNITS = (\d+)", lines[1]).group(1))
+                rows = [int(line, 16) for line in lines if line and not line.startswith("//")]
+                for number, row in enumerate(rows):
+                    shifts = [((row >> (252 + 7 * k)) & 0xF, (row >> (256 + 7 * k)) & 0x7) for k in range(12)]
+                    bits = [(row >> (180 + c)) & 1 for c in range(CHECKS)]
+                    result = model.decode(bits, row >> 336, shifts, partitions[units], mask=0xFFF)
+                    expected = ((row >> 171) & 1, (row >> 163) & 0xFF, [(row >> (19 + q)) & 1 for q in range(QUBITS)],
+                                [(row >> (7 + k)) & 1 for k in range(12)], (row >> 3) & 0xF)
+                    found = (int(result.fail), result.weight, result.correction, [int(c) for c in result.consistent],
+                             result.winner)
+                    self.assertEqual(found, expected, f"{os.path.basename(path)} line {number}")
+                print(f"\n  {os.path.basename(path)}: {len(rows)} lines match at mask 0xFFF", end="", flush=True)
+        print()
 
 
 class ZWiring(unittest.TestCase):

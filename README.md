@@ -174,7 +174,7 @@ inputs changes.
 |---|---|
 | `make ci` | the test command: what CI runs (`.ci/run` calls it) |
 | `make model-test` | unit tests of the reference model |
-| `make vectors` | regenerates `tests/cases/*.hex` from the reference model |
+| `make vectors` | regenerates `tests/cases/*.hex` and the LANE_ENABLE vectors in `tests/cases/lane_enable/` from the reference model |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make coverage` | line and branch coverage at both levels |
 | `make mutants` | mutant runs of the top-level bench |
