@@ -89,6 +89,7 @@ handoff: final-aed_tile views-aed_tile lane-enable-final lane-enable-views
 	mkdir -p build/handoff/model/vectors
 	cp model/*.py model/partition.json build/handoff/model/
 	cp tests/cases/*.hex tests/cases/tile_vectors.svh build/handoff/model/vectors/
+	cp -r tests/cases/lane_enable build/handoff/model/vectors/
 	cd build/handoff && find . -type f ! -name '*.log' ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	ls -l build/handoff/*
 
