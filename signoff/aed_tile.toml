@@ -72,6 +72,19 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the tile's clock gates take their test enable from scan_en; test_mode stays a pin so that the tile's LEF and RTL match the top's scan distribution"
 
+# idle gate: no clock gate may pass an edge while the tile is idle
+# This bench binds a probe to the kit's clock gate cell, which sign-off allows only outside the design's own
+# bench. It therefore runs for coverage and mutants on the RTL, and neither at gate level nor at a release.
+[[extra_bench]]
+top = "aed_tile_tb"
+files = ["tb/aed_tile_tb.sv", "tb/aed_tile_gate_probe.sv"]
+inc = ["tests/cases"]
+plusargs = [
+  "+test=gaps +idle_gate +verilator+quiet",
+  "+test=busy +idle_gate +verilator+quiet",
+  "+test=reset +idle_gate +verilator+quiet",
+]
+
 [[coverage.exclude]]
 module = "aed_layers_pkg"
 reason = "generated partition tables, read only by calls with constant arguments while the design elaborates; no input reaches them at run time"

@@ -1,5 +1,11 @@
 // Decoder tile testbench
 
+// clock edges passed by the tile's clock gates, counted by tb/aed_tile_gate_probe.sv where it is built in
+package aed_tile_gate_count;
+  int unsigned gates = 0;
+  int unsigned edges = 0;
+endpackage
+
 module aed_tile_tb;
 
   import aed_pkg::*;
@@ -98,6 +104,13 @@ module aed_tile_tb;
   int    interval_min = NEVER;
   int    last_start_edge = -1;
 
+  // Idle tile
+  bit    idle_gate = 0;
+  bit    idle_watch = 0;
+  bit    busy_seen = 0;
+  bit    reset_seen = 1;
+  int    idle_edges = 0;
+
   function automatic vector_t vector(int index);
     return vector_t'(TILE_VECTORS[index]);
   endfunction
@@ -121,6 +134,9 @@ module aed_tile_tb;
       end
       $display("SUMMARY test %s, %0d cycles: %0d decodes checked, %0d starts ignored while busy, %0d abandoned",
                test_name, edge_number, decodes, ignored_starts, abandoned);
+      if (idle_watch)
+        $display("SUMMARY idle gate: %0d idle edges with no gated edge, %0d clock gates watched", idle_edges,
+                 aed_tile_gate_count::gates);
       $display("BENCH PASS");
     end else if (!concluded) $display("BENCH FAIL test=%s: the simulation ended before the test finished", test_name);
   end
@@ -203,10 +219,25 @@ module aed_tile_tb;
   endtask
 
   // Advance one clock edge and check the outputs at the falling edge
+  // An idle tile (not busy, no start at its pins and not in reset) must pass no edge through any of its clock
+  // gates, so that only the input stage sees the clock. Busy and reset are followed from the pins and done.
   task automatic cycle();
+    bit idle;
+    bit busy_next;
+    int unsigned gated_before;
+    idle = idle_watch && start !== 1'b1 && !reset_seen && !busy_seen;
+    busy_next = !reset_seen && ((start === 1'b1 && !busy_seen) || (busy_seen && done !== 1'b1));
+    busy_seen = busy_next;
+    reset_seen = rst_n !== 1'b1;
+    gated_before = aed_tile_gate_count::edges;
     @(posedge clk);
     edge_number++;
     @(negedge clk);
+    if (idle) begin
+      idle_edges++;
+      if (aed_tile_gate_count::edges != gated_before)
+        error($sformatf("%0d gated clock edges while the tile is idle", aed_tile_gate_count::edges - gated_before));
+    end
     check_outputs();
   endtask
 
@@ -533,6 +564,7 @@ module aed_tile_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    idle_gate = $test$plusargs("idle_gate");
     void'($urandom(seed));
     $display("aed_tile_tb: test %s, CHECK_UNITS %0d, latency %0d, interval %0d", test_name, CHECK_UNITS, LATENCY,
              INTERVAL);
@@ -547,6 +579,13 @@ module aed_tile_tb;
     undefined_until_done = test_name == "reset_hold";
     @(negedge clk);
     reset_tile(RESET_CYCLES, 1);
+
+    // Watch the clock gates once the power-up reset has cleared the busy flag.
+    if (idle_gate && aed_tile_gate_count::gates == 0) begin
+      $display("BENCH FAIL test=%s: +idle_gate given, but no clock gate probe is built in", test_name);
+      $fatal(1, "no clock gate probe");
+    end
+    idle_watch = idle_gate;
     idle_until(edge_number + RESET_TO_START - 1);
 
     case (test_name)
