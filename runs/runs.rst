@@ -247,6 +247,9 @@ M006   c980289      mutants                 28 of 30 general, 20 of 20 control; 
 M007   c980289      tile mutants            27 of 30, 15 of 20 control with the tile-level bench
 M008   5fcd41a      tile mutants            28 of 30, 18 of 20 control with the tile-level bench as the tile's main
                                             bench (binds at a release); the top-level bench alone gave 26 and 12
+M009   8019735      tile mutants            28 of 30, 19 of 20 control with the idle gate bench as an extra bench
+                                            (mutant 91 caught); the tile-level bench alone 28 and 18 (binds at a
+                                            release); survivors 4, 30 and 109
 F002   19af6dd      flat timing             pass in func and shift at SS and FF on the final N = 12 top: setup +11.1 ps,
                                             hold +9.6 ps
 L001   19af6dd      liberty against flat    3000 tile pins of P015 in func mode, the view less flat: setup at
@@ -306,7 +309,7 @@ G002 is at SS after repair and the incremental route of the moved nets; at FF it
 the flow's own at SS and FF on the extracted wires; P010's hold is shift mode at FF, and its DRC count is the
 sign-off deck's V6 spacing markers. G004 gives func-mode setup at SS and the worst hold over func and shift at FF
 from the mode reports after every repair session. S004 is in ``sizing.rst``, P012 in ``tile_signoff.rst``,
-M008 in ``tile_mutants_release.rst``, P013 to P015, G012 to G018, R015, R016, E006 to E009, P021, P022, G019 to G021, R017, A004, A005, A006, E010, P023, F004, E011, P024, P025, F005, A007, F006, P026 and P027, G004, G005, R003, R004, E005 and F002 in ``top_n12.rst``, and P017 in
+M008 in ``tile_mutants_release.rst``, M009 in ``tile_idle_gate.rst``, P013 to P015, G012 to G018, R015, R016, E006 to E009, P021, P022, G019 to G021, R017, A004, A005, A006, E010, P023, F004, E011, P024, P025, F005, A007, F006, P026 and P027, G004, G005, R003, R004, E005 and F002 in ``top_n12.rst``, and P017 in
 ``tile_signoff.rst``, L002 and L003 in ``liberty_flat.rst``, F007 in ``flat_timing.rst``, A008, E012, E012a, P028, P029, F008 and F009 in ``top_n12.rst``, A009 and F010 in ``top_n12.rst``, I001 and I002 in ``integration_figures.rst`` and Q001, T001 and Q002 in
 ``shift_hold.rst``. R003's
 slack is from the mode reports after routing; E005's and later are the ECO's and sign-off's. The top's routing runs

@@ -15,7 +15,8 @@ You can see the release judgement of the mutants without a layout only through t
 
 With an extra bench present, the mutants check notes the figure of the design's own bench alone. With the
 tile-level bench as the design's own bench and no extra bench, the figures that the check prints are the ones
-that bind at a release.
+that bind at a release. Since run M009 (``tile_idle_gate.rst``) the tile's configuration holds one extra bench
+again, the idle gate bench, and the release figures are those that the check notes for the design's own bench.
 
 Runs
 ----
@@ -79,7 +80,9 @@ write-back, which is what reset_hold applies.
 Survivors
 ---------
 
-No input at the tile's pins reveals any of the four survivors.
+No input at the tile's pins reveals any of the four survivors. Run M009 catches 91 with the idle gate bench,
+which watches the tile's clock gates. That bench is an extra bench and does not count at a release, where 91
+is still a survivor. Mutants 4, 109 and 30 survive M009 as well.
 
 ======  ==========================================  ==========================================================
 Number  Mutant                                      Reason
