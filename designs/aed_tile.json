@@ -46,7 +46,8 @@
       "+test=priors +verilator+quiet",
       "+test=busy +verilator+quiet",
       "+test=reset +verilator+quiet",
-      "+test=reset_hold +verilator+quiet"
+      "+test=reset_hold +verilator+quiet",
+      "+test=idle +verilator+quiet"
     ]
   },
   "spec": "doc/plan.rst",

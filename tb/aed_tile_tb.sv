@@ -348,6 +348,12 @@ module aed_tile_tb;
     idle_until(edge_number + 40);
   endtask
 
+  // Keep start low for as long as the workload runs, with the data pins moving, since this run gives the
+  // power of a lane that LANE_ENABLE takes out
+  task automatic run_idle();
+    idle_until(edge_number + WORKLOAD_COUNT * INTERVAL + 40);
+  endtask
+
   task automatic run_gaps();
     run_sequence(WORKLOAD_FIRST, WORKLOAD_COUNT / 2, 0);
 
@@ -597,6 +603,7 @@ module aed_tile_tb;
       "busy": run_busy();
       "reset": run_reset();
       "reset_hold": run_reset_hold();
+      "idle": run_idle();
       default: begin
         $display("BENCH FAIL test=%s: no such test", test_name);
         $fatal(1, "unknown test");

@@ -4,7 +4,7 @@ PYTHON ?= python3
 THREADS ?= 4
 
 TILE_BENCH_DIR := build/tile_bench
-TILE_BENCH_TESTS := workload gaps consistency shifts priors busy reset reset_hold
+TILE_BENCH_TESTS := workload gaps consistency shifts priors busy reset reset_hold idle
 TILE_BENCH_PERIOD_NS := 0.943
 TILE_BENCH_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/aed_tile.json"))["files"]))')
 
