@@ -122,54 +122,7 @@ ASAP7 platform is read where it lies, in `$FLOW_HOME/platforms/asap7`.
 
 ## Building
 
-Make `build/` a link to a folder with room for the databases (for example under `/var/cache`), or let the
-first run create it. Each stage saves a database in `build/NAME/` and reruns only when the content of its
-inputs changes.
-
-| Command | What it does |
-|---|---|
-| `make ci` | the test command: what CI runs (`.ci/run` calls it) |
-| `make model-test` | unit tests of the reference model |
-| `make vectors` | regenerates `tests/cases/*.hex` and the LANE_ENABLE vectors in `tests/cases/lane_enable/` from the reference model |
-| `make bench` | `signoff run --only lock,design,bench` at both levels |
-| `make coverage` | line and branch coverage at both levels |
-| `make mutants` | mutant runs of the top-level bench |
-| `make tile-bench` | the tile-level bench |
-| `make place-aed_tile`, `make place-aed_top` | the flow through placement (synthesis, floorplan, grid, placement) |
-| `make cts-NAME`, `make route-NAME`, `make eco-NAME`, `make final-NAME` | clock tree, routing (at the top with the repair of any markers the route leaves), the timing ECO on the routed wires, and the final database, netlist, DEF and GDS |
-| `make signoff` | both levels to GDS, the whole `signoff run` (with `--record`) and `signoff run --release` at each level, the hand-off views and the project's own checks; the tile's runs go beside the top's build |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner and SDC per mode of both levels, the reference model and its vectors, in `build/handoff` with checksums |
-| `make flat-timing` | flat timing of the routed top with every tile's netlist and SPEF, func and shift at SS and FF |
-| `make liberty-vs-flat` | the top timed with the tile's Liberty views against flat timing, pin by pin through every tile pin |
-| `make handoff-lef-aed_top`, `make check-handoff-lef` | the top's hand-off LEF with M8 and M9 obstructed, and its check against the integration notes |
-| `make integration-figures` | pin map, supply pins, bump array and clock figures of the final top, for the integration notes |
-| `make shift-hold` | shift-mode hold of both final databases with every register clocked (stands in for flat timing's shift sessions) |
-| `make plan-points` | directed simulation of the plan's reset, handshake and tag points on the top's RTL |
-| `make views-NAME` | a level's LEF and Liberty at SS, TT and FF, each corner in a session of its own |
-| `make early` | early sign-off of constraints and taps at both levels |
-| `make check-floorplan`, `make check-targets-aed_tile` | the project's floorplan and target checks |
-| `make picture-aed_tile`, `make picture-aed_top`, `make picture-units-aed_tile` | layout pictures; the tile's placement coloured by unit |
-| `make grid-drc` | the top's power grid alone through the kit's DRC deck |
-| `make eco-wires-NAME` | every net's wires before and after the timing ECO, against the nets it routed again |
-| `make reset-xcheck`, `make scan-shift-NAME`, `make scan-shift-final-NAME` | four-state reset simulation, scan shift simulation of the placed or final netlist |
-| `make reset-xcheck-selftest`, `make scan-shift-selftest`, `make scan-shift-selftest-aed_top`, `make scan-chains-selftest`, `make check-targets-selftest`, `make check-floorplan-bad`, `make flat-timing-selftest`, `make grid-drc-selftest`, `make eco-wires-selftest`, `make check-handoff-lef-selftest`, `make liberty-vs-flat-selftest`, `make integration-figures-selftest`, `make shift-hold-selftest` | the project's checks on their bad inputs |
-
-The flow's thread count is `FLOW_THREADS` (default 8), which placement stamps, since runs repeat exactly only
-at a fixed count; `ROUTE_THREADS` sets global and detailed routing's (default `FLOW_THREADS`; the recorded top
-route used 7, as `make signoff` does). `THREADS=N` sets the checks' and sign-off runs' count, so a check called
-with any `THREADS` reads the layouts as they are.
-
-## Layout of the repository
-
-| Folder | Contents |
-|---|---|
-| `rtl/` | SystemVerilog, one module per file |
-| `tb/` | the self-checking top-level and tile-level testbenches |
-| `model/` | reference model, layer partition generator, vector generator and unit tests |
-| `tests/cases/` | bench vectors and the bad inputs of the project's checks |
-| `constraints/` | SDC by level and mode |
-| `flow/` | synthesis, floorplan, grid, placement and view scripts by level |
-| `scripts/` | the project's own checks: targets, floorplan and chains, flat timing, reset and scan simulations, bump array |
-| `signoff/` | sign-off configurations, locked limits and the pending list |
-| `doc/` | plan, interface guide, integration notes, constraints and design review |
-| `runs/` | table of runs and their records |
+`make ci` is the test command, which CI's `.ci/run` calls. `make signoff` rebuilds every level from a clean
+checkout, runs the lane enable ECO, signs each off and runs the project's own checks, and `make handoff` writes
+release 1.3's views for chip integration. Every command, the thread counts and the repository's layout are in
+`doc/building.rst`.
