@@ -4,4 +4,4 @@
 include = "signoff/aed_tile.toml"
 
 [power]
-workload = "test=idle"
+workload = "test=idle,verilator+quiet"
