@@ -405,3 +405,28 @@ release 1.2 final database as the start and keeps ports, pins, pin order, outlin
 cells that the new cells replace are excepted by pattern, with that reason. Its own targets are goals on the
 logic cells added and removed, fillers not counted. ``make signoff`` builds and signs off release 1.2's layout,
 then runs the ECO and its sign-off, and the release record names both.
+
+Power with lanes taken out
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A disabled lane's tile is never started, so its idle clock gate stays closed. What it still draws is leakage,
+its clock tree up to the gates, its free-running input stage and the activity of its input pins. Sign-off
+counts every tile of the top at its own run's power, which is a busy tile's, so the top's ``power_mw`` reads the
+same with six lanes disabled as with twelve. The tile therefore has a second power figure, from the tile
+bench's idle run, which keeps ``start`` low for as long as the workload runs with the data pins changing every
+cycle (``signoff/aed_tile_idle.toml``). The six-lane power is the top's own logic plus six busy and six idle
+tiles:
+
+====================================  ========  ==========================================================
+Part                                  mW        Source
+====================================  ========  ==========================================================
+Top's own logic                       3.94      release 1.2's top, 86.35 mW less twelve tiles (A009)
+Six busy tiles                        41.20     6.867 mW each, the tile's workload (A009)
+Six idle tiles                        5.17      0.862 mW each, the tile's idle run (P030)
+Six lanes enabled                     50.32     against 86.35 mW with twelve, 58%
+====================================  ========  ==========================================================
+
+The ECO's configuration holds the six-lane power, computed from its own run as ``power_mw`` less half of the
+tiles' ``macro_power_mw`` plus six idle tiles, to at most 52 mW. The margin covers the top's new cells and
+wires. The idle figure is pessimistic, because in the top a disabled tile's syndrome and shift pins change
+only when the column accepts a syndrome or a register is written, not every cycle.

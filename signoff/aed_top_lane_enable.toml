@@ -137,3 +137,11 @@ max = 450
 [[goal]]
 figure = "cells_removed"
 max = 0
+
+# Power with six lanes enabled (the plan, section Lane enable ECO)
+# Sign-off counts every tile at its own run's busy power, so the figure takes half of that off and adds six
+# idle tiles at 0.86165 mW, the tile's power on its idle run (signoff/aed_tile_idle.toml).
+[[goal]]
+figure = "six_lane_power_mw"
+value = "power_mw - macro_power_mw / 2 + 6 * 0.86165"
+max = 52.0
