@@ -359,7 +359,7 @@ Any other merged value is taken with OKAY.
 ==================  ===================  ==========================================================
 ``wstrb[1:0]``      Merged value         Outcome
 ==================  ===================  ==========================================================
-00                  V                    no change, BRESP OKAY
+00                  V                    no change, BRESP OKAY (SLVERR if V = 0)
 01                  {V[11:8], W[7:0]}    refused when W[7:0] = 0 and V[11:8] = 0, otherwise taken
 10                  {W[11:8], V[7:0]}    refused when W[11:8] = 0 and V[7:0] = 0, otherwise taken
 11                  W[11:0]              refused when W[11:0] = 0, otherwise taken
@@ -367,7 +367,8 @@ Any other merged value is taken with OKAY.
 
 With LANE_ENABLE at 0x30F, for example, a write of 0 with strobe 0 alone leaves 0x300 (lanes 8 and 9) with
 OKAY, while at 0x0FF the same write is refused. To move from lanes 0 to 7 (0x0FF) to lanes 8 to 11 (0xF00),
-write both bytes at once, or write bits 11:8 first.
+write both bytes at once, or write bits 11:8 first. V is 0 only after a scan load, and the same rule then
+refuses a write with no strobe set.
 
 Registers
 ---------
@@ -535,7 +536,7 @@ F + 2                the core logic is reset. ``cor_valid`` falls, every counter
                      correction has not risen is abandoned.
 F + 2 or F + 4       LANE_ENABLE is 0xFFF from the first aclk edge at which the core reset acts, F + 2 when an
                      aclk edge falls there and F + 4 otherwise (new in release 1.3). A LANE_ENABLE write whose
-                     handshake falls at F + 1 or later completes with its response, but leaves 0xFFF.
+                     handshake falls at F + 1 or later completes with the response that its merged value gives, but leaves 0xFFF.
 F + 2 to E1 + 3      no ready is raised. An owed B or R response stays up and completes when the master accepts
                      it. If an aclk edge falls at F + 1, the next one is at F + 4.
 E1 + 3               last edge at which the reset acts
