@@ -15,6 +15,15 @@ Benches and simulation
   ``rst_n`` no minimum length.
 - The scan shift simulation runs without delays, so it cannot see a lockup latch's phase. The chain check covers
   the latch's place and clock.
+- The scan zero load (``scripts/scan_shift.sh --zero-load``) takes the bit that each flop must receive from the
+  chain trace, and no pin shows each flop's value. With ``--valid-before-reset`` the run requires ``cor_valid``
+  high in the last 24 of the 32 cycles between the load and the reset, which shows that the load made the done
+  qualifier true. No other flop is confirmed.
+- The lane enable ECO's scan check runs with ``--no-report``: the chain report of the top's placement has none of
+  the ECO's 24 flops, so the lengths are judged against the trace of the same netlist.
+- The four-state reset simulation of a netlist sees only pins (the top's, and each tile's ``start`` and
+  ``done``). It leaves ``scan_out`` out, since in functional mode it is the last flop of a chain, and it reads
+  the registers and counters through the AXI4-Lite port.
 
 Timing
 ------

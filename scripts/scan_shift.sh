@@ -6,10 +6,12 @@ cd "$(dirname "$0")/.."
 
 usage() {
   echo "usage: $0 DESIGN [--db FILE | --netlist FILE | --final] [--macro MODULE=NETLIST]... [--report FILE | --no-report]"
-  echo "       [--simulator verilator|icarus] [--out DIR]"
+  echo "       [--simulator verilator|icarus] [--zero-load [--valid-before-reset]] [--out DIR]"
   echo "  DESIGN is aed_tile or aed_top. The netlist is written from build/DESIGN/4_place.odb unless given;"
   echo "  --final takes build/DESIGN/6_final.v. Each macro is simulated from its own netlist, by default"
-  echo "  build/MODULE/6_final.v."
+  echo "  build/MODULE/6_final.v. --zero-load then loads a 0 into every scan flop, applies rst_n alone and"
+  echo "  with axi_rst_n, and checks that cor_valid stays low (top only); --valid-before-reset also requires"
+  echo "  cor_valid high between the load and the reset, which shows that the load reached the done qualifier."
 }
 
 fail() {
@@ -28,6 +30,7 @@ out=build/scan_shift/$design
 simulator=${SCAN_SHIFT_SIMULATOR:-verilator}
 threads=${SCAN_SHIFT_THREADS:-4}
 run_limit=${SCAN_SHIFT_SECONDS:-900}
+zero_load=()
 declare -A macro_netlists=()
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
@@ -40,6 +43,8 @@ while [ $# -gt 0 ]; do
     --report) report=$2; shift 2 ;;
     --no-report) report=; shift ;;
     --simulator) simulator=$2; shift 2 ;;
+    --zero-load) zero_load+=(--zero-load); shift ;;
+    --valid-before-reset) zero_load+=(--valid-before-reset); shift ;;
     --out) out=$2; shift 2 ;;
     -h|--help) usage; exit 0 ;;
     *) usage; exit 2 ;;
@@ -118,7 +123,8 @@ python3 tests/models/liberty_models.py --liberty "${liberty[@]}" --netlist "$net
 echo "scan_shift: tracing the chains"
 python3 tests/scan_shift_tb.py --netlist "$netlist" --macro "${macro_arguments[@]}" \
   ${report:+--report "$report"} --liberty "${liberty[@]}" --bench "$out/scan_shift_tb.sv" \
-  --clock-gates "$out/clock_gates.v" --copies "$out/netlists" || fail "the bench could not be written"
+  --clock-gates "$out/clock_gates.v" --copies "$out/netlists" "${zero_load[@]+"${zero_load[@]}"}" \
+  || fail "the bench could not be written"
 sources=("$out/cells.v" "$out/clock_gates.v" "$out"/netlists/*.v "$out/scan_shift_tb.sv")
 
 # compile

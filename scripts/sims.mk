@@ -1,7 +1,8 @@
 # Reset and scan simulations
 
 .PHONY: plan-points reset-xcheck reset-xcheck-selftest scan-shift-aed_tile scan-shift-aed_top scan-shift-final-aed_tile \
-  scan-shift-final-aed_top scan-shift-selftest scan-shift-selftest-aed_top scan-chains-selftest
+  scan-shift-final-aed_top scan-shift-selftest scan-shift-selftest-aed_top scan-chains-selftest \
+  reset-xcheck-lane-enable scan-shift-lane-enable reset-xcheck-lane-enable-selftest scan-shift-lane-enable-selftest
 
 # four-state reset simulation of the RTL
 reset-xcheck:
@@ -39,3 +40,31 @@ scan-chains-selftest: build/aed_top/4_place.odb
 # directed simulation of the plan's reset, handshake and tag points on the top's RTL
 plan-points:
 	scripts/plan_points.sh
+
+# four-state reset and scan zero load of the lane enable ECO's final netlist, with the tile's final netlist
+# The netlists are not made here, so that a check never starts the ECO's flow.
+LANE_ENABLE_NETLISTS = build/aed_top_lane_enable/6_final.v build/aed_tile/6_final.v
+lane_enable_netlists = for file in $(LANE_ENABLE_NETLISTS); do \
+  [ -f $$file ] || { echo "$@: FAIL cannot run: $$file is missing (make lane-enable-final final-aed_tile)"; exit 1; }; \
+  done
+
+reset-xcheck-lane-enable:
+	@$(lane_enable_netlists)
+	scripts/reset_xcheck.sh --netlist build/aed_top_lane_enable/6_final.v --tile build/aed_tile/6_final.v \
+	  --out build/reset_xcheck/aed_top_lane_enable
+
+# Release 1.2's chain report has none of the ECO's 24 flops, so the chains are judged against their own trace.
+scan-shift-lane-enable:
+	@$(lane_enable_netlists)
+	SCAN_SHIFT_THREADS=$(THREADS) scripts/scan_shift.sh aed_top --netlist build/aed_top_lane_enable/6_final.v \
+	  --macro aed_tile=build/aed_tile/6_final.v --no-report --zero-load --valid-before-reset \
+	  --out build/scan_shift/aed_top_lane_enable
+
+# show that both fail on the final netlist with the copy's reset removed
+reset-xcheck-lane-enable-selftest:
+	@$(lane_enable_netlists)
+	tests/cases/bad_lane_enable/selftest.sh reset
+
+scan-shift-lane-enable-selftest:
+	@$(lane_enable_netlists)
+	SCAN_SHIFT_THREADS=$(THREADS) tests/cases/bad_lane_enable/selftest.sh scan

@@ -27,7 +27,12 @@ module reset_xcheck_tb;
   localparam int ERROR_QUBIT = 0;
   localparam logic [CHECKS-1:0] SYNDROME = (CHECKS'(1) << 4) | (CHECKS'(1) << 5) | (CHECKS'(1) << 54);
 
+`ifdef GATE_LEVEL
+  // scan_out is left out, since in the netlist it is the last flop of a chain, which holds data
+  localparam int CONTROLS = 7 + LANES;
+`else
   localparam int CONTROLS = 8;
+`endif
   localparam int AXI_CONTROLS_FIRST = 2;
   localparam int AXI_CONTROLS_LAST = 6;
 
@@ -40,7 +45,11 @@ module reset_xcheck_tb;
       4: return "s_axi_bvalid";
       5: return "s_axi_arready";
       6: return "s_axi_rvalid";
+`ifdef GATE_LEVEL
+      default: return $sformatf("u_tile_%0d.start", index - 7);
+`else
       default: return "scan_out";
+`endif
     endcase
   endfunction
 
@@ -92,6 +101,24 @@ module reset_xcheck_tb;
 
   always @(posedge clk) edge_count <= edge_count + 1;
 
+`ifdef GATE_LEVEL
+  // tile pins, which the top's netlist keeps whether the tile is simulated from RTL or from its netlist
+  logic [LANES-1:0] tile_start;
+  logic [LANES-1:0] tile_done;
+
+  assign tile_start = {
+    dut.u_tile_11.start, dut.u_tile_10.start, dut.u_tile_9.start, dut.u_tile_8.start, dut.u_tile_7.start,
+    dut.u_tile_6.start, dut.u_tile_5.start, dut.u_tile_4.start, dut.u_tile_3.start, dut.u_tile_2.start,
+    dut.u_tile_1.start, dut.u_tile_0.start
+  };
+
+  assign tile_done = {
+    dut.u_tile_11.done, dut.u_tile_10.done, dut.u_tile_9.done, dut.u_tile_8.done, dut.u_tile_7.done,
+    dut.u_tile_6.done, dut.u_tile_5.done, dut.u_tile_4.done, dut.u_tile_3.done, dut.u_tile_2.done,
+    dut.u_tile_1.done, dut.u_tile_0.done
+  };
+`endif
+
   // control outputs, in the order of control_name
   logic [CONTROLS-1:0] control_unknown;
 
@@ -103,9 +130,14 @@ module reset_xcheck_tb;
     control_unknown[4] = $isunknown(s_axi_bvalid);
     control_unknown[5] = $isunknown(s_axi_arready);
     control_unknown[6] = $isunknown(s_axi_rvalid);
+`ifdef GATE_LEVEL
+    for (int lane = 0; lane < LANES; lane++) control_unknown[7 + lane] = $isunknown(tile_start[lane]);
+`else
     control_unknown[7] = $isunknown(scan_out);
+`endif
   end
 
+`ifndef GATE_LEVEL
   // registers behind clock gates
   logic [LANES-1:0] tile_running;
 
@@ -115,6 +147,7 @@ module reset_xcheck_tb;
     dut.u_tile_5.u_control.running, dut.u_tile_4.u_control.running, dut.u_tile_3.u_control.running,
     dut.u_tile_2.u_control.running, dut.u_tile_1.u_control.running, dut.u_tile_0.u_control.running
   };
+`endif
 
   int errors = 0;
   int core_check_edge = -1;
@@ -174,6 +207,136 @@ module reset_xcheck_tb;
     end
   endtask
 
+`ifdef GATE_LEVEL
+  localparam int AXI_TIMEOUT = 16;
+  localparam logic [7:0] ID_ADDRESS = 8'h00;
+  localparam logic [7:0] PRIOR_ADDRESS = 8'h0C;
+  localparam logic [7:0] SHIFT_ADDRESS = 8'h10;
+  localparam logic [7:0] WIN_ADDRESS = 8'h40;
+  localparam logic [7:0] LANE_FAIL_ADDRESS = 8'h70;
+  localparam logic [7:0] DECODES_ADDRESS = 8'hA0;
+  localparam logic [7:0] FAILURES_ADDRESS = 8'hA4;
+  localparam logic [7:0] OVERRUNS_ADDRESS = 8'hA8;
+  localparam logic [7:0] LANE_ENABLE_ADDRESS = 8'hAC;
+
+  // The reads take about a hundred cycles, so errors of the output monitors are kept apart from theirs.
+  int read_errors = 0;
+
+  task automatic report_read_error(string message);
+    read_errors++;
+    report_error(message);
+  endtask
+
+  // read one register through the AXI4-Lite port, with RREADY held high
+  // The address is taken at an aclk edge, which is the clk edge after a cycle with axi_phase high.
+  task automatic read_register(logic [7:0] address, output logic [31:0] data);
+    int cycles;
+    bit taken;
+
+    data = 'x;
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    taken = 0;
+    for (cycles = 0; cycles < AXI_TIMEOUT && !taken; cycles++) begin
+      @(negedge clk);
+      taken = axi_phase === 1'b1 && s_axi_arready === 1'b1;
+      wait_edges(1);
+    end
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr = '0;
+    if (!taken) begin
+      report_read_error($sformatf("read of 0x%02h not taken within %0d cycles", address, AXI_TIMEOUT));
+      return;
+    end
+    for (cycles = 0; cycles < AXI_TIMEOUT; cycles++) begin
+      @(negedge clk);
+      if (axi_phase === 1'b1 && s_axi_rvalid === 1'b1) begin
+        data = s_axi_rdata;
+        if (s_axi_rresp !== 2'b00) begin
+          report_read_error($sformatf("read of 0x%02h answered RRESP %b", address, s_axi_rresp));
+        end
+        wait_edges(1);
+        return;
+      end
+      wait_edges(1);
+    end
+    report_read_error($sformatf("no R response to the read of 0x%02h within %0d cycles", address, AXI_TIMEOUT));
+  endtask
+
+  task automatic check_core_registers();
+    if (tile_start !== '0 || tile_done !== '0) begin
+      report_error($sformatf("tile pins not idle after the core reset: start %b, done %b", tile_start, tile_done));
+    end else begin
+      $display("reset_xcheck: tile pins after the core reset: start 0, done 0");
+    end
+  endtask
+
+  task automatic check_axi_registers();
+    logic [31:0] value;
+    logic [31:0] identification;
+    int errors_before;
+
+    errors_before = read_errors;
+    read_register(ID_ADDRESS, identification);
+    read_register(PRIOR_ADDRESS, value);
+    if (value !== 32'd4) begin
+      report_read_error($sformatf("PRIOR reads 0x%h after the AXI4-Lite reset, expected 4", value));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_register(SHIFT_ADDRESS + 8'(4 * lane), value);
+      if (value !== {25'd0, 3'(lane % 6), 4'(lane)}) begin
+        report_read_error($sformatf("SHIFT_%0d reads 0x%h after the AXI4-Lite reset, expected %0d, %0d", lane,
+                                    value, lane, lane % 6));
+      end
+    end
+
+    // LANE_ENABLE exists from revision 1 and is reset by rst_n
+    if ($isunknown(identification)) begin
+      report_read_error($sformatf("ID reads 0x%h", identification));
+    end else if (identification[31:24] != 8'd0) begin
+      read_register(LANE_ENABLE_ADDRESS, value);
+      if (value !== 32'hFFF) begin
+        report_read_error($sformatf("LANE_ENABLE reads 0x%h after the core reset, expected 0xfff", value));
+      end else if (read_errors == errors_before) begin
+        $display("reset_xcheck: read after the resets: ID %h, PRIOR 4, SHIFT_k (k, k mod 6), LANE_ENABLE fff",
+                 identification);
+      end
+    end else if (read_errors == errors_before) begin
+      $display("reset_xcheck: read after the resets: ID %h (no LANE_ENABLE), PRIOR 4, SHIFT_k (k, k mod 6)",
+               identification);
+    end
+  endtask
+
+  // every counter is known after the decode, and the decode is counted once
+  task automatic check_counters();
+    logic [31:0] decodes;
+    logic [31:0] failures;
+    logic [31:0] overruns;
+    logic [31:0] value;
+    logic [31:0] wins;
+    int errors_before;
+
+    errors_before = read_errors;
+    wins = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_register(WIN_ADDRESS + 8'(4 * lane), value);
+      if ($isunknown(value)) report_read_error($sformatf("WIN_%0d reads 0x%h", lane, value));
+      wins += value;
+      read_register(LANE_FAIL_ADDRESS + 8'(4 * lane), value);
+      if ($isunknown(value)) report_read_error($sformatf("LANE_FAIL_%0d reads 0x%h", lane, value));
+    end
+    read_register(DECODES_ADDRESS, decodes);
+    read_register(FAILURES_ADDRESS, failures);
+    read_register(OVERRUNS_ADDRESS, overruns);
+    if (decodes !== 32'd1 || failures !== 32'd0 || overruns !== 32'd0 || wins !== 32'd1) begin
+      report_read_error($sformatf("after the decode DECODES %0d, FAILURES %0d, OVERRUNS %0d, WIN_k sum %0d, %s",
+                                  decodes, failures, overruns, wins, "expected 1, 0, 0, 1"));
+    end else if (read_errors == errors_before) begin
+      $display("reset_xcheck: counters after the decode: DECODES 1, FAILURES 0, OVERRUNS 0, WIN_k sum 1, %s",
+               "LANE_FAIL_k known");
+    end
+  endtask
+`else
   task automatic check_core_registers();
     logic [31:0] lane_counts;
     int errors_before;
@@ -215,6 +378,7 @@ module reset_xcheck_tb;
                dut.u_register_file.prior);
     end
   endtask
+`endif
 
   initial begin
     int assert_edge;
@@ -300,6 +464,9 @@ module reset_xcheck_tb;
 
     // the correction comes after edge n + 3456/N + 9 and is sampled at edge n + 3456/N + 10
     result_edge = decode_edge + LATENCY - 1;
+`ifdef GATE_LEVEL
+    if (edge_count >= result_edge) report_error("the register reads ran past the correction");
+`endif
     wait_edges(result_edge - edge_count);
     @(negedge clk);
     if (cor_valid !== 1'b1) begin
@@ -319,9 +486,13 @@ module reset_xcheck_tb;
 
     // let cor_valid fall and the counters take the result
     wait_edges(TAIL_EDGES);
+`ifdef GATE_LEVEL
+    check_counters();
+`else
     if (dut.u_counters.decode_count !== 32'd1) begin
       report_error($sformatf("DECODES is %0d after the decode, expected 1", dut.u_counters.decode_count));
     end
+`endif
 
     // summarize
     for (int k = 0; k < CONTROLS; k++) begin

@@ -206,6 +206,8 @@ class Chain:
         self.latches = []
         self.segments = []
         self.problem = None
+        # inversions from the scan input to each flop's SI, in chain order
+        self.loads = []
 
 
 def trace_chains(netlist, cells, scan_in_port, scan_out_port, macros):
@@ -293,6 +295,7 @@ def trace_chains(netlist, cells, scan_in_port, scan_out_port, macros):
                     result.problem = f'{name} chain {macro_chain} is broken: {inner.problem}'
                     break
                 result.length += inner.length
+                result.loads += [(result.inversions + load) % 2 for load in inner.loads]
                 result.inversions += inner.inversions
                 result.segments.append((name, macro_chain, inner.length))
                 net = pin_bit(macro['netlist'], scan_out_port, pins.get(scan_out_port, []), macro_chain)
@@ -305,6 +308,7 @@ def trace_chains(netlist, cells, scan_in_port, scan_out_port, macros):
                 output, stage_inversion = scan_flops[master]
                 result.length += 1
                 result.own += 1
+                result.loads.append(result.inversions % 2)
             else:
                 _data, output, stage_inversion = latches[master]
                 result.latches.append(name)
@@ -362,11 +366,127 @@ endmodule
 '''
 
 
+ZERO_LOAD = '''
+  // zero load: a 0 in every scan flop, then each reset in functional mode
+  localparam int OBSERVE_CYCLES = 32;
+  localparam int STEADY_CYCLES = 24;
+  localparam bit VALID_BEFORE_RESET = @VALID_BEFORE_RESET@;
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int AXI_RESET_CYCLES = 10;
+  localparam int SETTLE_CYCLES = 16;
+  localparam int QUIET_CYCLES = 400;
+
+  logic test_mode = 1'b1;
+  logic scan_enable = 1'b1;
+  logic core_reset_n = 1'b1;
+  logic axi_reset_n = 1'b1;
+  wire correction_valid;
+  logic [MAX_LENGTH-1:0] zero_load [CHAINS];
+  int zero_load_failures = 0;
+
+  // shift in the pattern that leaves a 0 in every scan flop, then leave shift mode
+  task automatic load_zeros();
+    test_mode = 1'b1;
+    scan_enable = 1'b1;
+    for (int step = 0; step < MAX_LENGTH; step++) begin
+      @(negedge clk);
+      for (int chain = 0; chain < CHAINS; chain++) scan_in[chain] = zero_load[chain][step];
+    end
+    @(negedge clk);
+    scan_in = '0;
+    scan_enable = 1'b0;
+    test_mode = 1'b0;
+  endtask
+
+  // No syndrome is sent, so cor_valid must stay low from the release of the reset through the warm-up and
+  // the quiet window.
+  task automatic reset_after_zero_load(bit with_axi_reset);
+    string name;
+    int high_before;
+    int steady_before;
+    int high_after;
+    int first_high;
+    bit passed;
+
+    name = with_axi_reset ? "rst_n with axi_rst_n" : "rst_n alone";
+    load_zeros();
+
+    // watch cor_valid with the resets released
+    high_before = 0;
+    steady_before = 0;
+    for (int cycle = 1; cycle <= OBSERVE_CYCLES; cycle++) begin
+      @(negedge clk);
+      if (correction_valid === 1'b1) begin
+        high_before++;
+        if (cycle > OBSERVE_CYCLES - STEADY_CYCLES) steady_before++;
+      end
+    end
+
+    // assert the resets for their minimum time
+    core_reset_n = 1'b0;
+    if (with_axi_reset) axi_reset_n = 1'b0;
+    repeat (CORE_RESET_CYCLES) @(negedge clk);
+    core_reset_n = 1'b1;
+
+    // count the cycles with cor_valid high from the release
+    high_after = 0;
+    first_high = -1;
+    for (int cycle = 1; cycle <= SETTLE_CYCLES + QUIET_CYCLES; cycle++) begin
+      if (cycle > AXI_RESET_CYCLES - CORE_RESET_CYCLES) axi_reset_n = 1'b1;
+      @(negedge clk);
+      if (correction_valid !== 1'b0) begin
+        high_after++;
+        if (first_high < 0) first_high = cycle;
+      end
+    end
+
+    // A netlist whose done qualifier a zero load makes true must show it before the reset, or the load
+    // did not reach the qualifier and the case proves nothing.
+    passed = high_after == 0 && (!VALID_BEFORE_RESET || steady_before == STEADY_CYCLES);
+    if (!passed) zero_load_failures++;
+    $display("scan_shift: zero load, %s: cor_valid high in %0d of %0d cycles before the reset, %0d of %0d %s%s, %s",
+             name, high_before, OBSERVE_CYCLES, high_after, SETTLE_CYCLES + QUIET_CYCLES, "from its release",
+             first_high < 0 ? "" : $sformatf(" (first at %0d)", first_high), passed ? "PASS" : "FAIL");
+    if (VALID_BEFORE_RESET && steady_before != STEADY_CYCLES) begin
+      $display("scan_shift: zero load, %s: cor_valid not high in the last %0d cycles before the reset, %s", name,
+               STEADY_CYCLES, "so the load did not reach the done qualifier");
+    end
+  endtask
+'''
+
+ZERO_LOAD_RUN = '''
+    // load zeros and apply each reset
+    if (failures == 0 && UNCHAINED == 0) begin
+      $display("scan_shift: zero load of %0d bits, then %0d cycles with cor_valid watched before each reset",
+               MAX_LENGTH, OBSERVE_CYCLES);
+      reset_after_zero_load(0);
+      reset_after_zero_load(1);
+    end else begin
+      $display("scan_shift: zero load not run, since the shift failed");
+      zero_load_failures = 2;
+    end
+'''
+
+
+def zero_load_pattern(trace, maximum):
+    """Bits to shift into a chain, first bit lowest, after which each of its flops has taken a 0 from its SI"""
+    value = 0
+    for step in range(maximum):
+        position = maximum - 1 - step
+        if position < len(trace.loads) and trace.loads[position]:
+            value |= 1 << step
+    return f"{maximum}'h{value:x}"
+
+
 def bench(netlist, traces, report_lengths, unchained, arguments):
     chains = len(traces)
     maximum = max([trace.length for trace in traces] + [1])
     fixed = {arguments.clock: 'clk', arguments.test_mode: "1'b1", arguments.scan_enable: "1'b1",
              arguments.scan_in: 'scan_in', arguments.scan_out: 'scan_out'}
+    if arguments.zero_load:
+        fixed.update({arguments.test_mode: 'test_mode', arguments.scan_enable: 'scan_enable',
+                      arguments.reset: 'core_reset_n', arguments.axi_reset: 'axi_reset_n',
+                      arguments.valid: 'correction_valid'})
     connections = []
     for name, direction, width in netlist.ports:
         if name in fixed:
@@ -383,7 +503,16 @@ def bench(netlist, traces, report_lengths, unchained, arguments):
         settings.append(f'    expected_length[{chain}] = {-1 if trace.problem else trace.length};\n'
                         f'    expected_parity[{chain}] = {-1 if trace.problem else trace.inversions % 2};\n'
                         f'    report_match[{chain}] = {int(bool(trace.problem) or report == trace.own)};')
+        if arguments.zero_load and not trace.problem:
+            settings.append(f'    zero_load[{chain}] = {zero_load_pattern(trace, maximum)};')
     settings = '\n'.join(settings)
+    zero_load = ''
+    if arguments.zero_load:
+        zero_load = ZERO_LOAD.replace('@VALID_BEFORE_RESET@', str(int(arguments.valid_before_reset)))
+    zero_load_run = ZERO_LOAD_RUN if arguments.zero_load else ''
+    zero_load_pass = ' && zero_load_failures == 0' if arguments.zero_load else ''
+    zero_load_count = ', %0d of 2 resets after a zero load failed' if arguments.zero_load else ''
+    zero_load_argument = ', zero_load_failures' if arguments.zero_load else ''
     instance = ',\n    '.join(connections)
     sources = ' and '.join([arguments.netlist] + ([arguments.report] if arguments.report else []))
     return f'''// Generated by tests/scan_shift_tb.py from {sources}.
@@ -410,7 +539,7 @@ module scan_shift_tb;
   int expected_length [CHAINS];
   int expected_parity [CHAINS];
   bit report_match [CHAINS];
-
+{zero_load}
   {netlist.name} dut (
     {instance}
   );
@@ -505,12 +634,12 @@ module scan_shift_tb;
     if (UNCHAINED > 0) begin
       $display("scan_shift: %0d scan flops of the netlist are on no chain, FAIL", UNCHAINED);
     end
-
-    if (failures == 0 && UNCHAINED == 0) begin
+{zero_load_run}
+    if (failures == 0 && UNCHAINED == 0{zero_load_pass}) begin
       $display("scan_shift: PASS, %0d chains", CHAINS);
     end else begin
-      $display("scan_shift: FAIL, %0d of %0d chains failed, %0d scan flops on no chain", failures, CHAINS,
-               UNCHAINED);
+      $display("scan_shift: FAIL, %0d of %0d chains failed, %0d scan flops on no chain{zero_load_count}", failures, CHAINS,
+               UNCHAINED{zero_load_argument});
     end
     $finish;
   end
@@ -546,6 +675,15 @@ def main():
     parser.add_argument('--scan-enable', default='scan_en')
     parser.add_argument('--scan-in', default='scan_in')
     parser.add_argument('--scan-out', default='scan_out')
+    parser.add_argument('--zero-load', action='store_true',
+                        help='after the shift, load a 0 into every scan flop and check that cor_valid stays low '
+                             'through each reset')
+    parser.add_argument('--valid-before-reset', action='store_true',
+                        help='require cor_valid high after the zero load and before the reset, as on a netlist with '
+                             'a lane enable copy, which the load sets to no lane')
+    parser.add_argument('--reset', default='rst_n')
+    parser.add_argument('--axi-reset', default='axi_rst_n')
+    parser.add_argument('--valid', default='cor_valid')
     arguments = parser.parse_args()
 
     # read the netlists and the cells they use
@@ -588,6 +726,14 @@ def main():
         print(f'scan_shift_tb: {netlist.name} has scan ports of {widths.get(arguments.scan_in)} and '
               f'{widths.get(arguments.scan_out)} bits', file=sys.stderr)
         return 1
+
+    # the zero load drives the resets and watches cor_valid
+    if arguments.zero_load:
+        missing = [name for name in (arguments.test_mode, arguments.scan_enable, arguments.reset,
+                                     arguments.axi_reset, arguments.valid) if name not in widths]
+        if missing:
+            print(f'scan_shift_tb: no zero load, {netlist.name} has no port {" ".join(missing)}', file=sys.stderr)
+            return 1
 
     # compare with the flow's report
     lengths = []

@@ -85,6 +85,12 @@ section Release 1.2 and the runs after it.
   would balance them (branch `exp/delay-step`) is not in the flow. On A009 their mean clock arrival at SS is
   580 ps against 500 ps for the registers on clk (I002), and the AXI4-Lite paths meet setup by +43.3 ps.
 - The end-stack blockages and the ECO's 1 um window are judged on three routes (A006, A007, A008/A009).
+- The four-state reset simulation of the lane enable ECO fails in its run with both resets asserted from
+  power-up, on the ECO's placed scratch top and on the patched RTL alike. `aclk_enable` stays unknown until the
+  core reset ends, so aclk has no edge while `rst_n` holds LANE_ENABLE in reset. The register stays unknown and
+  the first decode copies it, which makes `cor_valid` unknown. The run with four edges before the resets passes. In
+  hardware `aclk_enable` toggles from any start value once the core reset has been steady for two edges, but the
+  check fails until the design or the bench settles the case.
 
 ## Known weaknesses of the verification
 
@@ -93,6 +99,9 @@ Each weakness is given in full, with its runs, in `runs/weaknesses.rst`.
 - Four mutants of the tile's draw survive the tile's bench, and no input at its pins can reveal them (M008).
 - The tile bench's `reset` run treats a one-cycle reset of the tile as legal.
 - The scan shift simulation runs without delays, so it cannot see a lockup latch's phase.
+- The scan zero load takes each flop's pattern bit from the chain trace. The simulation shows only that the
+  load reached the done qualifier, through `cor_valid` before the reset.
+- The lane enable ECO's chains are checked against their own trace, since the chain report predates the ECO.
 - The tile's Liberty views are optimistic against flat timing (L003 on A009's layout).
 - The ECO's wire check lets nets whose M1 or M2 wires cross a changed cell be routed again.
 - The top's detailed route has long one-thread iterations whose cause was not traced (A007).
@@ -152,7 +161,8 @@ inputs changes.
 | `make grid-drc` | the top's power grid alone through the kit's DRC deck |
 | `make eco-wires-NAME` | every net's wires before and after the timing ECO, against the nets it routed again |
 | `make reset-xcheck`, `make scan-shift-NAME`, `make scan-shift-final-NAME` | four-state reset simulation, scan shift simulation of the placed or final netlist |
-| `make reset-xcheck-selftest`, `make scan-shift-selftest`, `make scan-shift-selftest-aed_top`, `make scan-chains-selftest`, `make check-targets-selftest`, `make check-floorplan-bad`, `make flat-timing-selftest`, `make grid-drc-selftest`, `make eco-wires-selftest`, `make check-handoff-lef-selftest`, `make liberty-vs-flat-selftest`, `make integration-figures-selftest`, `make shift-hold-selftest` | the project's checks on their bad inputs |
+| `make reset-xcheck-lane-enable`, `make scan-shift-lane-enable` | the lane enable ECO's final netlist with the tile's: four-state reset simulation at the pins, and scan shift followed by a load of zeros and each reset, with `cor_valid` held low (L1 in the design review) |
+| `make reset-xcheck-selftest`, `make scan-shift-selftest`, `make scan-shift-selftest-aed_top`, `make scan-chains-selftest`, `make check-targets-selftest`, `make check-floorplan-bad`, `make flat-timing-selftest`, `make grid-drc-selftest`, `make eco-wires-selftest`, `make check-handoff-lef-selftest`, `make liberty-vs-flat-selftest`, `make integration-figures-selftest`, `make shift-hold-selftest`, `make reset-xcheck-lane-enable-selftest`, `make scan-shift-lane-enable-selftest` | the project's checks on their bad inputs |
 
 The flow's thread count is `FLOW_THREADS` (default 8), which placement stamps, since runs repeat exactly only
 at a fixed count; `ROUTE_THREADS` sets global and detailed routing's (default `FLOW_THREADS`; the recorded top
