@@ -80,7 +80,10 @@ Commands
 ``make reset-xcheck``, ``make scan-shift-NAME``, ``make scan-shift-final-NAME``
    four-state reset simulation, scan shift simulation of the placed or final netlist
 
-``make reset-xcheck-selftest``, ``make scan-shift-selftest``, ``make scan-shift-selftest-aed_top``, ``make scan-chains-selftest``, ``make check-targets-selftest``, ``make check-floorplan-bad``, ``make flat-timing-selftest``, ``make grid-drc-selftest``, ``make eco-wires-selftest``, ``make check-handoff-lef-selftest``, ``make liberty-vs-flat-selftest``, ``make integration-figures-selftest``, ``make shift-hold-selftest``
+``make reset-xcheck-lane-enable``, ``make scan-shift-lane-enable``
+   the lane enable ECO's final netlist with the tile's: four-state reset simulation at the pins, and scan shift followed by a load of zeros and each reset, with ``cor_valid`` held low (L1 in the design review)
+
+``make reset-xcheck-selftest``, ``make scan-shift-selftest``, ``make scan-shift-selftest-aed_top``, ``make scan-chains-selftest``, ``make check-targets-selftest``, ``make check-floorplan-bad``, ``make flat-timing-selftest``, ``make grid-drc-selftest``, ``make eco-wires-selftest``, ``make check-handoff-lef-selftest``, ``make liberty-vs-flat-selftest``, ``make integration-figures-selftest``, ``make shift-hold-selftest``, ``make reset-xcheck-lane-enable-selftest``, ``make scan-shift-lane-enable-selftest``
    the project's checks on their bad inputs
 
 ``make lane-enable-source``, ``make lane-enable-synth``

@@ -85,6 +85,12 @@ section Release 1.2 and the runs after it.
   would balance them (branch `exp/delay-step`) is not in the flow. On A009 their mean clock arrival at SS is
   580 ps against 500 ps for the registers on clk (I002), and the AXI4-Lite paths meet setup by +43.3 ps.
 - The end-stack blockages and the ECO's 1 um window are judged on three routes (A006, A007, A008/A009).
+- The four-state reset simulation of the lane enable ECO fails in its run with both resets asserted from
+  power-up, on the ECO's placed scratch top and on the patched RTL alike. `aclk_enable` stays unknown until the
+  core reset ends, so aclk has no edge while `rst_n` holds LANE_ENABLE in reset. The register stays unknown and
+  the first decode copies it, which makes `cor_valid` unknown. The run with four edges before the resets passes. In
+  hardware `aclk_enable` toggles from any start value once the core reset has been steady for two edges, but the
+  check fails until the design or the bench settles the case.
 
 ## Known weaknesses of the verification
 
@@ -93,6 +99,9 @@ Each weakness is given in full, with its runs, in `runs/weaknesses.rst`.
 - Four mutants of the tile's draw survive the tile's bench, and no input at its pins can reveal them (M008).
 - The tile bench's `reset` run treats a one-cycle reset of the tile as legal.
 - The scan shift simulation runs without delays, so it cannot see a lockup latch's phase.
+- The scan zero load takes each flop's pattern bit from the chain trace. The simulation shows only that the
+  load reached the done qualifier, through `cor_valid` before the reset.
+- The lane enable ECO's chains are checked against their own trace, since the chain report predates the ECO.
 - The tile's Liberty views are optimistic against flat timing (L003 on A009's layout).
 - The ECO's wire check lets nets whose M1 or M2 wires cross a changed cell be routed again.
 - The top's detailed route has long one-thread iterations whose cause was not traced (A007).
