@@ -28,7 +28,7 @@ $(LANE_COPY)/design.json: $(LANE_COPY)/stamps/source
 
 # synthesis of the patched top, which equivalence compares with the ECO's netlist
 $(LANE_COPY)/stamps/synth: flow-force
-	@$(STAMP) $@ "mapping=$(SYNTH_MAPPING)" $(LANE_PATCHES) $(shell $(DESIGN_FILES) design.json) \
+	@$(STAMP) $@ "mapping=$(SYNTH_MAPPING)" eco/lane_enable/rtl.patch $(shell $(DESIGN_FILES) design.json) \
 	  $(SYNTH_COMMON) flow/aed_top/settings.tcl flow/aed_top/synth.tcl
 
 $(LANE_COPY)/1_synth.v: $(LANE_COPY)/stamps/synth $(LANE_COPY)/design.json $(FLOW_BUILD)/aed_tile/aed_tile_SS.lib
