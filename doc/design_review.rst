@@ -146,7 +146,9 @@ L5    The statement that the block at 0xFFF behaves as release 1.2    medium    
 ====  ==============================================================  ========  ==========================================  ==============================
 
 The all-zero copy of L1 is made by a scan load in the scan shift simulation, not forced by the testbench,
-because the sign-off bench also runs on netlists and cannot use hierarchical references.
+because the sign-off bench also runs on netlists and cannot use hierarchical references. L1's two checks are
+``make reset-xcheck-lane-enable`` and ``make scan-shift-lane-enable``, and L4's idle tile power comes from
+``signoff/aed_tile_idle.toml`` (run P030).
 
 Cases that were worked through and held:
 
