@@ -322,7 +322,18 @@
  
        // Present at the earliest edge allowed
        if (mode != PROGRAM_ONLY) begin
-@@ -1376,6 +1501,8 @@
+@@ -1347,8 +1472,9 @@
+     fork
+       watch_counters();
+     join_none
++    // Hold the peak rate from the second row, because the first may follow an earlier file's decodes
+     while (row < count) begin
+-      decode_vector(vector_at(name, row), row, peak);
++      decode_vector(vector_at(name, row), row, peak && row > 0);
+       row++;
+     end
+     drain();
+@@ -1376,6 +1502,8 @@
      core_window_end.push_back(NEVER);
      axi_window_start.push_back(0);
      axi_window_end.push_back(NEVER);
@@ -331,7 +342,7 @@
      core_release_at = 16;
      axi_release_at = 16;
      wait (period_ps > 0);
-@@ -1385,7 +1512,7 @@
+@@ -1385,7 +1513,7 @@
      if (transfer_status[id] != DONE || transfers[id].response !== OKAY) stop_run("the ID register could not be read");
      id_value = transfers[id].data;
      check_units = int'(id_value[15:8]);
@@ -340,7 +351,7 @@
          || check_units < 6 || check_units > 12 || 72 % check_units != 0) begin
        report_error($sformatf("ID reads 0x%08h", id_value));
        stop_run($sformatf("ID register 0x%08h does not name a valid configuration", id_value));
-@@ -1438,7 +1565,7 @@
+@@ -1438,7 +1566,7 @@
      logic [31:0] data;
      logic [7:0] aliases [7] = '{8'h0D, 8'h0E, 8'h0F, 8'h13, 8'h3F, 8'hA3, 8'hFF};
      logic [6:0] out_of_range [7] = '{7'h0C, 7'h2D, 7'h5F, 7'h60, 7'h73, 7'h7F, 7'h6B};
@@ -349,7 +360,7 @@
      logic [3:0] strobes [6] = '{4'b1110, 4'b0000, 4'b0001, 4'b1110, 4'b0110, 4'b1110};
      logic [7:0] strobe_targets [6] = '{8'h0C, 8'h0C, 8'h0C, 8'h20, 8'h20, 8'h04};
      logic [31:0] strobe_data [6] = '{32'h3, 32'h4, 32'hFFFF_FF07, 32'h21, 32'h7F, 32'h1};
-@@ -2071,6 +2198,493 @@
+@@ -2071,6 +2199,506 @@
      finish_test();
    endtask
  
@@ -585,16 +596,19 @@
 +    finish_test();
 +  endtask
 +
-+  // Decodes with every kind of mask, checked line by line and in the counters
++  // Decodes with every kind of mask, checked line by line and in the counters, then release 1.2's vector files
 +  task automatic test_lane_masks();
 +    string name = "lane_enable/lane_masks.hex";
++    string release_files [5] = '{"r1_sequence.hex", "priors.hex", "shifts.hex", "ties.hex", "lanes.hex"};
 +    int ones;
 +    int address;
 +    int index;
++    int rows;
 +    bit seen [6];
 +    logic [31:0] value;
 +    start_up();
 +    if (!need_file(name)) stop_run("lane mask vectors missing");
++    foreach (release_files[f]) if (!need_file(release_files[f])) stop_run({release_files[f], " missing"});
 +    load_counter_file("lane_enable/lane_masks_counters.hex");
 +    for (int i = 0; i < file_size[name]; i++) begin
 +      vector_t v = vector_at(name, i);
@@ -626,6 +640,16 @@
 +      index--;
 +    end
 +    check_counter_sum();
++
++    // The scheduler writes PRIOR, SHIFT_k and LANE_ENABLE wherever they differ from the last mask line, so
++    // each file decodes at 0xFFF with its own settings. The counters carry on from the mask set.
++    foreach (release_files[f]) begin
++      rows = row_count(release_files[f], 0);
++      watchdog_limit = cycle + (rows + 2) * (interval + 200) + 4000;
++      stream_file(release_files[f], rows, release_files[f] == "r1_sequence.hex");
++      drain();
++      read_all_counters();
++    end
 +    finish_test();
 +  endtask
 +
@@ -843,7 +867,7 @@
    initial begin
      wait (period_ps > 0);
      note($sformatf("test %s, clk period %0d ps", test_name, period_ps));
-@@ -2088,6 +2702,11 @@
+@@ -2088,6 +2716,11 @@
        "shifts": test_file("shifts.hex");
        "ties": test_file("ties.hex");
        "lanes": test_file("lanes.hex");

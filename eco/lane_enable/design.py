@@ -4,6 +4,8 @@
 import json
 import sys
 
+MAX_RUNS = 12
+
 
 def main():
     if len(sys.argv) != 4:
@@ -21,15 +23,17 @@ def main():
     design["files"] = [moved(path) for path in design["files"]]
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
 
-    # add the bench runs of the change, one plusargs line each
+    # take the whole run list of the patched bench, one plusargs line each
     with open(runs) as handle:
-        added = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
-    if not added:
+        listed = [" ".join(line.split()) for line in handle if line.strip() and not line.startswith("#")]
+    if not listed:
         sys.exit(f"{runs}: no runs")
-    for plusargs in added:
-        if plusargs in design["bench"]["plusargs"]:
-            sys.exit(f"{runs}: {plusargs} is already a run")
-    design["bench"]["plusargs"] += added
+    if len(listed) > MAX_RUNS:
+        sys.exit(f"{runs}: {len(listed)} runs, sign-off's design check allows {MAX_RUNS}")
+    for index, plusargs in enumerate(listed):
+        if plusargs in listed[:index]:
+            sys.exit(f"{runs}: {plusargs} is listed twice")
+    design["bench"]["plusargs"] = listed
     print(json.dumps(design, indent=2))
 
 
