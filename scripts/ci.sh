@@ -26,8 +26,8 @@ step() {
 # run steps side by side, print each one's log when all have ended, and stop if any failed
 side_by_side() {
   local name
-  # three runs share the machine: each takes two thirds of the thread count
-  local side_threads=$(( (2 * threads + 2) / 3 ))
+  # the runs share the machine: each takes half of the thread count
+  local side_threads=$(( (threads + 1) / 2 ))
   for name in "$@"; do
     rm -f "$log_dir/$name.rc"
     (
@@ -53,12 +53,11 @@ side_by_side() {
 
 set -o pipefail
 step bad-inputs make check-floorplan-bad check-targets-selftest reset-xcheck-selftest shift-hold-selftest eco-driver-selftest THREADS="$threads"
-# The sign-off bench, coverage and the mutants are sign-off runs, each in a folder of its own, that
-# read the sources only; they go side by side, before the flow writes its databases.
+# The sign-off bench, coverage, the mutants and the lane enable ECO's bench are sign-off runs, each in a
+# folder of its own, that read the sources only; they go side by side, before the flow writes its databases.
 side_start=$(date +%s)
-side_by_side bench coverage mutants
-times+=("$(printf '%-28s %6d s' "bench+coverage+mutants" $(( $(date +%s) - side_start )))")
-step bench-lane-enable make bench-lane-enable THREADS="$threads"
+side_by_side bench coverage mutants bench-lane-enable
+times+=("$(printf '%-28s %6d s' "bench+coverage+mutants+lane" $(( $(date +%s) - side_start )))")
 step place-aed_tile make place-aed_tile THREADS="$threads"
 step synth-aed_top make views-aed_tile synth-aed_top THREADS="$threads"
 step early make early THREADS="$threads"

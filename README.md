@@ -96,7 +96,9 @@ section Release 1.2 and the runs after it.
 
 Each weakness is given in full, with its runs, in `runs/weaknesses.rst`.
 
-- Four mutants of the tile's draw survive the tile's bench, and no input at its pins can reveal them (M008).
+- Tile mutants 4, 30 and 109 survive (M009). 4 and 109 only make the input stage reload while the tile is
+  idle, which no pin or clock gate shows; the idle gate bench (an extra bench on the RTL) catches 91, which
+  still counts as a survivor at a release, where only the tile's own bench counts (M008, M009).
 - The tile bench's `reset` run treats a one-cycle reset of the tile as legal.
 - The scan shift simulation runs without delays, so it cannot see a lockup latch's phase.
 - The scan zero load takes each flop's pattern bit from the chain trace. The simulation shows only that the
