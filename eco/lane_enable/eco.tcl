@@ -721,13 +721,93 @@ foreach name [lsort [dict keys $touched_nets]] {
 }
 global_route -end_incremental -congestion_report_file $report_dir/lane_enable_congestion.rpt
 
+# A net's wire as its raw data, to tell whether the router changed it
+proc net_wire_text {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  set text {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    lappend text [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $text
+}
+
+# Whether a net's wires on the layers of free_layers reach into any box of a grid of bins, a dictionary from
+# "column row" to boxes
+proc crosses_boxes {net bins bin_size} {
+  global free_layers
+  set walker [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  odb::dbWirePathItr_begin $walker [$net getWire]
+  set found 0
+  while {!$found && [odb::dbWirePathItr_getNextPath $walker $path]} {
+    while {!$found && [odb::dbWirePathItr_getNextShape $walker $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[odb::dbShape_isVia $shape]} {
+        set via [odb::dbShape_getTechVia $shape]
+        set layer [expr {$via eq "NULL" ? "" : [[$via getBottomLayer] getName]}]
+      } else {
+        set layer [[odb::dbShape_getTechLayer $shape] getName]
+      }
+      if {$layer ni $free_layers} continue
+      set rect [odb::dbShape_getBox $shape]
+      set x1 [$rect xMin]
+      set y1 [$rect yMin]
+      set x2 [$rect xMax]
+      set y2 [$rect yMax]
+      for {set column [expr {$x1 / $bin_size}]} {$column <= $x2 / $bin_size} {incr column} {
+        for {set row [expr {$y1 / $bin_size}]} {$row <= $y2 / $bin_size} {incr row} {
+          if {![dict exists $bins "$column $row"]} continue
+          foreach box [dict get $bins "$column $row"] {
+            lassign $box left bottom right top
+            if {$x1 <= $right && $x2 >= $left && $y1 <= $top && $y2 >= $bottom} {
+              set found 1
+            }
+          }
+        }
+      }
+    }
+  }
+  odb::delete_dbWirePathItr $walker
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $path_shape
+  return $found
+}
+
 # hold the others and route
+# As in the flow's timing ECO, the nets whose M1 to M3 wires come within 1 um of a new cell stay free with
+# their wires, so that the router can move them where the new pins need room. Holding every other net
+# left the first route of this ECO at 322 markers after its 8th iteration (run E013).
+set free_layers {M1 M2 M3}
+set halo [expr {round(1.0 * $dbu)}]
+set bin_size $dbu
+set cell_bins {}
+foreach inst $new_insts {
+  set box [$inst getBBox]
+  set cell_box [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  lassign $cell_box left bottom right top
+  for {set column [expr {$left / $bin_size}]} {$column <= $right / $bin_size} {incr column} {
+    for {set row [expr {$bottom / $bin_size}]} {$row <= $top / $bin_size} {incr row} {
+      dict lappend cell_bins "$column $row" $cell_box
+    }
+  }
+}
 set held {}
+set released {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched_nets [$net getName]]} continue
+  if {[crosses_boxes $net $cell_bins $bin_size]} {
+    dict set released [$net getName] [net_wire_text $net]
+    continue
+  }
   dict set held [$net getName] [hold_wires $net]
 }
-puts "lane enable ECO: [llength $freed] nets to route, [dict size $held] held as special wires"
+puts "lane enable ECO: [llength $freed] nets to route, [dict size $held] held as special wires,\
+  [dict size $released] near the new cells left free"
 clear_pin_access $block
 set route_start [clock seconds]
 detailed_route -output_drc $report_dir/lane_enable_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
@@ -735,6 +815,12 @@ set route_time [expr {[clock seconds] - $route_start}]
 set violations [drt::detailed_route_num_drvs]
 dict for {name wires} $held {
   release_wires [$block findNet $name] $wires
+}
+set rerouted {}
+dict for {name text} $released {
+  if {[net_wire_text [$block findNet $name]] ne $text} {
+    lappend rerouted $name
+  }
 }
 if {$violations > 0} {
   error "lane enable ECO: the router left $violations violations, see lane_enable_drc.rpt"
@@ -758,6 +844,7 @@ foreach inst $new_insts {
   dict incr counts [[$inst getMaster] getName]
 }
 lappend report "nets routed                 [llength $freed]" \
+  "nets near new cells         [dict size $released], [llength $rerouted] rerouted" \
   "router violations           $violations" \
   "route time s                $route_time" \
   "stage time s                [expr {[clock seconds] - $start_time}]" "" "cells added by kind"
@@ -768,7 +855,7 @@ set channel [open $report_dir/lane_enable_eco.rpt w]
 puts $channel [join $report "\n"]
 close $channel
 set channel [open $report_dir/lane_enable_nets.txt w]
-puts $channel "# nets routed by eco/lane_enable/eco.tcl"
-puts $channel [join $freed "\n"]
+puts $channel "# nets routed by eco/lane_enable/eco.tcl, freed ones first"
+puts $channel [join [concat $freed $rerouted] "\n"]
 close $channel
 puts [join $report "\n"]
