@@ -3,7 +3,7 @@ Continuous integration
 
 CI runs ``.ci/run`` in a clean clone. The script checks that the tools are installed, fails if one is missing,
 creates ``build/`` and calls ``make ci`` with ``THREADS=8`` unless you set ``THREADS``. ``make ci`` runs the
-project's checks on their bad inputs, the sign-off bench, coverage and the mutants side by side, the tile
+project's checks on their bad inputs, the sign-off bench, coverage, the mutants and the lane enable ECO's function checks side by side, the tile
 through placement, early sign-off of both levels and the floorplan and target checks, and prints the time of
 every step. To reproduce a dry run, call ``.ci/run`` from a fresh clone with an empty ``HOME``.
 
@@ -25,6 +25,8 @@ a77890f  4        the top's detailed route              1,418   --          --  
 79141b1  4        A008's tile sign-off and top build    1,286   115         665             see below
 5beab24  4        P029 and F008                         1,600   174         739             625
 204472f  8        nothing                               790     72          383             335
+69c9fcb  4        the top's route and timing ECO, and   2,729   160         824             1,087
+                  the lane enable ECO's first route
 =======  =======  ====================================  ======  ==========  ==============  ==============
 
 On 79141b1 (the README then gave A007's figures) the run had an empty ``HOME``. Its flow and early steps were
@@ -34,3 +36,7 @@ A009. The run on 204472f also had an empty ``HOME``.
 
 A further dry run passed in 1,265 s. Its commit was not recorded. The figure entered the README with commit
 06f1743.
+
+On 69c9fcb the lane enable ECO's function checks (``make bench-lane-enable``) ran as a step of their own after
+the other sign-off runs and took 658 s, most of it the Verilator build of the patched bench. Commit 970be0e
+moves them beside the other three, each run on half the thread count.
