@@ -45,22 +45,35 @@ with 25,000 and 16,000.
 The figures come from A009 (commit 4cf5c31), with Q002 and I002 run by hand on its build after the call. Later
 commits up to 3f38e9e change records, documents, the README, the routed picture and the flat timing self-test's
 cases (`tests/cases/bad_flat`, `scripts/flat_timing_selftest.sh`); none of them changes what `make signoff` builds
-or checks. Commit c41fd6f fixes the tile's outline at 76.41 um, release 1.2's side, and adds a goal on the tile's
-die area to its locked limits, and no run in `runs/runs.rst` was made on it. The layouts were built with
+or checks. From commit c41fd6f the outlines and pin map are fixed at these values and the tile has a goal on
+its die area (G022), and the lane enable ECO of release 1.3 is added in `eco/`. The layouts were built with
 `FLOW_THREADS=8` and the top's route and ECO with `ROUTE_THREADS=7`, as `make signoff` does by default.
 
 ## Status
 
-**Both levels are signed off, from one call** (release 1.2). Run A009 is one call of `make signoff THREADS=8` in a
-clean clone of commit 4cf5c31 with `build/` empty: it built both levels to GDS, ran the whole sign-off run and the
-release bars at each level, the hand-off views and the project's own checks, and ended in `SIGNOFF ALL: PASS`
-after 12,959 s (3 h 36 min). `aed_tile`: SIGNOFF PASS, 27 passed (whole run) and 28 passed (release bars).
-`aed_top`: SIGNOFF PASS, 29 passed (whole run) and 30 passed (release bars). `signoff/pending` is empty.
+**Release 1.2 is signed off at both levels, from one call** (A009, commit 4cf5c31): `SIGNOFF ALL: PASS` after
+12,959 s, `aed_tile` SIGNOFF PASS with 27 passed (whole run) and 28 (release bars), `aed_top` SIGNOFF PASS with
+29 and 30. The table above gives its figures.
 
-Since A009's commit 4cf5c31, commit 945c7d9 gave the flat timing self-test a case with the test controls held
-in func mode, run T001 built the tile with those controls free on branch `exp/tile-shift-free` (not merged), and
-runs I002 and L003 brought the integration notes to A009's layout. The details are in `runs/history.rst`,
-section Release 1.2 and the runs after it.
+**Release 1.3 is in progress and not signed off.** It adds LANE_ENABLE, which takes lanes out of the ensemble,
+as a functional ECO on release 1.2's routed top (`runs/lane_enable.rst`). What stands at commit 2d16fce:
+
+- The outlines and the pin map are fixed at release 1.2's values (G022): the tile at 76.41 um, the top at
+  499.77 x 170.64 um with every pin from `flow/aed_top/pins.tcl`. The rebuilt top floorplan is byte-identical
+  to the derived one. The tile's locked limits gained a goal on its die area, and `signoff lock` passes.
+- Release 1.2 was rebuilt on a new machine by `make` (G023, not one call): the tile's whole run P031 gives
+  SIGNOFF PASS with 27 passed and figures equal to A009's in `runs/signoff.csv`, and the top repeated A009's
+  global route (-44.0 ps at SS) and route markers (13157, 2610, 1823, 64, 10, 10).
+- LANE_ENABLE is specified in the plan and the interface guide, with L1 to L5 in the design review, modelled
+  (17 vectors with one, six and eleven lanes and with no enabled lane consistent), and patched in `eco/`: the
+  patched bench (twelve runs) passes the ECO configuration's lock, design and bench checks (B003), its mutants
+  are 30 of 30 and 20 of 20 (M010), and CI runs its function checks.
+- The ECO script adds 259 cells and 24 scan flops by query. On a scratch top it proved equivalent to the
+  synthesised patched RTL, and on G023's routed top (E013) it was routing the changed nets at this commit.
+- The idle tile draws 0.862 mW against 6.867 mW busy (P030), which puts six lanes at about 50.3 mW.
+
+The ECO's timing repair, its final database, its sign-off runs, release 1.3's hand-off and the one call of
+`make signoff` that builds release 1.2 and the ECO from a clean checkout have not run.
 
 ## Releases
 
@@ -75,22 +88,28 @@ section Release 1.2 and the runs after it.
 - Release 1.2 (`runs/release_1_2.rst`): the same RTL built by the flow of commit 4cf5c31 and signed off at both
   levels in one call of `make signoff` (A009). **Both levels signed off in one call.** The figures of the table
   above are release 1.2's. The steps from release 1.0 are in `runs/history.rst`.
+- Release 1.3: LANE_ENABLE by ECO on release 1.2's top. Not yet built to its final database or signed off.
 
 ## Open
 
-- The tile's flow holds the test controls in its ECO's shift session (T001 on branch `exp/tile-shift-free`: no
-  change on this tile); `make shift-hold`, run by hand, stands in. The branch rebuilds the tile, so it waits for
-  the next one-call run.
+- The one call of `make signoff` with the lane enable ECO, its sign-off (`signoff/aed_top_lane_enable.toml`,
+  whole run and release bars), the ECO's own checks and release 1.3's record have not run.
+- The four-state reset simulation of the ECO fails in its run with both resets asserted from power-up, on the
+  ECO's placed scratch top and on the patched RTL alike. `aclk_enable` has no reset, so in four-state
+  simulation it stays unknown until the core reset ends, aclk has no edge while `rst_n` holds LANE_ENABLE in
+  reset, and the register stays unknown; the first decode copies it, which makes `cor_valid` unknown. The run
+  with four edges before the resets passes. In hardware aclk runs through the reset from any start value, but
+  the check fails until the design (for example a reset of LANE_ENABLE that lasts into the first known aclk
+  edges) or the case is settled. `signoff/pending` lists it.
+- Tile mutants 4 and 109 still survive the tile's benches (M009): they reload the input stage, which stays on
+  the free-running clock by design, while the tile is idle, and neither a pin nor a clock gate shows that.
+- CI on c874825 and 69c9fcb ran beside the layout runs and took longer than the 20-minute aim (`runs/ci.rst`).
+- The tile's flow holds the test controls in its ECO's shift session. Branch `exp/tile-shift-free` (T001) was
+  lost with the machine that held it; `make shift-hold` stands in.
 - The aclk gate's registers end 170 ps after the register target on some placements (A004, G021); the loop that
-  would balance them (branch `exp/delay-step`) is not in the flow. On A009 their mean clock arrival at SS is
-  580 ps against 500 ps for the registers on clk (I002), and the AXI4-Lite paths meet setup by +43.3 ps.
+  would balance them (branch `exp/delay-step`, also lost) is not in the flow. On A009 their mean clock arrival
+  at SS is 580 ps against 500 ps for the registers on clk (I002), and the AXI4-Lite paths meet setup by +43.3 ps.
 - The end-stack blockages and the ECO's 1 um window are judged on three routes (A006, A007, A008/A009).
-- The four-state reset simulation of the lane enable ECO fails in its run with both resets asserted from
-  power-up, on the ECO's placed scratch top and on the patched RTL alike. `aclk_enable` stays unknown until the
-  core reset ends, so aclk has no edge while `rst_n` holds LANE_ENABLE in reset. The register stays unknown and
-  the first decode copies it, which makes `cor_valid` unknown. The run with four edges before the resets passes. In
-  hardware `aclk_enable` toggles from any start value once the core reset has been steady for two edges, but the
-  check fails until the design or the bench settles the case.
 
 ## Known weaknesses of the verification
 
