@@ -48,3 +48,58 @@ The logic was first checked on a scratch top (commit 6a8d540, the tile's views f
   the largest move to a legal site 3.3 um. Three of the twelve ``consistent`` nets had a shared inverter or a
   repair buffer behind them, which the first version of the script stopped on. Equivalence passed again,
   6 of 6 items, in 32 s.
+
+Release 1.2 rebuilt (G023)
+--------------------------
+
+The machine of A009 was replaced, with every build, so release 1.2 was built again by ``make final-aed_tile
+views-aed_tile`` and ``make final-aed_top views-aed_top`` in a clone of commit e76589f, whose flow differs
+from 4cf5c31's only in the fixed outlines (G022), at ``FLOW_THREADS=8`` and the top's route on 7 threads. This
+is not one call of ``make signoff``. The tile took 53 minutes to its views, and its whole sign-off run (P031,
+``-j 3``, beside the top's build) ended in ``SIGNOFF PASS aed_tile: 27 passed``, with setup +25.8 ps at SS,
+hold +10.0 ps at FF, clock slew 56.0 ps at TT and power 6.867 mW; its ``--record`` left ``runs/signoff.csv``
+unchanged, so every recorded figure equals A009's. The tile's new goal on its die area passed.
+
+The top repeated A009 to the route: -44.0 ps of setup at SS after global route, and route markers of 13157,
+2610, 1823, 64, 10, 10 and 0 after iterations 0 to 6, as in A009. The route took 97 minutes against A009's 42,
+with its 2nd iteration on one thread for most of 40 minutes while other runs shared the machine. The top's timing ECO was stopped in its third session to
+give the machine to the lane enable ECO's test route, so G023 has no final top.
+
+Idle tile power (P030)
+----------------------
+
+``signoff run signoff/aed_tile_idle.toml --only power`` on G023's tile takes the tile's power from the bench's
+``idle`` run, which keeps ``start`` low for 8,642 cycles with the data pins changing every cycle::
+
+    PASS  power        3 of 3 items passed, 222 s
+    figures: power_mw=0.86165
+
+Of the 0.862 mW, 0.431 mW is clock power (the tree up to the idle gate and the input stage on the free-running
+clock), 0.243 mW switching and 0.041 mW leakage. The busy tile draws 6.867 mW (P031). The first attempt named
+the run ``test=idle`` and failed with ``error run``, since sign-off names a run with all its plusargs.
+
+Patched bench (B003, M010)
+--------------------------
+
+The bench patch, written from the specification by an engineer who had not seen the RTL patch, first added five
+runs to release 1.2's twelve; all 17 passed, but the design check failed with ``bench/runs: 17 runs (at most
+12)``. Commit 71b5b16 streams release 1.2's five vector files inside ``+test=lane_masks`` after the mask set,
+with the same checks. B003, the ECO configuration's ``--only lock,design,bench`` (``-j 3``, 9 min 49 s):
+``PASS lock``, ``PASS design 14 of 14``, ``PASS bench 15 of 15``. M010, its ``--only mutants`` (11 min 53 s):
+30 of 30 caught and 20 of 20 of the control draw, no survivor. An extra draw with ``--seed 2``, run once as a
+review on the 17-run bench (M011), caught 25 of 30 and 17 of 20; its 8 survivors are all in release 1.2's logic.
+
+Functional ECO on G023's route (E013, E014)
+-------------------------------------------
+
+Both runs start from G023's ``6_route.odb``, the routed top before its timing ECO, since G023 has no final top;
+the script, not the start, is under test. E013 (commit 69c9fcb) placed the 259 new cells with a largest move of
+8.3 um and routed 508 changed nets with every other routed net held as special wires. The router's markers
+fell slowly and stalled::
+
+    iteration  0     1    2    3    4    5    6    7    8    9    10   11   12   13   14   15   16   17   18
+    markers    2028  614  534  348  322  299  278  248  244  238  231  217  216  215  212  209  209  425  310
+
+It was stopped. Commit 2d16fce leaves free, with their wires, the nets whose M1 to M3 wires come within 1 um of
+a new cell, as the flow's timing ECO does: 4,317 nets, against 12,425 held. E014 runs that version; its first
+attempt was killed by the kernel for memory beside E013, the top's timing ECO and a CI dry run.

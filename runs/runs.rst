@@ -319,3 +319,32 @@ to G010 and later top runs in ``top_n12.rst``, and the coverage
 and mutant runs C001 to C004, M006 and M007 in ``coverage.rst``. Records: the routed tile and its sign-off run
 (P006) in ``tile_routed.rst``, the mutant runs (M001 to M003) in ``mutants.rst``, the sizing of the tile (S003) in ``sizing.rst``, the scan-enable paths of the top in flow mode (P002)
 in ``top_scan_enable.rst``, and the first placement at N = 9 (P004, P005) in ``placement_n9.rst``.
+
+Runs toward release 1.3
+-----------------------
+
+Recorded in ``fixed_outline.rst`` (G022) and ``lane_enable.rst`` (the others), with M009 in ``tile_idle_gate.rst``.
+
+=====  ===========  ======================  ==============================================================
+Run    Commit       What                    Result
+=====  ===========  ======================  ==============================================================
+G022   c41fd6f,     fixed outlines and pin  tile core needed 75.870 um of the fixed 75.870; the top's floorplan
+       6a8d540      table, floorplans only  from the pin table byte-identical to the derived one; each stop
+                                            seen on a bad input
+G023   e76589f      release 1.2 rebuilt by  tile to views in 53 min; top: -44.0 ps at global route, route
+                    make, not one call      markers 13157, 2610, 1823, 64, 10, 10, 0 (as A009), 97 min; the
+                                            top's timing ECO stopped in its third session, no final top
+P031   e76589f      tile whole sign-off     SIGNOFF PASS, 27 passed; every recorded figure equal to A009's
+                    on G023
+P030   62fe988      idle tile power         0.862 mW (clock 0.431, switching 0.243, leakage 0.041); busy
+                                            6.867 mW
+B003   71b5b16      lock, design, bench of  PASS: design 14 of 14 (twelve runs), bench 15 of 15
+                    the ECO configuration
+M010   71b5b16      mutants of the ECO      30 of 30, 20 of 20 control; no survivor
+                    configuration
+M011   d65c251      mutants, --seed 2, 17-  25 of 30, 17 of 20 control; the 8 survivors in release 1.2's
+                    run bench (review)      logic
+E013   69c9fcb      functional ECO on       259 cells placed (largest move 8.3 um), 508 nets routed with
+                    G023's 6_route, every   every other net held: markers 2028 after the first iteration,
+                    other net held          209 to 425 from the 15th to the 18th; stopped
+=====  ===========  ======================  ==============================================================
