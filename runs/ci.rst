@@ -27,6 +27,7 @@ a77890f  4        the top's detailed route              1,418   --          --  
 204472f  8        nothing                               790     72          383             335
 69c9fcb  4        the top's route and timing ECO, and   2,729   160         824             1,087
                   the lane enable ECO's first route
+c874825  8        the lane enable ECO's test route      1,649   133         861             655
 =======  =======  ====================================  ======  ==========  ==============  ==============
 
 On 79141b1 (the README then gave A007's figures) the run had an empty ``HOME``. Its flow and early steps were
@@ -39,4 +40,6 @@ A further dry run passed in 1,265 s. Its commit was not recorded. The figure ent
 
 On 69c9fcb the lane enable ECO's function checks (``make bench-lane-enable``) ran as a step of their own after
 the other sign-off runs and took 658 s, most of it the Verilator build of the patched bench. Commit 970be0e
-moves them beside the other three, each run on half the thread count.
+moves them beside the other three, each run on half the thread count. On c874825, with ``.ci/run``'s default
+``THREADS=8`` and an empty ``HOME``, the four side-by-side runs took 861 s (the lane enable bench 742 s of it),
+and the whole run 1,649 s (27.5 minutes), over the 20-minute aim with the machine shared.
