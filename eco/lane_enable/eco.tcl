@@ -830,11 +830,15 @@ if {![design_is_routed]} {
 }
 
 # Keep the start cells as they are
-# The timing ECO that follows may then size and buffer only the new cells and the changed nets.
+# The timing ECO that follows may then size and buffer only the new cells and the changed nets. Scan flops
+# and the tiles stay free: the platform's dont-use list already keeps scan flops from being resized, the
+# tiles are blocks, and a dont_touch load takes no hold buffer in front of it (RSZ-3009 on
+# s_axi_rdata[24]'s D pin in run E014).
 foreach inst [$block getInsts] {
-  if {[dict exists $start_insts [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
+  if {![dict exists $start_insts [$inst getName]]} continue
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match SDF* [$master getName]]} continue
+  $inst setDoNotTouch 1
 }
 save_stage 6_route
 
