@@ -514,6 +514,55 @@ if {[dict size $targets] < [llength $new_insts]} {
   error "lane enable ECO: [expr {[llength $new_insts] - [dict size $targets]}] new cells have no placement target"
 }
 
+# Clock leaves
+# Each new flop takes the clock net of the nearest flop of its own clock, on the leaf with the fewest new
+# flops, so that no leaf of the tree gains more than one sink while there are leaves enough. Twelve flops on one leaf of the register file's gated clock
+# (run E014) made that leaf late enough to fail hold at FF on an old scan path into shift_y[6], through
+# old hold buffers that the timing ECO may not touch.
+proc leaf_sources {patterns} {
+  set sources {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $::start_insts [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    set base [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $base]} {
+        lappend sources [list [pin_net $inst CLK] {*}[pin_point [$inst findITerm CLK]]]
+        break
+      }
+    }
+  }
+  return $sources
+}
+
+proc spread_clocks {flops sources} {
+  set used {}
+  foreach flop $flops {
+    lassign [dict get $::targets [$flop getName]] x y
+    set best ""
+    foreach source $sources {
+      lassign $source net source_x source_y
+      set count [expr {[dict exists $used [$net getName]] ? [dict get $used [$net getName]] : 0}]
+      set distance [expr {abs($source_x - $x) + abs($source_y - $y)}]
+      if {$best eq "" || $count < $best_count || ($count == $best_count && $distance < $best_distance)} {
+        set best $net
+        set best_count $count
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "lane enable ECO: no clock leaf for [$flop getName]"
+    }
+    dict incr used [$best getName]
+    move_pin [$flop findITerm CLK] $best
+    lappend ::report "clock: [$flop getName] on [$best getName]"
+  }
+  lappend ::report "clock leaves taken: [dict size $used] for [llength $flops] flops"
+}
+
+spread_clocks $lane_enable_flops [leaf_sources {prior* shift_x* shift_y*}]
+spread_clocks $decode_flops [leaf_sources {decode_tag* cor_tag* cor_weight* cor_fail* result_winner* \
+  u_syndrome_input.*}]
+
 # Scan
 # Each new flop joins the chain of the nearest top flop whose scan output feeds one other flop, right
 # after that flop, and takes its scan enable.
@@ -830,14 +879,14 @@ if {![design_is_routed]} {
 }
 
 # Keep the start cells as they are
-# The timing ECO that follows may then size and buffer only the new cells and the changed nets. Scan flops
-# and the tiles stay free: the platform's dont-use list already keeps scan flops from being resized, the
-# tiles are blocks, and a dont_touch load takes no hold buffer in front of it (RSZ-3009 on
-# s_axi_rdata[24]'s D pin in run E014).
+# The timing ECO that follows may then size and buffer only the new cells and the changed nets. Flops,
+# latches and the tiles stay free, because a dont_touch load takes no hold buffer in front of it and the
+# resizer then stops (RSZ-3009 on s_axi_rdata[24]'s D pin, then on a scan path, in run E014). The
+# platform's dont-use list keeps scan flops and latches from being resized, and the tiles are blocks.
 foreach inst [$block getInsts] {
   if {![dict exists $start_insts [$inst getName]]} continue
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match SDF* [$master getName]]} continue
+  if {[$master isBlock] || [$master isSequential]} continue
   $inst setDoNotTouch 1
 }
 save_stage 6_route
