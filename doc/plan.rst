@@ -394,8 +394,10 @@ cells by query: the register and its read path in the register file, the per-dec
 input, a start gate beside each column's start register for each of its two tiles, the masking of the
 selector's keys and of its done qualifier, the fallback select, and the counters' enables. It places them
 legally near their loads, routes only the changed nets and then runs the existing timing ECO on the routed
-wires. Every cell of the start database is ``dont_touch`` during the ECO, so that timing repair sizes and
-buffers only new cells and changed nets. A path through an old cell that then fails is fixed in the patch, not
+wires. Every combinational cell of the start database is ``dont_touch`` during the ECO, so that timing
+repair sizes and buffers only new cells and changed nets. Flops, latches and the tiles stay free, because the
+resizer stops when a hold buffer must go in front of a ``dont_touch`` load, and the dont-use list already keeps
+scan flops and latches from being resized. A path through an old cell that then fails is fixed in the patch, not
 by resizing the old cell. The new registers are scan flip-flops stitched into the top's chains, and the scan
 shift simulation runs through every chain of the ECO netlist.
 

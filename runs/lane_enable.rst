@@ -101,5 +101,49 @@ fell slowly and stalled::
     markers    2028  614  534  348  322  299  278  248  244  238  231  217  216  215  212  209  209  425  310
 
 It was stopped. Commit 2d16fce leaves free, with their wires, the nets whose M1 to M3 wires come within 1 um of
-a new cell, as the flow's timing ECO does: 4,317 nets, against 12,425 held. E014 runs that version; its first
-attempt was killed by the kernel for memory beside E013, the top's timing ECO and a CI dry run.
+a new cell, as the flow's timing ECO does: 4,317 nets, against 12,425 held. E014 ran that version; its first
+attempt was killed by the kernel for memory beside E013, the top's timing ECO and a CI dry run, and the second
+routed clean in 35 minutes (2,089 s on 7 threads), 282 of the free nets rerouted::
+
+    iteration  0     1    2    3   4  5  6
+    markers    4965  782  632  20  1  1  0
+
+    cells added                 259
+    largest move to a legal site 8.27 um
+    nets routed                 508
+    nets near new cells         4317, 282 rerouted
+    router violations           0
+
+A scratch sign-off configuration (the ECO's, with files.odb and the ``[frozen]`` start pointed at E014's
+database and G023's ``6_route.odb``, both with the nets that share an instance's name renamed as the finishing
+stage does) ran ``--only equiv,structure,frozen``::
+
+    PASS  structure    7 of 7 items passed, 39 s
+    FAIL  frozen       5 of 6 items passed, 53 s
+            fail listed: 1 frozen.except names that match no change: FILLER*
+    PASS  equiv        6 of 6 items passed, 55 s
+
+The routed ECO is equivalent to the synthesised patched RTL, and ports, pins, pin order, outline and placement
+are kept. The one failure is the filler exception, which matches nothing here because a routed database
+before finishing has no fillers; from a final database it covers the fillers that the ECO removes.
+
+Timing ECO on E014
+------------------
+
+``flow/common/eco.sh`` with the ECO's four sessions, run by hand on E014's database, stopped in its first
+session (shift mode at FF), whose extraction read::
+
+    shift  ff        467.3          0.0     -129.2      -3189.6
+    shift  failing setup endpoints 0, hold endpoints 40
+
+The failing endpoints are the new flops' D and SI pins (LANE_ENABLE's D pins at -129.2 ps, since the gated
+aclk reaches them at about 458 ps at FF), the patched D pins of ``s_axi_rdata[24]``, ``s_axi_rdata[9]`` and the
+response errors, and two old scan inputs, ``shift_x[12]`` and ``shift_y[6]`` (-4.4 and -2.1 ps). The resizer
+stopped with ``RSZ-3009 insert_buffer failed``, first on ``eco_lane_read_revision/Y``, whose only load is the
+dont_touch flop ``s_axi_rdata[24]``, and then, with flops and latches freed of dont_touch (commit 16b8fb1 and
+after), on ``u_counters.win_count[3]``'s QN, which feeds old hold buffers on the scan path into ``shift_y[6]``.
+That path fails because ``shift_y[6]`` shares the leaf of the register file's gated clock to which all twelve
+LANE_ENABLE flops were added: its clock arrives at 414.7 ps against 306.9 ps at the launching flop. Commit
+ff3cca1 gives each new flop the leaf of the nearest flop of its clock, the least-used leaf first; G023's route
+has 9 such leaves for the twelve LANE_ENABLE flops and 25 for the twelve copies. The functional and timing ECOs
+have not run again with it.

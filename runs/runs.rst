@@ -347,4 +347,8 @@ M011   d65c251      mutants, --seed 2, 17-  25 of 30, 17 of 20 control; the 8 su
 E013   69c9fcb      functional ECO on       259 cells placed (largest move 8.3 um), 508 nets routed with
                     G023's 6_route, every   every other net held: markers 2028 after the first iteration,
                     other net held          209 to 425 from the 15th to the 18th; stopped
+E014   2d16fce      functional ECO on       routed clean after 6 iterations (4965, 782, 632, 20, 1, 1, 0),
+                    G023's 6_route, nets    35 min; scratch equiv PASS 6 of 6, structure PASS, frozen 5 of 6
+                    within 1 um left free   (only the filler exception unmatched); timing ECO's shift session
+                                            stopped on RSZ-3009 (hold at FF -129.2 ps, 40 endpoints)
 =====  ===========  ======================  ==============================================================

@@ -81,3 +81,13 @@ Builds and hand-off
   traced.
 - The plain SDC that ``make handoff`` writes for each mode, and the top's Liberty view, are checked by no tool.
 - The grid DRC check leaves M1 and V1 out, and reads the tiles as their abstracts' pins.
+
+Lane enable ECO
+---------------
+
+- The ECO has been routed only from release 1.2's route before its timing ECO (E014), not from the final
+  database that ``make`` builds, and its timing ECO stopped on ``RSZ-3009`` in its first session. Every old
+  combinational cell is ``dont_touch`` in the timing ECO, so an old path that fails hold there cannot take a
+  buffer; spreading the new flops over the clock leaves (ff3cca1) removes the cause seen in E014, and has not run.
+- Equivalence, structure and the frozen check passed only on a scratch configuration pointed at E014's routed
+  database, not on a final ECO database.

@@ -56,7 +56,7 @@ its die area (G022), and the lane enable ECO of release 1.3 is added in `eco/`. 
 29 and 30. The table above gives its figures.
 
 **Release 1.3 is in progress and not signed off.** It adds LANE_ENABLE, which takes lanes out of the ensemble,
-as a functional ECO on release 1.2's routed top (`runs/lane_enable.rst`). What stands at commit 2d16fce:
+as a functional ECO on release 1.2's routed top (`runs/lane_enable.rst`). What stands at commit ff3cca1:
 
 - The outlines and the pin map are fixed at release 1.2's values (G022): the tile at 76.41 um, the top at
   499.77 x 170.64 um with every pin from `flow/aed_top/pins.tcl`. The rebuilt top floorplan is byte-identical
@@ -68,8 +68,11 @@ as a functional ECO on release 1.2's routed top (`runs/lane_enable.rst`). What s
   (17 vectors with one, six and eleven lanes and with no enabled lane consistent), and patched in `eco/`: the
   patched bench (twelve runs) passes the ECO configuration's lock, design and bench checks (B003), its mutants
   are 30 of 30 and 20 of 20 (M010), and CI runs its function checks.
-- The ECO script adds 259 cells and 24 scan flops by query. On a scratch top it proved equivalent to the
-  synthesised patched RTL, and on G023's routed top (E013) it was routing the changed nets at this commit.
+- The ECO script adds 259 cells and 24 scan flops by query. On G023's routed top (E014) it placed them legally
+  and routed the 508 changed nets to no marker, and sign-off's equivalence check passed the result against
+  the synthesised patched RTL, with ports, pins, pin order, outline and placement kept. The timing ECO on it
+  stopped on `RSZ-3009` at a hold buffer in front of a dont_touch cell; the cause, twelve new flops on one
+  clock leaf, is fixed in ff3cca1 and has not run again.
 - The idle tile draws 0.862 mW against 6.867 mW busy (P030), which puts six lanes at about 50.3 mW.
 
 The ECO's timing repair, its final database, its sign-off runs, release 1.3's hand-off and the one call of
@@ -92,8 +95,10 @@ The ECO's timing repair, its final database, its sign-off runs, release 1.3's ha
 
 ## Open
 
-- The one call of `make signoff` with the lane enable ECO, its sign-off (`signoff/aed_top_lane_enable.toml`,
-  whole run and release bars), the ECO's own checks and release 1.3's record have not run.
+- The one call of `make signoff` with the lane enable ECO, its timing ECO and final database, its sign-off
+  (`signoff/aed_top_lane_enable.toml`, whole run and release bars), the ECO's own checks and release 1.3's
+  record have not run. The timing ECO must first get past E014's `RSZ-3009`: with every old combinational cell
+  dont_touch, as the plan asks, any old path that fails hold cannot take a buffer.
 - The four-state reset simulation of the ECO fails in its run with both resets asserted from power-up, on the
   ECO's placed scratch top and on the patched RTL alike. `aclk_enable` has no reset, so in four-state
   simulation it stays unknown until the core reset ends, aclk has no edge while `rst_n` holds LANE_ENABLE in
@@ -123,6 +128,8 @@ Each weakness is given in full, with its runs, in `runs/weaknesses.rst`.
 - The scan zero load takes each flop's pattern bit from the chain trace. The simulation shows only that the
   load reached the done qualifier, through `cor_valid` before the reset.
 - The lane enable ECO's chains are checked against their own trace, since the chain report predates the ECO.
+- The lane enable ECO was routed (E014) only from release 1.2's route before its timing ECO, not from its final
+  database, and its timing ECO has not completed.
 - The tile's Liberty views are optimistic against flat timing (L003 on A009's layout).
 - The ECO's wire check lets nets whose M1 or M2 wires cross a changed cell be routed again.
 - The top's detailed route has long one-thread iterations whose cause was not traced (A007).
