@@ -28,6 +28,7 @@ a77890f  4        the top's detailed route              1,418   --          --  
 69c9fcb  4        the top's route and timing ECO, and   2,729   160         824             1,087
                   the lane enable ECO's first route
 c874825  8        the lane enable ECO's test route      1,649   133         861             655
+ff3cca1  8        nothing but the machine's idle runs   1,647   145         813             689
 =======  =======  ====================================  ======  ==========  ==============  ==============
 
 On 79141b1 (the README then gave A007's figures) the run had an empty ``HOME``. Its flow and early steps were
@@ -43,3 +44,7 @@ the other sign-off runs and took 658 s, most of it the Verilator build of the pa
 moves them beside the other three, each run on half the thread count. On c874825, with ``.ci/run``'s default
 ``THREADS=8`` and an empty ``HOME``, the four side-by-side runs took 861 s (the lane enable bench 742 s of it),
 and the whole run 1,649 s (27.5 minutes), over the 20-minute aim with the machine shared.
+
+On ff3cca1, the last change to the ECO script before release 1.3's records, CI with ``THREADS=8`` and an empty
+``HOME`` passed in 1,647 s with nothing else running, the four side-by-side runs 813 s: the lane enable bench's
+Verilator build keeps CI over its 20-minute aim.

@@ -108,7 +108,8 @@ The ECO's timing repair, its final database, its sign-off runs, release 1.3's ha
   edges) or the case is settled. `signoff/pending` lists it.
 - Tile mutants 4 and 109 still survive the tile's benches (M009): they reload the input stage, which stays on
   the free-running clock by design, while the tile is idle, and neither a pin nor a clock gate shows that.
-- CI on c874825 and 69c9fcb ran beside the layout runs and took longer than the 20-minute aim (`runs/ci.rst`).
+- CI takes about 27 minutes, over the 20-minute aim: 1,647 s on ff3cca1 with nothing else running, most of the
+  added time in the Verilator build of the lane enable bench (`runs/ci.rst`).
 - The tile's flow holds the test controls in its ECO's shift session. Branch `exp/tile-shift-free` (T001) was
   lost with the machine that held it; `make shift-hold` stands in.
 - The aclk gate's registers end 170 ps after the register target on some placements (A004, G021); the loop that
