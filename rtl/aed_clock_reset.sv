@@ -10,24 +10,39 @@ module aed_clock_reset import aed_pkg::*; #(
   output logic               aclk,
   output logic               axi_phase,
   output logic               core_reset,
+  output logic               core_reset_copy,
   output logic               axi_reset,
   output logic [COLUMNS-1:0] tile_reset_n
 );
 
+  logic core_retimed_n;
   logic core_reset_n;
   logic core_reset_previous;
   logic aclk_enable;
   logic aclk_enable_next;
   logic axi_reset_n;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic axi_retimed_n;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // synchronize the core reset
   aed_reset_sync u_core_reset_sync (
     .clk                  (clk),
     .reset_n              (rst_n),
+    .retimed_reset_n      (core_retimed_n),
     .synchronized_reset_n (core_reset_n)
   );
 
   assign core_reset = !core_reset_n;
+
+  // copy the synchronized core reset for the AXI4-Lite ready ports
+  // The copy takes the same input as the synchronizer's last stage, so it asserts and releases at the same
+  // edges. It drives only the ready outputs and handshakes, which it reaches within one clk cycle less the port
+  // budget, and it can stand beside them, away from the core reset's other loads.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    core_reset_copy <= !core_retimed_n;
+  end
 
   always_ff @(posedge clk) begin
     core_reset_previous <= core_reset;
@@ -62,6 +77,7 @@ module aed_clock_reset import aed_pkg::*; #(
   aed_reset_sync u_axi_reset_sync (
     .clk                  (aclk),
     .reset_n              (axi_rst_n),
+    .retimed_reset_n      (axi_retimed_n),
     .synchronized_reset_n (axi_reset_n)
   );
 

@@ -3,6 +3,7 @@
 module aed_reset_sync (
   input  logic clk,
   input  logic reset_n,
+  output logic retimed_reset_n,
   output logic synchronized_reset_n
 );
 
@@ -23,6 +24,8 @@ module aed_reset_sync (
     retime <= {retime[0], capture[1]};
   end
 
+  // give the first plain stage too, for copies of the last one
+  assign retimed_reset_n = retime[0];
   assign synchronized_reset_n = retime[1];
 
 endmodule

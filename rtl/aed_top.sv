@@ -40,6 +40,7 @@ module aed_top import aed_pkg::*; (
 
   logic                                   aclk;
   logic                                   core_reset;
+  logic                                   core_reset_copy;
   logic                                   axi_reset;
   logic [COLUMNS-1:0]                     tile_reset_n;
   logic [COLUMNS-1:0]                     column_start;
@@ -85,6 +86,7 @@ module aed_top import aed_pkg::*; (
     .aclk         (aclk),
     .axi_phase    (axi_phase),
     .core_reset   (core_reset),
+    .core_reset_copy (core_reset_copy),
     .axi_reset    (axi_reset),
     .tile_reset_n (tile_reset_n)
   );
@@ -354,6 +356,7 @@ module aed_top import aed_pkg::*; (
     .aclk          (aclk),
     .axi_reset     (axi_reset),
     .core_reset    (core_reset),
+    .core_reset_copy (core_reset_copy),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
     .s_axi_wvalid  (s_axi_wvalid),

@@ -8,11 +8,13 @@ out=build/reset_xcheck
 added=()
 netlist=
 tile=
+design=design.json
 run_limit=${RESET_XCHECK_SECONDS:-900}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
 usage() {
-  echo "usage: $0 [--netlist FILE [--tile FILE]] [--out DIR] [--add FILE.sv]..."
+  echo "usage: $0 [--design FILE.json | --netlist FILE [--tile FILE]] [--out DIR] [--add FILE.sv]..."
+  echo "  --design simulates the RTL that FILE.json lists (design.json when not given)"
   echo "  --netlist simulates the top from its gate-level netlist and checks only the top's and the tiles' pins;"
   echo "  the tiles come from their RTL, or from the netlist given with --tile"
   echo "  --add compiles FILE.sv as a second top module named like the file (a test case)"
@@ -30,6 +32,7 @@ while [ $# -gt 0 ]; do
     --add) added+=("$2"); shift 2 ;;
     --netlist) netlist=$2; shift 2 ;;
     --tile) tile=$2; shift 2 ;;
+    --design) design=$2; shift 2 ;;
     -h|--help) usage; exit 0 ;;
     *) usage; exit 2 ;;
   esac
@@ -60,8 +63,8 @@ rm -rf "$out"
 mkdir -p "$out"
 defines=()
 if [ -z "$netlist" ]; then
-  # collect the RTL from design.json
-  add_design_files design.json
+  # collect the RTL from the design description
+  add_design_files "$design"
 else
   [ -f "$netlist" ] || fail "cannot run: netlist $netlist is missing"
   [ -z "$tile" ] || [ -f "$tile" ] || fail "cannot run: tile netlist $tile is missing"

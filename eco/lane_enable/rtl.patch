@@ -1,3 +1,38 @@
+diff -ru a/rtl/aed_clock_reset.sv b/rtl/aed_clock_reset.sv
+--- a/rtl/aed_clock_reset.sv
++++ b/rtl/aed_clock_reset.sv
+@@ -11,6 +11,7 @@
+   output logic               axi_phase,
+   output logic               core_reset,
+   output logic               core_reset_copy,
++  output logic               core_reset_tail,
+   output logic               axi_reset,
+   output logic [COLUMNS-1:0] tile_reset_n
+ );
+@@ -18,6 +19,7 @@
+   logic core_retimed_n;
+   logic core_reset_n;
+   logic core_reset_previous;
++  logic [1:0] core_reset_later;
+   logic aclk_enable;
+   logic aclk_enable_next;
+   logic axi_reset_n;
+@@ -48,6 +50,15 @@
+     core_reset_previous <= core_reset;
+   end
+ 
++  // mark the three clk cycles after the core reset, for LANE_ENABLE (release 1.3)
++  // aclk has a known edge only from the third clk edge after the core reset's last one, since the aclk enable
++  // keeps its phase through the reset; LANE_ENABLE, which is on aclk, takes its reset value again there.
++  always_ff @(posedge clk) begin
++    core_reset_later <= {core_reset_later[0], core_reset_previous};
++  end
++
++  assign core_reset_tail = !core_reset && (core_reset_previous || (|core_reset_later));
++
+   // toggle the aclk enable
+   // The enable is forced low only at the edges of the core reset, never by its level, so that aclk keeps
+   // running through the reset and a forced low can only stretch an aclk period to three clk cycles.
 diff -ru a/rtl/aed_counters.sv b/rtl/aed_counters.sv
 --- a/rtl/aed_counters.sv
 +++ b/rtl/aed_counters.sv
@@ -21,11 +56,12 @@ diff -ru a/rtl/aed_counters.sv b/rtl/aed_counters.sv
 diff -ru a/rtl/aed_register_file.sv b/rtl/aed_register_file.sv
 --- a/rtl/aed_register_file.sv
 +++ b/rtl/aed_register_file.sv
-@@ -3,9 +3,10 @@
+@@ -3,9 +3,11 @@
  module aed_register_file import aed_pkg::*; (
    input  logic                   aclk,
    input  logic                   axi_reset,
 +  input  logic                   core_reset,
++  input  logic                   core_reset_tail,
    input  logic                   scan_en,
    input  logic                   write_enable,
 -  // Address bits 1 and 0, the upper data bits and strobes 3 to 1 select no field.
@@ -33,7 +69,7 @@ diff -ru a/rtl/aed_register_file.sv b/rtl/aed_register_file.sv
    /* verilator lint_off UNUSEDSIGNAL */
    input  logic [7:0]             write_address,
    input  logic [31:0]            write_data,
-@@ -24,7 +25,8 @@
+@@ -24,7 +26,8 @@
    output logic [3:0]             prior,
    output logic [LANES-1:0][3:0]  shift_x,
    output logic [LANES-1:0][2:0]  shift_y,
@@ -43,7 +79,7 @@ diff -ru a/rtl/aed_register_file.sv b/rtl/aed_register_file.sv
  );
  
    localparam int ID_WORD = 0;
-@@ -37,8 +39,9 @@
+@@ -37,8 +40,9 @@
    localparam int DECODES_WORD = LANE_FAIL_WORD + LANES;
    localparam int FAILURES_WORD = DECODES_WORD + 1;
    localparam int OVERRUNS_WORD = FAILURES_WORD + 1;
@@ -54,7 +90,7 @@ diff -ru a/rtl/aed_register_file.sv b/rtl/aed_register_file.sv
    localparam logic [3:0] PRIOR_RESET = 4'd4;
  
    logic [5:0]             write_word;
-@@ -47,6 +50,9 @@
+@@ -47,6 +51,9 @@
    logic                   prior_select;
    logic [LANES-1:0]       shift_select;
    logic                   shift_legal;
@@ -64,7 +100,7 @@ diff -ru a/rtl/aed_register_file.sv b/rtl/aed_register_file.sv
    logic                   register_clk;
    logic [WORDS-1:0][31:0] register_view;
  
-@@ -61,14 +67,23 @@
+@@ -61,14 +68,23 @@
      end
    end
  
@@ -83,15 +119,15 @@ diff -ru a/rtl/aed_register_file.sv b/rtl/aed_register_file.sv
 +                    || (lane_enable_select && !lane_enable_legal);
  
    // gate the writable registers
-+  // The core reset opens the gate too, because LANE_ENABLE is reset by rst_n alone.
++  // The core reset and the cycles after it open the gate too, because LANE_ENABLE is reset by rst_n alone.
    aed_clock_gate u_register_gate (
      .clk         (aclk),
 -    .enable      (write_enable || axi_reset),
-+    .enable      (write_enable || axi_reset || core_reset),
++    .enable      (write_enable || axi_reset || core_reset || core_reset_tail),
      .test_enable (scan_en),
      .gated_clk   (register_clk)
    );
-@@ -94,6 +109,16 @@
+@@ -94,6 +110,18 @@
      end
    end
  
@@ -102,13 +138,15 @@ diff -ru a/rtl/aed_register_file.sv b/rtl/aed_register_file.sv
 +      lane_enable <= '1;
 +    end else if (write_enable && lane_enable_select && lane_enable_legal) begin
 +      lane_enable <= lane_enable_merged;
++    end else if (core_reset_tail) begin
++      lane_enable <= '1;
 +    end
 +  end
 +
    // hold CLEAR for one aclk period
    always_ff @(posedge aclk) begin
      clear_pending <= write_enable && control_select && write_strobe[0] && write_data[0];
-@@ -113,10 +138,11 @@
+@@ -113,10 +141,11 @@
      register_view[DECODES_WORD] = decode_count;
      register_view[FAILURES_WORD] = failure_count;
      register_view[OVERRUNS_WORD] = overrun_count;
@@ -230,7 +268,11 @@ diff -ru a/rtl/aed_syndrome_input.sv b/rtl/aed_syndrome_input.sv
 diff -ru a/rtl/aed_top.sv b/rtl/aed_top.sv
 --- a/rtl/aed_top.sv
 +++ b/rtl/aed_top.sv
-@@ -43,6 +43,9 @@
+@@ -41,9 +41,13 @@
+   logic                                   aclk;
+   logic                                   core_reset;
+   logic                                   core_reset_copy;
++  logic                                   core_reset_tail;
    logic                                   axi_reset;
    logic [COLUMNS-1:0]                     tile_reset_n;
    logic [COLUMNS-1:0]                     column_start;
@@ -240,7 +282,15 @@ diff -ru a/rtl/aed_top.sv b/rtl/aed_top.sv
    logic [COLUMNS-1:0][CHECKS-1:0]         column_syndrome;
    logic [COLUMNS-1:0][3:0]                column_prior;
    logic [LANES-1:0][3:0]                  lane_shift_x;
-@@ -99,22 +102,31 @@
+@@ -87,6 +91,7 @@
+     .axi_phase    (axi_phase),
+     .core_reset   (core_reset),
+     .core_reset_copy (core_reset_copy),
++    .core_reset_tail (core_reset_tail),
+     .axi_reset    (axi_reset),
+     .tile_reset_n (tile_reset_n)
+   );
+@@ -101,22 +106,31 @@
      .prior           (prior),
      .shift_x         (shift_x),
      .shift_y         (shift_y),
@@ -273,7 +323,7 @@ diff -ru a/rtl/aed_top.sv b/rtl/aed_top.sv
      .syn_bits   (column_syndrome[0]),
      .shift_x    (lane_shift_x[0]),
      .shift_y    (lane_shift_y[0]),
-@@ -132,7 +144,7 @@
+@@ -134,7 +148,7 @@
    aed_tile u_tile_1 (
      .clk        (clk),
      .rst_n      (tile_reset_n[0]),
@@ -282,7 +332,7 @@ diff -ru a/rtl/aed_top.sv b/rtl/aed_top.sv
      .syn_bits   (column_syndrome[0]),
      .shift_x    (lane_shift_x[1]),
      .shift_y    (lane_shift_y[1]),
-@@ -150,7 +162,7 @@
+@@ -152,7 +166,7 @@
    aed_tile u_tile_2 (
      .clk        (clk),
      .rst_n      (tile_reset_n[1]),
@@ -291,7 +341,7 @@ diff -ru a/rtl/aed_top.sv b/rtl/aed_top.sv
      .syn_bits   (column_syndrome[1]),
      .shift_x    (lane_shift_x[2]),
      .shift_y    (lane_shift_y[2]),
-@@ -168,7 +180,7 @@
+@@ -170,7 +184,7 @@
    aed_tile u_tile_3 (
      .clk        (clk),
      .rst_n      (tile_reset_n[1]),
@@ -300,7 +350,7 @@ diff -ru a/rtl/aed_top.sv b/rtl/aed_top.sv
      .syn_bits   (column_syndrome[1]),
      .shift_x    (lane_shift_x[3]),
      .shift_y    (lane_shift_y[3]),
-@@ -186,7 +198,7 @@
+@@ -188,7 +202,7 @@
    aed_tile u_tile_4 (
      .clk        (clk),
      .rst_n      (tile_reset_n[2]),
@@ -309,7 +359,7 @@ diff -ru a/rtl/aed_top.sv b/rtl/aed_top.sv
      .syn_bits   (column_syndrome[2]),
      .shift_x    (lane_shift_x[4]),
      .shift_y    (lane_shift_y[4]),
-@@ -204,7 +216,7 @@
+@@ -206,7 +220,7 @@
    aed_tile u_tile_5 (
      .clk        (clk),
      .rst_n      (tile_reset_n[2]),
@@ -318,7 +368,7 @@ diff -ru a/rtl/aed_top.sv b/rtl/aed_top.sv
      .syn_bits   (column_syndrome[2]),
      .shift_x    (lane_shift_x[5]),
      .shift_y    (lane_shift_y[5]),
-@@ -222,7 +234,7 @@
+@@ -224,7 +238,7 @@
    aed_tile u_tile_6 (
      .clk        (clk),
      .rst_n      (tile_reset_n[3]),
@@ -327,7 +377,7 @@ diff -ru a/rtl/aed_top.sv b/rtl/aed_top.sv
      .syn_bits   (column_syndrome[3]),
      .shift_x    (lane_shift_x[6]),
      .shift_y    (lane_shift_y[6]),
-@@ -240,7 +252,7 @@
+@@ -242,7 +256,7 @@
    aed_tile u_tile_7 (
      .clk        (clk),
      .rst_n      (tile_reset_n[3]),
@@ -336,7 +386,7 @@ diff -ru a/rtl/aed_top.sv b/rtl/aed_top.sv
      .syn_bits   (column_syndrome[3]),
      .shift_x    (lane_shift_x[7]),
      .shift_y    (lane_shift_y[7]),
-@@ -258,7 +270,7 @@
+@@ -260,7 +274,7 @@
    aed_tile u_tile_8 (
      .clk        (clk),
      .rst_n      (tile_reset_n[4]),
@@ -345,7 +395,7 @@ diff -ru a/rtl/aed_top.sv b/rtl/aed_top.sv
      .syn_bits   (column_syndrome[4]),
      .shift_x    (lane_shift_x[8]),
      .shift_y    (lane_shift_y[8]),
-@@ -276,7 +288,7 @@
+@@ -278,7 +292,7 @@
    aed_tile u_tile_9 (
      .clk        (clk),
      .rst_n      (tile_reset_n[4]),
@@ -354,7 +404,7 @@ diff -ru a/rtl/aed_top.sv b/rtl/aed_top.sv
      .syn_bits   (column_syndrome[4]),
      .shift_x    (lane_shift_x[9]),
      .shift_y    (lane_shift_y[9]),
-@@ -294,7 +306,7 @@
+@@ -296,7 +310,7 @@
    aed_tile u_tile_10 (
      .clk        (clk),
      .rst_n      (tile_reset_n[5]),
@@ -363,7 +413,7 @@ diff -ru a/rtl/aed_top.sv b/rtl/aed_top.sv
      .syn_bits   (column_syndrome[5]),
      .shift_x    (lane_shift_x[10]),
      .shift_y    (lane_shift_y[10]),
-@@ -312,7 +324,7 @@
+@@ -314,7 +328,7 @@
    aed_tile u_tile_11 (
      .clk        (clk),
      .rst_n      (tile_reset_n[5]),
@@ -372,7 +422,7 @@ diff -ru a/rtl/aed_top.sv b/rtl/aed_top.sv
      .syn_bits   (column_syndrome[5]),
      .shift_x    (lane_shift_x[11]),
      .shift_y    (lane_shift_y[11]),
-@@ -334,6 +346,7 @@
+@@ -336,6 +350,7 @@
    aed_selector u_selector (
      .clk             (clk),
      .core_reset      (core_reset),
@@ -380,15 +430,16 @@ diff -ru a/rtl/aed_top.sv b/rtl/aed_top.sv
      .lane_done       (lane_done),
      .lane_consistent (lane_consistent),
      .lane_weight     (lane_weight),
-@@ -377,6 +390,7 @@
+@@ -380,6 +395,8 @@
    aed_register_file u_register_file (
      .aclk            (aclk),
      .axi_reset       (axi_reset),
 +    .core_reset      (core_reset),
++    .core_reset_tail (core_reset_tail),
      .scan_en         (scan_en),
      .write_enable    (write_enable),
      .write_address   (s_axi_awaddr),
-@@ -395,7 +409,8 @@
+@@ -398,7 +415,8 @@
      .prior           (prior),
      .shift_x         (shift_x),
      .shift_y         (shift_y),
@@ -398,7 +449,7 @@ diff -ru a/rtl/aed_top.sv b/rtl/aed_top.sv
    );
  
    // count results and overruns
-@@ -409,6 +424,7 @@
+@@ -412,6 +430,7 @@
      .result_fail     (result_fail),
      .result_winner   (result_winner),
      .lane_consistent (lane_consistent),
