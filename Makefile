@@ -13,7 +13,7 @@ help:
 	@echo "make bench          sign-off function checks (lock, design, bench) at both levels"
 	@echo "make coverage       line and branch coverage at both levels"
 	@echo "make mutants        mutant runs of the top-level bench"
-	@echo "make early          early sign-off of constraints on the placed tile and synthesised top"
+	@echo "make early          early sign-off of constraints and taps on the placed tile and the placed top"
 	@echo "make place-aed_tile flow of the tile through placement (see flow/flow.mk for all stages)"
 	@echo "make signoff        both levels from RTL to GDS, the lane enable ECO, the whole sign-off and its release bars of each, hand-off views and the own checks"
 	@echo "make handoff        hand-off views of release 1.3 (the tile and the lane enable ECO's top) in build/handoff"
@@ -57,9 +57,9 @@ coverage:
 mutants:
 	signoff run signoff/aed_top.toml --only mutants -j $(THREADS) --out build/signoff/mutants-aed_top
 
-early: build/aed_tile/4_place.odb build/aed_top/1_synth.v
+early: build/aed_tile/4_place.odb build/aed_top/4_place.odb
 	signoff run signoff/aed_tile.toml --early build/aed_tile/4_place.odb --out build/signoff/early-aed_tile
-	signoff run signoff/aed_top.toml --early build/aed_top/1_synth.v --out build/signoff/early-aed_top
+	signoff run signoff/aed_top.toml --early build/aed_top/4_place.odb --out build/signoff/early-aed_top
 
 # full sign-off: every level to GDS, the command at each level, flat timing and the project's scripts
 signoff:
@@ -94,8 +94,8 @@ handoff: final-aed_tile views-aed_tile lane-enable-final lane-enable-views
 	ls -l build/handoff/*
 
 # what CI runs, step by step with the time of each: the project's checks on their bad inputs, the sign-off
-# function checks with coverage and the top's mutants, the tile through placement, early sign-off of the
-# placed tile and the synthesised top, and the floorplan, chain and target checks; make signoff runs the
+# function checks with coverage and the top's mutants, both levels through placement, early sign-off of
+# each placed level, and the floorplan, chain and target checks; make signoff runs the
 # model tests, the vector checks and the positive reset and scan simulations
 # CI places the top against views of the placed tile, so that it needs no routed tile.
 ci: export VIEW_SOURCE = 4_place

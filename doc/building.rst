@@ -63,7 +63,7 @@ Commands
    a level's LEF and Liberty at SS, TT and FF, each corner in a session of its own
 
 ``make early``
-   early sign-off of constraints and taps at both levels
+   early sign-off of constraints and taps on the placed tile and the placed top (``4_place.odb`` of each)
 
 ``make check-floorplan``, ``make check-targets-aed_tile``
    the project's floorplan and target checks

@@ -3,9 +3,9 @@ Continuous integration
 
 CI runs ``.ci/run`` in a clean clone. The script checks that the tools are installed, fails if one is missing,
 creates ``build/`` and calls ``make ci`` with ``THREADS=8`` unless you set ``THREADS``. ``make ci`` runs the
-project's checks on their bad inputs, the sign-off bench, coverage, the mutants and the lane enable ECO's function checks side by side, the tile
-through placement, early sign-off of both levels and the floorplan and target checks, and prints the time of
-every step. To reproduce a dry run, call ``.ci/run`` from a fresh clone with an empty ``HOME``.
+project's checks on their bad inputs, the sign-off bench, coverage, the mutants and the lane enable ECO's function
+checks side by side, the tile and the top through placement, early sign-off of each level on the database that CI
+placed, and the floorplan and target checks, and prints the time of every step. To reproduce a dry run, call ``.ci/run`` from a fresh clone with an empty ``HOME``.
 
 Dry runs
 --------

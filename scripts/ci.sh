@@ -60,8 +60,8 @@ side_by_side bench coverage mutants bench-lane-enable
 times+=("$(printf '%-28s %6d s' "bench+coverage+mutants+lane" $(( $(date +%s) - side_start )))")
 step place-aed_tile make place-aed_tile THREADS="$threads"
 step synth-aed_top make views-aed_tile synth-aed_top THREADS="$threads"
-step early make early THREADS="$threads"
 step place-aed_top make place-aed_top THREADS="$threads"
+step early make early THREADS="$threads"
 step floorplan-checks make check-floorplan scan-chains-selftest THREADS="$threads"
 step lef-selftest make build/aed_top/aed_top.lef check-handoff-lef-selftest integration-figures-selftest THREADS="$threads"
 step targets-aed_tile make check-targets-aed_tile TARGETS_STAGE=4_place THREADS="$threads"

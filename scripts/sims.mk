@@ -2,7 +2,7 @@
 
 .PHONY: plan-points reset-xcheck reset-xcheck-selftest scan-shift-aed_tile scan-shift-aed_top scan-shift-final-aed_tile \
   scan-shift-final-aed_top scan-shift-selftest scan-shift-selftest-aed_top scan-chains-selftest \
-  reset-xcheck-lane-enable scan-shift-lane-enable reset-xcheck-lane-enable-selftest scan-shift-lane-enable-selftest
+  reset-xcheck-lane-enable reset-xcheck-lane-enable-rtl scan-shift-lane-enable reset-xcheck-lane-enable-selftest scan-shift-lane-enable-selftest
 
 # four-state reset simulation of the RTL
 reset-xcheck:
@@ -40,6 +40,10 @@ scan-chains-selftest: build/aed_top/4_place.odb
 # directed simulation of the plan's reset, handshake and tag points on the top's RTL
 plan-points:
 	scripts/plan_points.sh
+
+# four-state reset simulation of the patched RTL of release 1.3
+reset-xcheck-lane-enable-rtl: build/lane_enable/design.json
+	scripts/reset_xcheck.sh --design build/lane_enable/design.json --out build/reset_xcheck/lane_enable_rtl
 
 # four-state reset and scan zero load of the lane enable ECO's final netlist, with the tile's final netlist
 # The netlists are not made here, so that a check never starts the ECO's flow.
