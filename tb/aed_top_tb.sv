@@ -68,6 +68,7 @@ module aed_top_tb;
     logic [3:0]  strobe;
     int          hold;
     bit          overlap;
+    bit          behind;
     int          not_before;
   } request_t;
 
@@ -228,6 +229,17 @@ module aed_top_tb;
   int axi_release_at = -1;
   int core_first_high = 0;
   int axi_reset_serial = 0;
+
+  // aclk edges of the last axi_rst_n
+  int axi_low_edges = 0;
+  int axi_high_edges = 0;
+  int axi_first_edge = -1;
+  int axi_third_edge = -1;
+  int axi_first_high_edge = -1;
+
+  bit master_reset_with_slave = 0;
+  bit master_reset_due = 0;
+  string reset_case = "";
 
   bit phase_ring [1024];
   bit previous_phase = 0;
@@ -630,6 +642,11 @@ module aed_top_tb;
         report_error($sformatf("bvalid %0b rvalid %0b still high at the end of axi_rst_n", s_axi_bvalid, s_axi_rvalid));
       note($sformatf("axi_rst_n released, first edge high %0d", t + 1));
     end
+    if (master_reset_due && t == axi_third_edge) begin
+      master_reset_due = 0;
+      reset_master();
+      note($sformatf("AXI4-Lite master reset with the slave at A3, edge %0d", t));
+    end
   endfunction
 
   function automatic void core_reset_begins(int t);
@@ -649,15 +666,22 @@ module aed_top_tb;
   endfunction
 
   function automatic void axi_reset_begins(int t);
+    for (int i = 0; i <= LANES; i++) register_events.push_back('{edge_number: t + 1, index: i, value: reset_value(i)});
+    axi_window_start.push_back(t + 1);
+    axi_window_end.push_back(NEVER);
+    if (master_reset_with_slave) master_reset_due = 1;
+    else reset_master();
+    note("axi_rst_n asserted");
+  endfunction
+
+  // The master's own reset. With master_reset_with_slave it acts at A3 with the slave's, else at the pin.
+  function automatic void reset_master();
     axi_reset_serial++;
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
     s_axi_arvalid = 1'b0;
     s_axi_bready = 1'b0;
     s_axi_rready = 1'b0;
-    for (int i = 0; i <= LANES; i++) register_events.push_back('{edge_number: t + 1, index: i, value: reset_value(i)});
-    axi_window_start.push_back(t + 1);
-    axi_window_end.push_back(NEVER);
     foreach (response_queue[i]) transfer_status[response_queue[i]] = ABORTED;
     foreach (data_queue[i]) transfer_status[data_queue[i]] = ABORTED;
     response_queue.delete();
@@ -665,7 +689,6 @@ module aed_top_tb;
     writes_owed = 0;
     reads_owed = 0;
     last_aclk_known = 0;
-    note("axi_rst_n asserted");
   endfunction
 
   task automatic schedule_core_reset(int start, int length);
@@ -676,6 +699,11 @@ module aed_top_tb;
   task automatic schedule_axi_reset(int start, int length);
     axi_assert_at = start;
     axi_release_at = start + length;
+    axi_low_edges = 0;
+    axi_high_edges = 0;
+    axi_first_edge = -1;
+    axi_third_edge = -1;
+    axi_first_high_edge = -1;
   endtask
 
   // Syndrome input
@@ -803,17 +831,82 @@ module aed_top_tb;
               && cor_tag === entry.tag) ? ", correct" : ", WRONG");
   endfunction
 
+  // Reset edges in messages
+  function automatic string case_prefix();
+    return reset_case == "" ? "" : {reset_case, ": "};
+  endfunction
+
+  // A ?: of two string literals pads the shorter one, so the names come from functions.
+  function automatic string phase_name(bit stretched);
+    if (stretched) return "stretched";
+    return "normal";
+  endfunction
+
+  function automatic string request_name(bit read);
+    if (read) return "read";
+    return "write";
+  endfunction
+
+  function automatic string offset_name(string base, int offset);
+    if (offset == 0) return base;
+    return offset > 0 ? $sformatf("%s + %0d", base, offset) : $sformatf("%s - %0d", base, -offset);
+  endfunction
+
+  // F + k until rst_n is released, E1 + k from its first edge high
+  function automatic string core_edge_name(int e);
+    if (core_first_high > core_assert_at && e >= core_first_high) return offset_name("E1", e - core_first_high);
+    return offset_name("F", e - core_assert_at - 1);
+  endfunction
+
+  // aclk keeps its two-cycle period through axi_rst_n alone, so the edges go in pairs.
+  function automatic string axi_edge_name(int e);
+    if (axi_first_high_edge > 0 && e >= axi_first_high_edge) return $sformatf("B%0d", (e - axi_first_high_edge) / 2 + 1);
+    if (axi_first_edge > 0 && e >= axi_first_edge) return $sformatf("A%0d", (e - axi_first_edge) / 2 + 1);
+    return offset_name("A1", e - axi_first_edge);
+  endfunction
+
   // Checks at each aclk edge x, on the values sampled there
   function automatic void check_axi_protocol(int x);
     bit quiet = in_axi_window(x);
     int blocked_last = core_first_high > core_assert_at ? core_first_high + 3 : NEVER;
+    bit write_handshake = s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready;
+    bit read_handshake = s_axi_arvalid && s_axi_arready;
+    bit slave_held = 0;
+    string name;
     if (s_axi_awready !== s_axi_wready)
       report_error($sformatf("awready %0b and wready %0b differ at aclk edge %0d", s_axi_awready, s_axi_wready, x));
 
-    // A ready raised before rst_n reaches the slave may still complete, none after
-    if (core_assert_at >= 0 && x >= core_assert_at + 6 && x <= blocked_last
-        && ((s_axi_awvalid && s_axi_awready) || (s_axi_arvalid && s_axi_arready)))
-      report_error($sformatf("handshake at aclk edge %0d while rst_n blocks the slave", x));
+    // count the aclk edges of axi_rst_n
+    if (x > axi_assert_at && x <= axi_release_at) begin
+      axi_low_edges++;
+      if (axi_low_edges == 1) axi_first_edge = x;
+      if (axi_low_edges == 3) axi_third_edge = x;
+      slave_held = axi_low_edges >= 3;
+      name = $sformatf("A%0d", axi_low_edges);
+    end else if (axi_release_at > axi_assert_at && x > axi_release_at && axi_high_edges < 4) begin
+      axi_high_edges++;
+      if (axi_high_edges == 1) axi_first_high_edge = x;
+      slave_held = axi_low_edges >= 3;
+      name = $sformatf("B%0d", axi_high_edges);
+    end
+
+    // no handshake from F + 2 to E1 + 3, nor from A3 to B4
+    if (core_assert_at >= 0 && x >= core_assert_at + 3 && x <= blocked_last) begin
+      if (write_handshake)
+        report_error($sformatf("%swrite handshake at aclk edge %0d, %s, while rst_n holds the core", case_prefix(), x,
+                               core_edge_name(x)));
+      if (read_handshake)
+        report_error($sformatf("%sread handshake at aclk edge %0d, %s, while rst_n holds the core", case_prefix(), x,
+                               core_edge_name(x)));
+    end
+    if (slave_held) begin
+      if (write_handshake)
+        report_error($sformatf("%swrite handshake at aclk edge %0d, %s, while axi_rst_n holds the slave", case_prefix(),
+                               x, name));
+      if (read_handshake)
+        report_error($sformatf("%sread handshake at aclk edge %0d, %s, while axi_rst_n holds the slave", case_prefix(),
+                               x, name));
+    end
     if (!quiet && last_aclk_known) begin
       if (s_axi_awready && !s_axi_awvalid) report_error($sformatf("awready without a request at aclk edge %0d", x));
       if (s_axi_arready && !s_axi_arvalid) report_error($sformatf("arready without a request at aclk edge %0d", x));
@@ -834,9 +927,9 @@ module aed_top_tb;
     end
 
     // Outstanding transfers
-    if (s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready) writes_owed++;
+    if (write_handshake) writes_owed++;
     if (s_axi_bvalid && s_axi_bready && writes_owed > 0) writes_owed--;
-    if (s_axi_arvalid && s_axi_arready) reads_owed++;
+    if (read_handshake) reads_owed++;
     if (s_axi_rvalid && s_axi_rready && reads_owed > 0) reads_owed--;
 
     last_awvalid = s_axi_awvalid;
@@ -916,7 +1009,7 @@ module aed_top_tb;
     int id = transfer_status.size();
     transfer_status.push_back(PENDING);
     write_queue.push_back('{id: id, address: address, data: data, strobe: strobe, hold: hold,
-                           overlap: overlap, not_before: cycle});
+                           overlap: overlap, behind: 0, not_before: cycle});
     return id;
   endfunction
 
@@ -924,7 +1017,14 @@ module aed_top_tb;
     int id = transfer_status.size();
     transfer_status.push_back(PENDING);
     read_queue.push_back('{id: id, address: address, data: '0, strobe: '0, hold: hold,
-                          overlap: overlap, not_before: cycle});
+                          overlap: overlap, behind: 0, not_before: cycle});
+    return id;
+  endfunction
+
+  // A write that takes over both valids at the handshake edge of the write before it
+  function automatic int issue_write_behind(logic [7:0] address, logic [31:0] data, logic [3:0] strobe);
+    int id = issue_write(address, data, strobe, 0, 1);
+    write_queue[write_queue.size() - 1].behind = 1;
     return id;
   endfunction
 
@@ -956,10 +1056,13 @@ module aed_top_tb;
     bit address_done;
     bit data_done;
     bit placed;
+    bit chained;
     outcome_t outcome;
     wait (period_ps > 0);
+    chained = 0;
     forever begin
-      engine_tick(engine_ps);
+      if (!chained) engine_tick(engine_ps);
+      chained = 0;
       if (write_queue.size() == 0 || !axi_rst_n || !phase_of(cycle - 1)) continue;
       if (cycle < write_queue[0].not_before || (response_owed(last_write) && !write_queue[0].overlap)) continue;
       id = write_queue[0].id;
@@ -1008,6 +1111,7 @@ module aed_top_tb;
           if (address_done && data_done) begin
             last_write = id;
             response_queue.push_back(id);
+            chained = write_queue.size() > 0 && write_queue[0].behind;
             break;
           end
         end
@@ -1850,6 +1954,100 @@ module aed_top_tb;
     return 0;
   endfunction
 
+  // Requests that meet a reset
+  // The request is presented after the aclk edge just before F, in the stretched phase with aclk edges at F - 1,
+  // F + 1 and F + 4, or two edges before it, in the normal phase with edges at F - 2, F and F + 2. For a read,
+  // value is what the register holds after the reset.
+  task automatic request_across_core_reset(string label, bit stretched, bit read, logic [7:0] address,
+                                           logic [31:0] value, logic [3:0] strobe, output int id);
+    int first;
+    int handshake;
+    bit phase_seen;
+    reset_case = $sformatf("%s, %s phase", label, phase_name(stretched));
+    align_to_aclk();
+    schedule_core_reset(stretched ? cycle + 2 : cycle + 3, 8);
+    ticks(2);
+    if (read) id = issue_read(address, 0, 0);
+    else id = issue_write(address, value, strobe, 0, 0);
+    first = core_assert_at + 1;
+    note($sformatf("%s: %s of %s presented after aclk edge %0d, %s", reset_case, request_name(read),
+                   register_name(address), cycle, offset_name("F", cycle - first)));
+    wait_transfer(id);
+    wait_past(core_release_at + 1);
+
+    if (stretched)
+      phase_seen = phase_of(first - 2) && phase_of(first) && !phase_of(first + 1) && !phase_of(first + 2)
+                   && phase_of(first + 3);
+    else phase_seen = phase_of(first - 3) && phase_of(first - 1) && phase_of(first + 1);
+    if (!phase_seen && stretched) report_error($sformatf("%s: aclk edges not at F - 1, F + 1 and F + 4", reset_case));
+    if (!phase_seen && !stretched) report_error($sformatf("%s: aclk edges not at F - 2, F and F + 2", reset_case));
+
+    handshake = transfers[id].handshake_edge;
+    if (transfer_status[id] != DONE)
+      report_error($sformatf("%s: no handshake and response after rst_n", reset_case));
+    else if (handshake < core_first_high + 6 || handshake > core_first_high + 8)
+      report_error($sformatf("%s: handshake at edge %0d, %s, expected from E1 + 6 to E1 + 8", reset_case, handshake,
+                             core_edge_name(handshake)));
+    else if (transfers[id].response !== OKAY)
+      report_error($sformatf("%s: response %02b at edge %0d, expected OKAY", reset_case, transfers[id].response,
+                             transfers[id].response_edge));
+    else if (read && transfers[id].data !== value)
+      report_error($sformatf("%s: %s reads 0x%08h at %s, expected 0x%08h after the reset", reset_case,
+                             register_name(address), transfers[id].data, core_edge_name(handshake), value));
+    else note($sformatf("%s: handshake at %s, edge %0d, response OKAY at edge %0d", reset_case,
+                        core_edge_name(handshake), handshake, transfers[id].response_edge));
+    reset_case = "";
+  endtask
+
+  // The write waits behind a PRIOR write with its handshake at A1 - 2 and its B response accepted at A1. The
+  // master is reset with the slave and holds both valids up to A3, so a ready shown at A3 would take the write.
+  task automatic write_behind_axi_reset(string label, logic [7:0] address, logic [31:0] data, logic [3:0] strobe,
+                                        logic [7:0] kept_address);
+    int prior_id;
+    int id;
+    int read_id;
+    logic [31:0] kept;
+    reset_case = label;
+    read_id = issue_read(kept_address, 0, 0);
+    wait_transfer(read_id);
+    kept = transfers[read_id].data;
+    if (kept == 0)
+      report_error($sformatf("bench schedule: %s: %s reads 0, so a write that took effect would not show", label,
+                             register_name(kept_address)));
+
+    align_to_aclk();
+    master_reset_with_slave = 1;
+    prior_id = issue_write(PRIOR_ADDRESS, 32'd9, 4'hF, 0, 0);
+    id = issue_write_behind(address, data, strobe);
+    schedule_axi_reset(cycle + 5, 10);
+    note($sformatf("%s: PRIOR write presented after aclk edge %0d, %s write behind it, axi_rst_n low after cycle %0d",
+                   label, cycle, register_name(address), axi_assert_at));
+    wait_transfer(prior_id);
+    wait_transfer(id);
+    wait_past(axi_release_at + 1);
+    master_reset_with_slave = 0;
+
+    if (transfer_status[prior_id] != DONE || transfers[prior_id].handshake_edge != axi_first_edge - 2
+        || transfers[prior_id].response_edge != axi_first_edge)
+      report_error($sformatf("bench schedule: %s: PRIOR write handshake at edge %0d and B response at %0d, A1 is %0d",
+                             label, transfers[prior_id].handshake_edge, transfers[prior_id].response_edge, axi_first_edge));
+    if (transfers[id].present_cycle >= axi_first_edge)
+      report_error($sformatf("bench schedule: %s: write presented in cycle %0d, after A1", label, transfers[id].present_cycle));
+    if (transfers[id].handshake_edge >= 0)
+      report_error($sformatf("%s: write handshake at edge %0d, %s, where it should have waited for the reset", label,
+                             transfers[id].handshake_edge, axi_edge_name(transfers[id].handshake_edge)));
+    else note($sformatf("%s: write still waiting at A3, edge %0d, and dropped by the master's reset", label,
+                        axi_third_edge));
+
+    read_id = issue_read(kept_address, 0, 0);
+    wait_transfer(read_id);
+    if (transfers[read_id].data !== kept)
+      report_error($sformatf("%s: %s reads 0x%08h after axi_rst_n, 0x%08h before", label, register_name(kept_address),
+                             transfers[read_id].data, kept));
+    else note($sformatf("%s: %s reads 0x%08h after axi_rst_n, as before", label, register_name(kept_address), kept));
+    reset_case = "";
+  endtask
+
   // rst_n alone
   task automatic test_reset_core();
     int step;
@@ -1861,6 +2059,7 @@ module aed_top_tb;
     int late_id;
     int start;
     int value;
+    int decodes;
     start_up();
     if (!find_any(1, settings)) stop_run("no vector with non-reset settings for the core reset test");
     watchdog_limit = cycle + 8 * interval + 8000;
@@ -1874,6 +2073,7 @@ module aed_top_tb;
         int kind = step / 9;
         int d = step % 9 - 1;
         step++;
+        reset_case = $sformatf("rst_n at offset %0d of a %s", d, request_name(kind == 1));
         align_to_aclk();
         start = cycle + 2;
         schedule_core_reset(start + d, 8);
@@ -1886,6 +2086,7 @@ module aed_top_tb;
           report_error($sformatf("transfer with rst_n at offset %0d did not complete", d));
         wait_past(core_release_at + 4);
       end
+    reset_case = "";
     read_settings();
     program_for(settings);
     ticks(20);
@@ -1919,6 +2120,9 @@ module aed_top_tb;
     wait_transfer(late_id);
     if (transfer_status[write_id] != DONE || transfer_status[read_id] != DONE || transfer_status[late_id] != DONE)
       report_error("a transfer did not complete across rst_n");
+    if (transfers[write_id].handshake_edge > core_assert_at + 2 || transfers[write_id].response_edge < core_assert_at + 3
+        || transfers[read_id].handshake_edge > core_assert_at + 2 || transfers[read_id].response_edge < core_assert_at + 3)
+      report_error("bench schedule: the B and R responses were not owed at F + 2");
     note($sformatf("held B completed at edge %0d, held R at %0d, rst_n low at edges %0d to %0d, request after it at %0d",
                    transfers[write_id].response_edge, transfers[read_id].response_edge, core_assert_at + 1,
                    core_release_at, transfers[late_id].handshake_edge));
@@ -1956,6 +2160,24 @@ module aed_top_tb;
     drain();
     read_all_counters();
     read_settings();
+
+    note("requests presented just before rst_n wait through it");
+    decodes = counter_before(DECODES_COUNTER, cycle + 1);
+    if (decodes == 0) report_error("bench schedule: DECODES is 0 before rst_n, so an early read would not show");
+    request_across_core_reset("DECODES read", 0, 1, DECODES_ADDRESS, 32'd0, 4'h0, read_id);
+
+    // A decode in flight keeps BUSY high up to the reset
+    decode_vector(settings, 4, 0);
+    note($sformatf("syndrome accepted at edge %0d, BUSY until rst_n", last_accepted));
+    request_across_core_reset("STATUS read", 1, 1, STATUS_ADDRESS, 32'd0, 4'h0, read_id);
+
+    request_across_core_reset("CLEAR write", 0, 0, CONTROL_ADDRESS, 32'd1, 4'b0001, write_id);
+    request_across_core_reset("CLEAR write", 1, 0, CONTROL_ADDRESS, 32'd1, 4'b0001, write_id);
+
+    note("counters count again after the CLEAR");
+    decode_vector(settings, 5, 0);
+    drain();
+    read_all_counters();
     finish_test();
   endtask
 
@@ -2011,6 +2233,10 @@ module aed_top_tb;
     decode_vector(settings[2], 4, 1);
     drain();
     read_all_counters();
+
+    note("CLEAR waiting behind a PRIOR write when axi_rst_n falls");
+    write_behind_axi_reset("CLEAR behind a PRIOR write", CONTROL_ADDRESS, 32'd1, 4'b0001, DECODES_ADDRESS);
+    read_all_counters();
     finish_test();
   endtask
 
@@ -2034,7 +2260,8 @@ module aed_top_tb;
         int kind = step / 10;
         int d = step % 10 - 1;
         step++;
-        note($sformatf("both resets at offset %0d of a %s", d, kind == 0 ? "write" : "read"));
+        reset_case = $sformatf("both resets at offset %0d of a %s", d, request_name(kind == 1));
+        note(reset_case);
         align_to_aclk();
         start = cycle + 2;
         schedule_axi_reset(start + d, 10);
@@ -2048,6 +2275,7 @@ module aed_top_tb;
         read_register(shift_address(d + 2));
         read_register(DECODES_ADDRESS);
       end
+    reset_case = "";
 
     note("normal operation after the sweep");
     read_settings();

@@ -33,7 +33,7 @@
      int           label;
      bit           at_peak;
    } expected_t;
-@@ -101,6 +106,11 @@
+@@ -102,6 +107,11 @@
      int counter;
    } increment_t;
  
@@ -45,7 +45,7 @@
    // Design ports
    logic         clk = 1'b0;
    logic         rst_n = 1'b0;
-@@ -202,7 +212,8 @@
+@@ -203,7 +213,8 @@
    vector_t   vectors[$];
    int        file_first[string];
    int        file_size[string];
@@ -55,7 +55,7 @@
  
    expected_t expected[$];
    int        last_accepted = -NEVER;
-@@ -216,6 +227,10 @@
+@@ -217,6 +228,10 @@
    increment_t      increments[$];
    int              clear_edges[$];
    int              pending_clears[$];
@@ -66,7 +66,7 @@
  
    int core_window_start[$];
    int core_window_end[$];
-@@ -348,8 +363,9 @@
+@@ -360,8 +375,9 @@
    end
  
    // Vector files
@@ -77,7 +77,7 @@
      v.prior = row[339:336];
      for (int k = 0; k < LANES; k++) v.shift[k] = row[252 + 7 * k +: 7];
      v.syndrome = row[251:180];
-@@ -363,7 +379,7 @@
+@@ -375,7 +391,7 @@
    endfunction
  
    // Files that are missing are reported when a test needs them
@@ -86,7 +86,7 @@
      string path = {"tests/cases/", name};
      int handle;
      int rows = 0;
-@@ -376,11 +392,11 @@
+@@ -388,11 +404,11 @@
      file_first[name] = vectors.size();
      for (int i = 0; i < MAX_ROWS; i++) begin
        if (load_buffer[i] == '1) ended = 1;
@@ -100,7 +100,7 @@
          rows++;
        end
      end
-@@ -398,6 +414,27 @@
+@@ -410,6 +426,27 @@
    function automatic void load_files();
      string names[$] = '{"workload.hex", "r1_sequence.hex", "priors.hex", "shifts.hex", "ties.hex", "lanes.hex"};
      while (names.size() > 0) load_file(names.pop_front());
@@ -128,7 +128,7 @@
    endfunction
  
    function automatic bit need_file(string name);
-@@ -412,12 +449,30 @@
+@@ -424,12 +461,30 @@
          report_error($sformatf("%s row %0d: lane %0d shift out of range", name, row, k));
      if ($countones(v.bits) != int'(v.weight))
        report_error($sformatf("%s row %0d: weight %0d does not match the correction", name, row, v.weight));
@@ -161,7 +161,7 @@
    function automatic vector_t vector_at(string name, int row);
      return vectors[file_first[name] + (row % file_size[name])];
    endfunction
-@@ -431,6 +486,7 @@
+@@ -443,6 +498,7 @@
      entry.bits = v.bits;
      entry.consistent = v.consistent;
      entry.winner = v.winner;
@@ -169,7 +169,7 @@
      entry.label = label;
      entry.at_peak = 0;
      return entry;
-@@ -493,6 +549,7 @@
+@@ -505,6 +561,7 @@
      if (counter == DECODES_COUNTER) return "DECODES";
      if (counter == FAILURES_COUNTER) return "FAILURES";
      if (counter == OVERRUNS_COUNTER) return "OVERRUNS";
@@ -177,7 +177,7 @@
      return $sformatf("undefined 0x%02h", word);
    endfunction
  
-@@ -513,6 +570,40 @@
+@@ -525,6 +582,40 @@
      return register_before(index, NEVER);
    endfunction
  
@@ -218,7 +218,7 @@
    function automatic int counter_before(int counter, int e);
      int last_clear = -NEVER;
      int count = 0;
-@@ -574,6 +665,9 @@
+@@ -586,6 +677,9 @@
        known = !in_axi_window(e);
      end else if (counter >= 0) begin
        value = counter_before(counter, e);
@@ -228,7 +228,7 @@
      end else begin
        response = SLVERR;
      end
-@@ -595,11 +689,31 @@
+@@ -607,11 +701,31 @@
          if (data[3:0] > 11 || data[6:4] > 5) transfers[id].expected_response = SLVERR;
          else register_events.push_back('{edge_number: e, index: index, value: data[6:0]});
        end
@@ -260,7 +260,7 @@
    // Reset control
    always @(posedge clk) begin
      #(reset_ps);
-@@ -614,6 +728,7 @@
+@@ -626,6 +740,7 @@
      end
      if (t == core_release_at) begin
        rst_n = 1'b1;
@@ -268,7 +268,7 @@
        core_first_high = t + 1;
        first_allowed = t + 17;
        core_window_end[core_window_end.size() - 1] = t + 17;
-@@ -645,6 +760,9 @@
+@@ -662,6 +777,9 @@
      previous_correction_n = -1;
      core_window_start.push_back(t + 1);
      core_window_end.push_back(NEVER);
@@ -278,7 +278,7 @@
      note("rst_n asserted");
    endfunction
  
-@@ -795,10 +913,15 @@
+@@ -823,10 +941,15 @@
      if (entry.fail) increments.push_back('{edge_number: t, counter: FAILURES_COUNTER});
      else increments.push_back('{edge_number: t, counter: int'(entry.winner)});
      for (int k = 0; k < LANES; k++)
@@ -297,7 +297,7 @@
               (cor_bits === entry.bits && cor_weight === entry.weight && cor_fail === entry.fail
                && cor_tag === entry.tag) ? ", correct" : ", WRONG");
    endfunction
-@@ -1063,7 +1186,7 @@
+@@ -1167,7 +1290,7 @@
            if (done) begin
              s_axi_bready = 1'b0;
              transfer_status[id] = DONE;
@@ -306,7 +306,7 @@
                report_error($sformatf("write 0x%08h to %s strobe %04b: BRESP %02b, expected %02b", transfers[id].data,
                                       register_name(transfers[id].address), transfers[id].strobe,
                                       transfers[id].response, transfers[id].expected_response));
-@@ -1245,6 +1368,7 @@
+@@ -1349,6 +1472,7 @@
        read_register(shift_address(lane));
        lane++;
      end
@@ -314,7 +314,7 @@
    endtask
  
    // Decode scheduling: register programming and syndrome presentation in one process
-@@ -1282,6 +1406,7 @@
+@@ -1386,6 +1510,7 @@
            wait_transfer(issue_write(shift_address(lane), {25'b0, v.shift[lane]}, 4'hF, 0, 0));
          lane++;
        end
@@ -322,7 +322,7 @@
  
        // Present at the earliest edge allowed
        if (mode != PROGRAM_ONLY) begin
-@@ -1347,8 +1472,9 @@
+@@ -1451,8 +1576,9 @@
      fork
        watch_counters();
      join_none
@@ -333,7 +333,7 @@
        row++;
      end
      drain();
-@@ -1376,6 +1502,8 @@
+@@ -1480,6 +1606,8 @@
      core_window_end.push_back(NEVER);
      axi_window_start.push_back(0);
      axi_window_end.push_back(NEVER);
@@ -342,7 +342,7 @@
      core_release_at = 16;
      axi_release_at = 16;
      wait (period_ps > 0);
-@@ -1385,7 +1513,7 @@
+@@ -1489,7 +1617,7 @@
      if (transfer_status[id] != DONE || transfers[id].response !== OKAY) stop_run("the ID register could not be read");
      id_value = transfers[id].data;
      check_units = int'(id_value[15:8]);
@@ -351,7 +351,7 @@
          || check_units < 6 || check_units > 12 || 72 % check_units != 0) begin
        report_error($sformatf("ID reads 0x%08h", id_value));
        stop_run($sformatf("ID register 0x%08h does not name a valid configuration", id_value));
-@@ -1438,7 +1566,7 @@
+@@ -1542,7 +1670,7 @@
      logic [31:0] data;
      logic [7:0] aliases [7] = '{8'h0D, 8'h0E, 8'h0F, 8'h13, 8'h3F, 8'hA3, 8'hFF};
      logic [6:0] out_of_range [7] = '{7'h0C, 7'h2D, 7'h5F, 7'h60, 7'h73, 7'h7F, 7'h6B};
@@ -360,7 +360,7 @@
      logic [3:0] strobes [6] = '{4'b1110, 4'b0000, 4'b0001, 4'b1110, 4'b0110, 4'b1110};
      logic [7:0] strobe_targets [6] = '{8'h0C, 8'h0C, 8'h0C, 8'h20, 8'h20, 8'h04};
      logic [31:0] strobe_data [6] = '{32'h3, 32'h4, 32'hFFFF_FF07, 32'h21, 32'h7F, 32'h1};
-@@ -2071,6 +2199,506 @@
+@@ -2299,6 +2427,535 @@
      finish_test();
    endtask
  
@@ -718,6 +718,7 @@
 +    int step;
 +    int start;
 +    int n;
++    logic [31:0] value;
 +    start_up();
 +    if (!find_pair(1, -1, masked, full)) stop_run("no lane mask pair with a failing masked line for the core reset test");
 +    watchdog_limit = cycle + 10 * interval + 8000;
@@ -750,6 +751,9 @@
 +    wait_transfer(late_id);
 +    if (transfer_status[write_id] != DONE || transfer_status[read_id] != DONE || transfer_status[late_id] != DONE)
 +      report_error("a transfer did not complete across rst_n");
++    else if (transfers[write_id].handshake_edge > core_assert_at + 2 || transfers[write_id].response_edge < core_assert_at + 3
++             || transfers[read_id].handshake_edge > core_assert_at + 2 || transfers[read_id].response_edge < core_assert_at + 3)
++      report_error("bench schedule: the B and R responses were not owed at F + 2");
 +    else if (transfers[late_id].handshake_edge < core_first_high + 6 || transfers[late_id].handshake_edge > core_first_high + 8)
 +      report_error($sformatf("read that waited through rst_n completed at edge %0d, E1 is %0d", transfers[late_id].handshake_edge,
 +                             core_first_high));
@@ -767,6 +771,7 @@
 +      int d = step - 1;
 +      step++;
 +      write_lanes({20'b0, masked.mask}, 4'hF);
++      reset_case = $sformatf("rst_n at offset %0d of a LANE_ENABLE write", d);
 +      align_to_aclk();
 +      start = cycle + 2;
 +      schedule_core_reset(start + d, 8);
@@ -776,6 +781,25 @@
 +      if (transfer_status[write_id] != DONE) report_error($sformatf("LANE_ENABLE write with rst_n at offset %0d did not complete", d));
 +      wait_past(core_release_at + 4);
 +      read_register(LANE_ENABLE_ADDRESS);
++    end
++    reset_case = "";
++
++    // The reset leaves 0xFFF, so only a write that completes after it leaves 0x001
++    note("LANE_ENABLE requests presented just before rst_n wait through it");
++    step = 0;
++    while (step < 2) begin
++      request_across_core_reset("LANE_ENABLE write", step[0], 0, LANE_ENABLE_ADDRESS, 32'h0000_0001, 4'b0011, write_id);
++      read_value(LANE_ENABLE_ADDRESS, value);
++      if (value !== 32'h0000_0001)
++        report_error($sformatf("LANE_ENABLE write, %s phase: LANE_ENABLE reads 0x%03h after rst_n, expected 0x001",
++                               phase_name(step[0]), value));
++      step++;
++    end
++    step = 0;
++    while (step < 2) begin
++      write_lanes({20'b0, masked.mask}, 4'hF);
++      request_across_core_reset("LANE_ENABLE read", step[0], 1, LANE_ENABLE_ADDRESS, {20'b0, ALL_LANES}, 4'h0, read_id);
++      step++;
 +    end
 +
 +    note("decodes after the sweep");
@@ -861,13 +885,18 @@
 +    read_all_counters();
 +    check_lane_counters(lane);
 +    check_counter_sum();
++
++    note("LANE_ENABLE write of every lane waiting behind a PRIOR write when axi_rst_n falls");
++    write_behind_axi_reset("LANE_ENABLE write behind a PRIOR write", LANE_ENABLE_ADDRESS, {20'b0, ALL_LANES}, 4'b0011,
++                           LANE_ENABLE_ADDRESS);
++    read_settings();
 +    finish_test();
 +  endtask
 +
    initial begin
      wait (period_ps > 0);
      note($sformatf("test %s, clk period %0d ps", test_name, period_ps));
-@@ -2088,6 +2716,11 @@
+@@ -2316,6 +2973,11 @@
        "shifts": test_file("shifts.hex");
        "ties": test_file("ties.hex");
        "lanes": test_file("lanes.hex");
