@@ -22,7 +22,8 @@ flow    943 ps      1,886 ps    free         free       place and route
 
 The flow mode keeps the functional clocks but leaves ``test_mode`` and ``scan_en`` free, so that the scan
 paths are timed at 943 ps and get hold repair along with the functional ones. Both controls then have an
-input delay of 0 against clk, which gives their distribution trees the whole cycle.
+input delay of 0 against clk, and the flow mode bounds their paths to 10 ns, the shift period, while their
+hold is checked as usual.
 
 Set ``port_drivers`` to 0 (or the environment variable ``PORT_DRIVERS``) when you write the tile's Liberty
 views. Every ``set_driving_cell`` is then left out, because ``write_timing_model`` would otherwise count the
@@ -47,22 +48,22 @@ Top ports
 All budgets count from the mean clock arrival at the registers (``at_mean_arrival`` of the sign-off tool's
 ``sdc.tcl``), and every ``-min`` is 0. The syndrome, correction and AXI4-Lite figures are the specification's.
 
-=====================  ===========  ========  ===============================  ============================
-Ports                  Func budget  Clock     Driver or load                   Shift budget (clk)
-=====================  ===========  ========  ===============================  ============================
-``syn_*``              in 425 ps    clk       BUFx2_ASAP7_75t_L                in 3,000 ps
-``cor_*``              out 470 ps   clk       10 fF                            out 3,000 ps
-``axi_phase``          out 470 ps   clk       10 fF                            out 3,000 ps
-``s_axi_*`` inputs     in 755 ps    aclk      BUFx2_ASAP7_75t_L                in 3,000 ps
-``s_axi_*`` outputs    out 755 ps   aclk      10 fF                            out 3,000 ps
-``scan_in``            in 283 ps    clk       BUFx2_ASAP7_75t_L                in 3,000 ps
-``scan_out``           out 283 ps   clk       10 fF                            out 3,000 ps
-``clk``                                       BUFx4_ASAP7_75t_L
-``rst_n``              bounded                BUFx2_ASAP7_75t_L
-``axi_rst_n``          bounded                BUFx2_ASAP7_75t_L
-``test_mode``          held                   BUFx2_ASAP7_75t_L
-``scan_en``            held                   BUFx2_ASAP7_75t_L
-=====================  ===========  ========  ===============================  ============================
+=====================  ==============================  ========  ===================  ==================
+Ports                  Func budget                     Clock     Driver or load       Shift budget (clk)
+=====================  ==============================  ========  ===================  ==================
+``syn_*``              in 425 ps                       clk       BUFx2_ASAP7_75t_L    in 3,000 ps
+``cor_*``              out 470 ps                      clk       10 fF                out 3,000 ps
+``axi_phase``          out 470 ps                      clk       10 fF                out 3,000 ps
+``s_axi_*`` inputs     in 755 ps                       aclk      BUFx2_ASAP7_75t_L    in 3,000 ps
+``s_axi_*`` outputs    out 755 ps                      aclk      10 fF                out 3,000 ps
+``scan_in``            in 283 ps, cut by a false path  clk       BUFx2_ASAP7_75t_L    in 3,000 ps
+``scan_out``           out 283 ps                      clk       10 fF                out 3,000 ps
+``clk``                                                          BUFx4_ASAP7_75t_L
+``rst_n``              bounded                                   BUFx2_ASAP7_75t_L
+``axi_rst_n``          bounded                                   BUFx2_ASAP7_75t_L
+``test_mode``          held                                      BUFx2_ASAP7_75t_L
+``scan_en``            held                                      BUFx2_ASAP7_75t_L
+=====================  ==============================  ========  ===================  ==================
 
 The drivers and loads that the specification leaves open are chosen as follows.
 
@@ -73,10 +74,11 @@ The drivers and loads that the specification leaves open are chosen as follows.
 * ``axi_phase`` goes to the AXI4-Lite master on clk and ``scan_out`` to the scan logic beside the block. Both
   take the 10 fF of the other outputs.
 
-The scan ports are timed at 30% of the clk period each way in every mode (3,000 ps at the 10 ns shift
+The scan ports are budgeted at 30% of the clk period each way in every mode (3,000 ps at the 10 ns shift
 period). This leaves 40% of the cycle for the path between the pin and the first or last flip-flop of a
-chain, which is a few buffers. In shift mode every other port gets the same 30% against clk, because no
-functional data moves while the chains shift.
+chain, which is a few buffers. In func mode the false path on ``scan_in`` leaves only ``scan_out`` timed. In
+shift mode every other port gets the same 30% against clk, because no functional data moves while the chains
+shift.
 
 Tile ports
 ----------
@@ -131,25 +133,40 @@ clock-to-output at the fast corner), so the tile repairs its own hold without re
 Exceptions
 ----------
 
-The SDCs hold no multicycle path, no false path inside a clock and no disabled arc.
+The SDCs hold no multicycle path and no disabled arc.
 
-=================================  ===========  =================================================================
-Exception                          Modes        Reason
-=================================  ===========  =================================================================
-``set_case_analysis 0`` on         func         Functional operation. The aclk gate follows its enable register,
-``test_mode`` and ``scan_en``                   and every scan flip-flop takes its functional input.
-``set_case_analysis 1`` on         shift        Shifting. ``test_mode`` holds the aclk gate open, and ``scan_en``
-``test_mode`` and ``scan_en``                   selects the scan inputs and opens every other clock gate.
-``set_max_delay 470``              all          ``rst_n`` and ``axi_rst_n`` are asynchronous and reach only the
-``-ignore_clock_latency``                       asynchronous-reset stages of their synchronizers. The bound of half
-from each reset pin                             a clk period keeps the pin-to-flip-flop net short, and replaces
-                                                the recovery check, which means nothing for an asynchronous pin.
-``set_false_path -hold``           all          The second synchronizer stage resolves a release at any point of
-from each reset pin                             the cycle, so the removal check is dropped.
-=================================  ===========  =================================================================
+=============================  =====  =====  ===============================================================
+Exception                      Level  Modes  Reason
+=============================  =====  =====  ===============================================================
+``set_case_analysis 0`` on     both   func   Functional operation. The aclk gate follows its enable
+``test_mode`` and ``scan_en``                register, and every scan flip-flop takes its functional input.
+``set_case_analysis 1`` on     both   shift  Shifting. ``test_mode`` holds the aclk gate open, and
+``test_mode`` and ``scan_en``                ``scan_en`` selects the scan inputs and opens every other clock
+                                             gate.
+no case analysis on            top    shift  OpenSTA passes no clock edge through a clock gate whose test
+``test_mode`` and ``scan_en``                enable is held at 1, which would leave the registers behind
+when the flow sets                           every gate untimed. The flow sets the variable in its
+``free_test_controls``                       shift-mode repair and reports. Both controls then have no input
+                                             delay.
+``set_max_delay 10000``        both   flow   The controls change only in shift mode, whose 10 ns period
+from ``test_mode`` and                       judges their setup. The bound keeps repair from chasing a
+``scan_en``                                  one-cycle path across the block, and their hold check stays.
+``set_false_path``             top    func   With ``scan_en`` tied low every scan multiplexer selects its
+from ``scan_in``                             functional input, so no path from ``scan_in`` reaches a
+                                             register's state. The flip-flops' scan-input checks carry no
+                                             condition on SE, so without this exception ``scan_in`` would
+                                             still be timed into the tiles' chains at the core period.
+``set_max_delay 470``          top    all    ``rst_n`` and ``axi_rst_n`` are asynchronous and reach only the
+``-ignore_clock_latency``                    asynchronous-reset stages of their synchronizers. The bound of
+from each reset pin                          half a clk period keeps the pin-to-flip-flop net short, and
+                                             replaces the recovery check, which means nothing for an
+                                             asynchronous pin.
+``set_false_path -hold``       top    all    The second synchronizer stage resolves a release at any point
+from each reset pin                          of the cycle, so the removal check is dropped.
+=============================  =====  =====  ===============================================================
 
-The tile has no exceptions beyond its case analysis, because its ``rst_n`` is driven by a register of the top
-and is timed as an ordinary input.
+The tile's ``rst_n`` is driven by a register of the top and is timed as an ordinary input, so the tile needs
+no reset exception.
 
 Sign-off configuration
 ----------------------

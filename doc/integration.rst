@@ -141,8 +141,9 @@ Reset          Minimum low   After release                        Checked by
 =============  ============  ===================================  ===================================
 ``rst_n``      8 clk         first syndrome at the 16th clk edge  bench runs reset_core and reset_both
                cycles        after the first edge that samples    on the RTL and, in sign-off's
-                             ``rst_n`` high, or later             gate-level simulation, on the final
-                                                                  netlist (A009)
+                             ``rst_n`` high, or later. A waiting  gate-level simulation, on the final
+                             request completes at the 6th or      netlist (A009)
+                             later.
 ``axi_rst_n``  10 clk        a waiting request completes at the   bench runs reset_axi and reset_both,
                cycles        6th aclk edge from the first that    as above (A009)
                              samples ``axi_rst_n`` high
@@ -151,8 +152,11 @@ Reset          Minimum low   After release                        Checked by
 Both resets are asynchronous, may be asserted at any time and enter a synchronizer on their own domain's
 clock, and ``clk`` must run through both. The SDC bounds each pin's path to its synchronizer to 470 ps and drops
 the removal check. The syndrome port has no ready, so a syndrome sent before the 16th edge can be lost without a
-count. An AXI4-Lite request may be presented at any time and waits for ready. Reset the master together with
-``axi_rst_n``. The interface guide gives the edges and the plan the reasons, each in its section Resets.
+count. An AXI4-Lite request may be presented at any time and waits for ready. The slave completes no handshake
+while either reset holds. A ready that it raised just before a reset takes hold is withdrawn before the next
+aclk edge, so the master samples it low, and the request completes after the reset with its response. Reset
+the master together with ``axi_rst_n``. The interface guide gives the edges and the plan the reasons, each in
+its section Resets.
 
 Scan
 ----
@@ -178,6 +182,9 @@ selects the scan inputs and opens every other clock gate. In func mode both must
 controls constant in each mode, and the flow bounds their paths to 10 ns, so change them with ``clk`` stopped or
 at least one shift period before the next edge. Every stage inverts its data, so odd chains return it inverted.
 The reset synchronizers and the aclk enable are outside the chains.
+
+After shift mode, apply both resets before the first access or syndrome, because a scan load leaves every scan
+flip-flop at any value.
 
 Z-type use
 ----------

@@ -25,8 +25,8 @@ differs from release 1.2 in three points:
 Ports
 -----
 
-Apply both resets after power-up. Until they have acted, no output has a defined value. The reset edges F, E1
-and A3 are defined under Resets.
+Apply both resets after power-up. Until they have acted, no output has a defined value. The reset edges (F, E1,
+A2 and so on) are defined under Resets.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +61,7 @@ and A3 are defined under Resets.
      - 1
      - clk
      - a syndrome is presented in this cycle
-     - ignored from F to E1 + 14
+     - ignored from F + 2 to E1 + 14
    * - ``syn_bits``
      - in
      - 72
@@ -128,7 +128,7 @@ and A3 are defined under Resets.
      - 1
      - aclk
      - write address ready, always equal to ``s_axi_wready``
-     - 0, except that a ready raised before a reset acts still completes its handshake
+     - 0 from F + 1 to E1 + 3 of ``rst_n`` and from A2 to B4 of ``axi_rst_n``
    * - ``s_axi_wdata``
      - in
      - 32
@@ -291,8 +291,9 @@ Among the enabled lanes that are consistent, the lowest weight wins, and the low
 lane arithmetic are given in the plan.
 
 STATUS.BUSY, read with handshake edge E, is 1 exactly when a syndrome sampled at E would be dropped, which is for
-E from n + 1 to n + 295 after a syndrome accepted at n. BUSY reads 0 during the core reset and the warm-up after
-it, although syndromes are ignored then.
+E from n + 1 to n + 295 after a syndrome accepted at n. BUSY is 0 during the core reset and the warm-up after
+it, although syndromes are ignored then. Until the reset acts at F + 2, BUSY shows the guard as before,
+syndromes at F and F + 1 included.
 
 Lane enable
 -----------
@@ -327,8 +328,8 @@ edges, and the master presents its request just after edge T0.
   only one of them is high, and it raises ``s_axi_awready`` and ``s_axi_wready`` together. Hold both valids
   until the handshake.
 * While a response is owed, from its handshake to its response handshake, the slave raises no ready on that
-  channel. The next request on the channel completes at the second edge after the response handshake at the
-  earliest, so a channel carries at most one transfer every three aclk periods.
+  channel. A request that is waiting, or is presented by the first edge after the response handshake, completes
+  at the second edge after it, so a channel carries at most one transfer every three aclk periods.
 * A response holds its valid, code and data until the master's ready is sampled high.
 
 ================================================================  ==========================================
@@ -484,7 +485,7 @@ Requests that meet
      - the slave waits for both, and the handshake completes at the aclk edge after the first one that samples both
        high
    * - new write while a B response is held back
-     - waits, and completes at the second aclk edge after the B handshake at the earliest. Reads go on meanwhile.
+     - waits, and completes at the second aclk edge after the B handshake. Reads go on meanwhile.
    * - new read while an R response is held back
      - waits in the same way. Writes go on meanwhile.
    * - PRIOR or SHIFT_k write with its handshake at edge n of a syndrome, or earlier
@@ -530,24 +531,30 @@ For ``rst_n``, F is the first edge that samples it low and E1 the first edge tha
 Edge                 What happens
 ===================  ===========================================================================================
 F + 1                last edge at which ``cor_valid`` can rise, for a syndrome sampled at F - 296 or earlier.
-                     Such a correction is driven in full. The slave can still raise a ready at F + 1, and a
-                     transfer so started completes at F + 4 at the latest, with its response.
+                     Such a correction is driven in full. A handshake at F + 1 or earlier completes as usual, with
+                     its response. A ready that the slave raises at F or F + 1 is withdrawn after F + 1, before
+                     the next aclk edge, and completes no transfer.
 F + 2                the core logic is reset. ``cor_valid`` falls, every counter is 0, and every decode whose
                      correction has not risen is abandoned.
 F + 2 or F + 4       LANE_ENABLE is 0xFFF from the first aclk edge at which the core reset acts, F + 2 when an
-                     aclk edge falls there and F + 4 otherwise (new in release 1.3). A LANE_ENABLE write whose
-                     handshake falls at F + 1 or later completes with the response that its merged value gives, but leaves 0xFFF.
-F + 2 to E1 + 3      no ready is raised. An owed B or R response stays up and completes when the master accepts
-                     it. If an aclk edge falls at F + 1, the next one is at F + 4.
+                     aclk edge falls there and F + 4 otherwise (new in release 1.3). A LANE_ENABLE write with
+                     its handshake at F or F + 1 completes with its response and is then overwritten.
+F + 2 to E1 + 3      no ready is shown and no handshake completes. An owed B or R response stays up and completes
+                     when the master accepts it. If an aclk edge falls at F + 1, the next one is at F + 4.
 E1 + 3               last edge at which the reset acts
 E1 + 4               first edge at which the slave can raise a ready. A request that waited through the reset
                      completes at E1 + 6, or at E1 + 8 when an aclk edge falls at E1 + 3 and the next at E1 + 6.
+                     It gets its response, a write takes effect, and a read returns the values after the reset.
 E1 + 15              first edge at which a syndrome is accepted
 E1 + 16              first edge at which a syndrome is accepted whichever edge the synchronizer resolves at
 ===================  ===========================================================================================
 
-A syndrome sampled from F to E1 + 14 is ignored and not counted. PRIOR and SHIFT_k keep their values through
-``rst_n``. Hold ``rst_n`` low for at least 8 clk cycles.
+A syndrome sampled at F or F + 1 meets the overrun guard as at any other edge, and the reset abandons its
+decode and clears its count at F + 2. One sampled from F + 2 to E1 + 14 is ignored and not counted. PRIOR and
+SHIFT_k keep their values through ``rst_n``. Hold ``rst_n`` low for at least 8 clk cycles.
+
+AXI4-Lite allows a ready to be withdrawn before a handshake, and the master samples the readies only at aclk
+edges, where a withdrawn ready is already low. A request that meets either reset therefore waits for ready.
 
 Release 1.3. LANE_ENABLE does not keep its value through ``rst_n``. Every lane is enabled again after the reset,
 and decodes in flight are abandoned as in release 1.2, whatever lanes they ran in. The first access after the
@@ -562,12 +569,11 @@ the aclk edges from the first that samples it high again.
 Edge                 What happens
 ===================  ===========================================================================================
 A3                   the slave is reset. ``s_axi_bvalid`` and ``s_axi_rvalid`` fall and owed responses are
-                     dropped, and PRIOR and SHIFT_k take their reset values. A handshake whose ready rose at A2
-                     still completes at A3 without a response. A PRIOR or SHIFT_k write made there is lost, but a
-                     CLEAR made there still clears the counters. LANE_ENABLE keeps its value, and a LANE_ENABLE
-                     write made at A3 takes effect without a response, as a CLEAR does (new in release 1.3).
-A3 to B4             no ready is raised
-B6                   first handshake of a request that waited through the reset
+                     dropped, and PRIOR and SHIFT_k take their reset values. LANE_ENABLE keeps its value (new in
+                     release 1.3). A ready that the slave raised at A2 is withdrawn at once, so no handshake falls
+                     at A3 and the request waits.
+A3 to B4             no ready is shown and no handshake completes
+B6                   first handshake of a request that waited through the reset, with its response
 ===================  ===========================================================================================
 
 Reset the AXI4-Lite master together with the slave and hold ``axi_rst_n`` low for at least 10 clk cycles.
@@ -588,6 +594,9 @@ In func mode ``test_mode`` and ``scan_en`` must be 0. In shift mode both are 1, 
 and every scan flip-flop shifts from ``scan_in`` toward ``scan_out`` on ``clk``. The chains are stitched after
 placement, and until then ``scan_out`` is 0.
 
+After shift mode, apply both resets before the first access or syndrome, because a scan load leaves every scan
+flip-flop at any value.
+
 Release 1.3. LANE_ENABLE and the top's copy of it for the running decode are scan flip-flops, and a scan load
-can leave either at 0, a value that no write can set. Apply ``rst_n`` after shift mode and before the first
-syndrome, alone or with ``axi_rst_n``, which sets both to 0xFFF. ``axi_rst_n`` alone resets neither.
+can leave either at 0, a value that no write can set. ``rst_n`` sets both to 0xFFF, and ``axi_rst_n`` alone
+resets neither.

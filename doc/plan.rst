@@ -54,8 +54,9 @@ block holds about 307,000 placed cells without taps (24,345 in each tile and 14,
 estimate of 316,000, and the top is 8% under its estimate of 16,000.
 
 A layer is a set of N checks whose supports are disjoint. Two checks conflict when their offset is one of the
-twelve differences of the terms of A or of B. The 72/N layers are processed in a fixed order, and unit u of
-layer L processes the check at position u of the layer's list.
+twelve differences of the terms of A or of B. The 72/N layers are processed in the order of the partition's
+lists, first to last, in every iteration. Unit u of layer L processes the check at position u of the layer's
+list.
 
 The partition must also have a trivial stabilizer: no nonzero translation may map every layer onto itself,
 otherwise two lanes whose shifts differ by that translation would run the same schedule. The partitions for
@@ -217,8 +218,11 @@ Resets
 ``rst_n`` and ``axi_rst_n`` are asynchronous inputs. Each enters a synchronizer of two flip-flops with an
 asynchronous reset, clocked by its own domain's clock, followed by two plain flip-flops on the same clock. In the
 top, every synchronous reset, ready block and gate enable is taken from the last plain flip-flop, so that the
-assertion is timed as well as the release. A reset therefore reaches the top's logic two or three edges after the
-pin falls and four or five edges after it rises. The tiles take the core reset through two more registers, one
+assertion is timed as well as the release. A reset therefore reaches the top's logic two or three edges after
+the pin falls and four or five edges after it rises. The AXI4-Lite ready ports are qualified by the slave's own
+synchronized reset and by a copy of the core reset's last flip-flop, which takes the same input and so asserts
+and releases at the same edges. The copy drives nothing else, because its path from a clk edge must reach
+the ready ports within one clk cycle less their 755 ps budget. The tiles take the core reset through two more registers, one
 for each column in the top and one in the tile's input stage, so they enter and leave reset two clk edges after
 the top. The synchronizers and the aclk enable are outside the scan chains. The flip-flops behind them use
 synchronous resets, since no ASAP7 scan flip-flop has an asynchronous one.
@@ -231,10 +235,9 @@ Reset          Minimum low time       What it does
 =============  =====================  ==============================================================================
 ``rst_n``      8 clk cycles           clears the tiles, the guard, the selector, the tag pipeline and the counters,
                                       and sets the aclk enable; a decode in flight is abandoned without a
-                                      correction. The slave raises no ready while it lasts, but a transfer whose
-                                      ready rose just before it completes with its response, and owed B and R
-                                      responses complete. Prior and shifts keep their values, and LANE_ENABLE
-                                      returns to 0xFFF (release 1.3).
+                                      correction. The slave shows no ready and completes no handshake while it
+                                      lasts, and owed B and R responses complete. Prior and shifts keep their
+                                      values, and LANE_ENABLE returns to 0xFFF (release 1.3).
 ``axi_rst_n``  10 clk cycles          resets the AXI4-Lite slave, the prior and the shifts; outstanding transfers
                                       are abandoned, with the master reset alongside. Decoding goes on with the
                                       shift and prior that each tile captured at start. Counters keep counting.
@@ -248,14 +251,21 @@ After ``rst_n`` rises, the first syndrome may be sampled at the 16th clk edge af
 samples ``rst_n`` high. A syndrome sampled at the 14th edge or earlier is ignored and not counted, and one at
 the 15th edge is accepted or ignored, depending on the edge at which the reset synchronizer resolves.
 
-The AXI4-Lite slave raises no ready while a reset that blocks it lasts. A ready that it raised at the last aclk
-edge before the reset took hold still completes its handshake at the next aclk edge, inside the reset. Under
-``rst_n`` that edge comes at most three clk cycles later, and the transfer ends with its response like any other.
-Under ``axi_rst_n`` the handshake gets no response, like the other outstanding transfers. The core reset acts for
-the last time at the 3rd clk edge after the first edge that samples ``rst_n`` high, or at the 4th when the
-synchronizer resolves an edge late, and in the tiles two edges later. The slave's own reset acts for the last
-time at the 3rd aclk edge after the first aclk edge that samples ``axi_rst_n`` high, or at the 4th. A request
-that the master presents earlier simply waits for ready.
+No AXI4-Lite port accepts a transfer while the logic behind it is in reset. Each ready port shows the slave's
+ready only while neither the core reset nor the slave's own reset holds, and a handshake needs the ready as
+shown. A ready that the slave raised just before a reset takes hold is therefore withdrawn at the clk edge at
+which the synchronized reset asserts, before the next aclk edge, and completes no transfer. Under ``rst_n`` that
+is one clk cycle after the ready rose or at once, depending on the aclk phase, and under ``axi_rst_n`` it is at
+once. The master samples the readies only at aclk edges, so it sees no ready, and the request waits and
+completes after the reset with its response. The valids of owed B and R responses are not masked, so those
+responses complete through ``rst_n``.
+
+The core reset acts for the last time at the 3rd clk edge after the first edge that samples ``rst_n`` high, or
+at the 4th when the synchronizer resolves an edge late, and in the tiles two edges later. The slave's own reset
+acts for the last time at the 3rd aclk edge after the first aclk edge that samples ``axi_rst_n`` high, or at
+the 4th. A request that the master presents earlier waits for ready. Its handshake falls at the 6th clk edge
+after the first that samples ``rst_n`` high at the earliest, and at the 5th aclk edge after the first that
+samples ``axi_rst_n`` high.
 
 Scan
 ----
@@ -364,7 +374,12 @@ data bits 11:0 are 0, and one with neither strobe is taken with OKAY and changes
 LANE_ENABLE is reset by ``rst_n`` and keeps its value through ``axi_rst_n``, because it records which lanes of
 the hardware may run rather than a setting of the software. A lane taken out at test then stays out across a
 reset of the AXI4-Lite domain alone (design review, finding L2). The core reset is ORed into the register's
-clock-gate enable, as for the other gated registers, and wins over a write handshake at the same aclk edge. The
+clock-gate enable, as for the other gated registers, and no write handshake falls at an aclk edge at which it
+acts. The register also takes 0xFFF at any aclk edge among the three clk edges after the core reset's last
+action, unless a LANE_ENABLE write handshake falls there. The aclk enable has no reset, so in a four-state
+simulation with both resets asserted from power-up aclk has no known edge before the third of them, and the
+register would otherwise stay unknown. In silicon the register is already 0xFFF then, and no handshake falls
+before the 6th clk edge after the first that samples ``rst_n`` high, so the ports see no change. The
 per-decode copy is reset to 0xFFF by the core reset, so that the done qualifier and ``cor_valid`` are defined
 from the reset on, whatever scan or power-up left in it (finding L1).
 
