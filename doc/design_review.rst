@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before the RTL was written, by wo
 it: area and pin counts against the floorplan, timing budgets across the boundaries and corners, the clock and
 power plans, and the design's own hazards. Each row below is a fault that a case showed, with the fix that the
 plan now carries and the test or run in this repository that covers it. Rows S1 to S3 come from a second
-reading of the plan, S4 from the tile-level bench, N1 to N3 from a review of the change to N = 12, and I1 to I4
-from a reading of the RTL against the plan for the interface guide. Rows L1 to L5, in section Lane enable ECO,
+reading of the plan, S4 from the tile-level bench, N1 to N3 from a review of the change to N = 12, I1 to I4
+from a reading of the RTL against the plan for the interface guide, and H1 and H2, in section Resets and
+handshakes, from a reading of the RTL against the requirements after release 1.2. Rows L1 to L5, in section Lane enable ECO,
 come from a review of release 1.3's lane enable change.
 
 ====  ==============================================================  ========  ==========================================  ==============================
@@ -72,12 +73,12 @@ N2    The top-level bench's start-up accepted only N = 6, 8 or 9      medium    
 N3    The 72.9 um outline, derived for N = 9, would hold N = 12 at    high      The side is derived again from the          routed tile's utilization and
       67 to 68%, and the top's die and bump array follow from it.               synthesised area and the growth measured    the outline goal; the top's
                                                                                 on the routed N = 9 tile (16%): 76.41 um.   floorplan and bump report
-I1    The plan said that the slave completes no handshake while a     low       The plan states that such a transfer        ``make plan-points``: rst_n
-      reset that blocks it lasts. A ready raised at the aclk edge at            completes, with its response under          falling one and two clk cycles
-      which the synchronized ``rst_n`` rises completes its handshake            ``rst_n`` and without one under             into a write, axi_rst_n before
-      at the next aclk edge, up to three clk cycles later and inside            ``axi_rst_n``. The RTL is unchanged.        a read; bench run reset_core
-      the reset, and the transfer ends with its response. Under                                                             (rst_n in each cycle of a
-      ``axi_rst_n`` such a handshake gets no response.                                                                      write and of a read)
+I1    The plan said that the slave completes no handshake while a     low       Replaced by the fix of H1, which makes the  as H1
+      reset that blocks it lasts. A ready raised at the aclk edge at            RTL do what the plan said.
+      which the synchronized ``rst_n`` rises completes its handshake
+      at the next aclk edge, up to three clk cycles later and inside
+      the reset, and the transfer ends with its response. Under
+      ``axi_rst_n`` such a handshake gets no response.
 I2    The plan said that every synchronous reset comes from the       low       The plan states the two extra edges. A      ``make plan-points``: all
       synchronizer's last plain flip-flop. The tiles take the core              ``done`` in those edges meets a selector    twelve tile resets two edges
       reset through two more registers, one a column in the top and             already in reset, and the top opens its     behind the top's at both ends;
@@ -164,3 +165,27 @@ Cases that were worked through and held:
 * one added gate on the consistent path, which is at +40.0 ps in A009, and the start path to column 5 within
   its 550 ps budget, to be judged in flat timing
 * about 30 new hold buffers, and about 300 to 400 new cells against the top's estimate
+
+Resets and handshakes
+---------------------
+
+====  ==============================================================  ========  ==========================================  ==============================
+ID    Failing case                                                    Severity  Fix                                         Covered by
+====  ==============================================================  ========  ==========================================  ==============================
+H1    A ready raised at the last aclk edge before a reset took hold   high      The ready ports and the handshakes are      bench runs reset_core and
+      completed its handshake at the next aclk edge, inside the                 qualified by a copy of the synchronized     reset_axi (a CLEAR write and
+      reset: F + 2 or F + 4 under ``rst_n``, A3 under ``axi_rst_n``.            core reset and by the slave's own reset,    reads in both aclk phases, a
+      A write was acknowledged and lost, or taken without a                     so a request that meets a reset waits and   CLEAR behind a PRIOR write),
+      response, and a read returned values from before the reset.               completes after it. The copy is outside     lane_reset_core and
+      The requirements allow no port to accept a transfer while the             the scan chains, so that its path to the    lane_reset_axi (LANE_ENABLE);
+      logic behind it is in reset.                                              ports takes no hold buffer for a scan       ``make plan-points``
+                                                                                input.
+H2    Release 1.3: with both resets asserted from power-up, the aclk  medium    LANE_ENABLE also takes 0xFFF at an aclk     ``make reset-xcheck-lane-
+      enable has no known value in a four-state simulation, so aclk             edge in the three clk cycles after the      enable-rtl`` (fails with the
+      has no known edge while the core reset holds and LANE_ENABLE              core reset, unless a write handshake falls  patch that lacks it)
+      is never reset there. ``cor_valid`` is unknown from the first             there. aclk's first known edge falls in
+      accepted syndrome. No reset of the enable can help without                them. In silicon the register is 0xFFF
+      stopping aclk, because with constant inputs every register of             already, and no handshake falls earlier.
+      such a simulation goes from unknown to a value that it then
+      keeps.
+====  ==============================================================  ========  ==========================================  ==============================

@@ -217,15 +217,15 @@ Resets
 
 ``rst_n`` and ``axi_rst_n`` are asynchronous inputs. Each enters a synchronizer of two flip-flops with an
 asynchronous reset, clocked by its own domain's clock, followed by two plain flip-flops on the same clock. In the
-top, every synchronous reset, ready block and gate enable is taken from the last plain flip-flop, so that the
-assertion is timed as well as the release. A reset therefore reaches the top's logic two or three edges after
-the pin falls and four or five edges after it rises. The AXI4-Lite ready ports are qualified by the slave's own
-synchronized reset and by a copy of the core reset's last flip-flop, which takes the same input and so asserts
-and releases at the same edges. The copy drives nothing else, because its path from a clk edge must reach
-the ready ports within one clk cycle less their 755 ps budget. The tiles take the core reset through two more registers, one
-for each column in the top and one in the tile's input stage, so they enter and leave reset two clk edges after
-the top. The synchronizers and the aclk enable are outside the scan chains. The flip-flops behind them use
-synchronous resets, since no ASAP7 scan flip-flop has an asynchronous one.
+top, every synchronous reset, ready block and gate enable is taken from the last plain flip-flop or a copy of it,
+so that the assertion is timed as well as the release. A reset therefore reaches the top's logic two or three edges
+after the pin falls and four or five edges after it rises. The AXI4-Lite ready ports are qualified by the slave's
+own synchronized reset and by a copy of the core reset's last flip-flop, which takes the same input and so asserts
+and releases at the same edges. The copy drives nothing else, because its path from a clk edge must reach the ready
+ports within one clk cycle less their 755 ps budget. The tiles take the core reset through two more registers, one
+for each column in the top and one in the tile's input stage, so they enter and leave reset two clk edges after the
+top. The synchronizers, the core reset's copy for the ready ports and the aclk enable are outside the scan chains.
+The flip-flops behind them use synchronous resets, since no ASAP7 scan flip-flop has an asynchronous one.
 
 Each domain's synchronized reset is ORed into every clock-gate enable of that domain, and the counter clear
 into the counters' gate enable, so that no register misses a reset behind a closed gate.
@@ -270,14 +270,14 @@ samples ``axi_rst_n`` high.
 Scan
 ----
 
-Full scan covers every flip-flop but the reset synchronizers and the aclk enable. Every clock gate takes its
-test enable from ``scan_en``, except the aclk gate, which takes ``test_mode``. Each tile has six chains of 593
-or 594 flip-flops at N = 12 (3,561 in all), stitched by location. The top has twelve chains. Chain k enters tile k at ``scan_in[k]``, runs
-through the tile's six chains in series, and returns to the top through a lockup latch (DLLx1, open while clk is
-low), because the chain changes from the tile's clock branch to the top's there. It then runs through about 168
-of the top's own flip-flops to ``scan_out[k]``, 3,728 or 3,729 stages in all at N = 12, so a full load takes
-about 37.3 us at 100 MHz. The scan ports stand in the RTL of both levels, their outputs tied low until stitching, so that LEF and
-RTL agree.
+Full scan covers every flip-flop but the reset synchronizers, the core reset's copy for the ready ports and the
+aclk enable. Every clock gate takes its test enable from ``scan_en``, except the aclk gate, which takes
+``test_mode``. Each tile has six chains of 593 or 594 flip-flops at N = 12 (3,561 in all), stitched by location.
+The top has twelve chains. Chain k enters tile k at ``scan_in[k]``, runs through the tile's six chains in series,
+and returns to the top through a lockup latch (DLLx1, open while clk is low), because the chain changes from the
+tile's clock branch to the top's there. It then runs through about 168 of the top's own flip-flops to
+``scan_out[k]``, 3,728 or 3,729 stages in all at N = 12, so a full load takes about 37.3 us at 100 MHz. The scan
+ports stand in the RTL of both levels, their outputs tied low until stitching, so that LEF and RTL agree.
 
 These counts are release 1.2's. Release 1.3 stitches LANE_ENABLE and its per-decode copy into the top's chains
 as scan flip-flops, which lengthens the top's part of the chains that take them.

@@ -18,7 +18,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
 # run and judge by the bench's last verdict line
 echo "plan points: running, log $out/sim.log"
 "$out/obj/aed_plan_points_tb" > "$out/sim.log" 2>&1 || { tail -n 20 "$out/sim.log"; exit 1; }
-grep -E '^(CHECK|plan points)' "$out/sim.log"
+grep -E '^(CHECK|ERROR|plan points)' "$out/sim.log"
 if ! grep -q '^plan points: PASS$' "$out/sim.log"; then
   echo "plan points: FAIL"
   exit 1

@@ -11,6 +11,14 @@ module aed_plan_points_tb;
   localparam int DRIVE_DELAY = 100;
   localparam int PIN_DELAY = 300;
   localparam logic [7:0] PRIOR_ADDRESS = 8'h0C;
+  localparam logic [3:0] PRIOR_RESET = 4'd4;
+
+  // bounds of the waits, in clk cycles
+  localparam int ACLK_BOUND = 3;
+  localparam int REQUEST_MARGIN = 20;
+  localparam int TAIL_BOUND = 32;
+  localparam int RESPONSE_WINDOW = 12;
+  localparam int AXI_LOW_CYCLES = 12;
 
   logic                       clk;
   logic                       rst_n;
@@ -82,10 +90,25 @@ module aed_plan_points_tb;
   logic        read_handshake;
   logic        b_handshake;
   logic        r_handshake;
+  logic [1:0]  previous_bresp;
+  logic [1:0]  previous_rresp;
+  logic [31:0] previous_rdata;
+  logic [1:0]  sampled_bresp;
+  logic [1:0]  sampled_rresp;
+  logic [31:0] sampled_rdata;
   logic        tracing = 1'b0;
   int          base_edge = 0;
   string       base_name = "F";
   int          errors = 0;
+  string       point = "power-up resets";
+
+  // what each edge saw since the point began
+  int          recorded_aclk_edges [$];
+  logic        recorded_axi_levels [$];
+  int          write_ready_edges [$];
+  int          read_ready_edges [$];
+  int          write_handshake_edges [$];
+  int          read_handshake_edges [$];
 
   logic [5:0]  tile_reset_q;
   logic [11:0] tile_reset_all;
@@ -102,6 +125,9 @@ module aed_plan_points_tb;
     previous_read_offer = 1'b0;
     previous_b_offer = 1'b0;
     previous_r_offer = 1'b0;
+    previous_bresp = '0;
+    previous_rresp = '0;
+    previous_rdata = '0;
   end
 
   always @(negedge clk) begin
@@ -111,10 +137,22 @@ module aed_plan_points_tb;
     read_handshake = aclk_edge && previous_read_offer;
     b_handshake = aclk_edge && previous_b_offer;
     r_handshake = aclk_edge && previous_r_offer;
+    sampled_bresp = previous_bresp;
+    sampled_rresp = previous_rresp;
+    sampled_rdata = previous_rdata;
+    if (aclk_edge) begin
+      recorded_aclk_edges.push_back(edge_number);
+      recorded_axi_levels.push_back(sampled_axi_rst_n);
+    end
+    if (s_axi_awready) write_ready_edges.push_back(edge_number + 1);
+    if (s_axi_arready) read_ready_edges.push_back(edge_number + 1);
     previous_write_offer = s_axi_awready && s_axi_awvalid && s_axi_wvalid;
     previous_read_offer = s_axi_arready && s_axi_arvalid;
     previous_b_offer = s_axi_bvalid && s_axi_bready;
     previous_r_offer = s_axi_rvalid && s_axi_rready;
+    previous_bresp = s_axi_bresp;
+    previous_rresp = s_axi_rresp;
+    previous_rdata = s_axi_rdata;
     note_marks();
     if (tracing) begin
       $display("  %s%s  rst_n %b  axi_rst_n %b  core_reset %b  tile_reset_n %b  tile reset %b  aclk %s  axi_reset %b  awv %b wv %b awrdy %b%s  bvalid %b%s  arv %b arrdy %b%s  rvalid %b%s  prior %0d",
@@ -135,13 +173,33 @@ module aed_plan_points_tb;
     #DRIVE_DELAY;
   endtask
 
+  // end the run when a wait overruns its bound
+  task automatic missed_bound(string what, int bound);
+    $display("ERROR: %s: %s not seen within %0d clk cycles", point, what, bound);
+    $display("");
+    $display("plan points: FAIL, bound missed in %s, %0d checks failed before it", point, errors);
+    $finish;
+  endtask
+
+  // one more clk cycle of a bounded wait
+  task automatic wait_cycle(string what, int bound, inout int waited);
+    if (waited >= bound) missed_bound(what, bound);
+    @(negedge clk);
+    waited++;
+  endtask
+
   // wait until just after an aclk edge
+  // An aclk period is three clk cycles at most, even where the core reset stretches it.
   task automatic wait_aclk_edge();
     int count_before;
+    int waited;
     count_before = aclk_count;
+    waited = 0;
     do begin
+      if (waited >= ACLK_BOUND) missed_bound("aclk edge", ACLK_BOUND);
       @(posedge clk);
       #DRIVE_DELAY;
+      waited++;
     end while (aclk_count == count_before);
   endtask
 
@@ -153,6 +211,30 @@ module aed_plan_points_tb;
       $display("CHECK FAILED: %s", message);
     end
   endtask
+
+  function automatic int count_between(int edges [$], int first, int last);
+    int count = 0;
+    foreach (edges[k]) if (edges[k] >= first && edges[k] <= last) count++;
+    return count;
+  endfunction
+
+  function automatic bit is_aclk_edge(int number);
+    foreach (recorded_aclk_edges[k]) if (recorded_aclk_edges[k] == number) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // the first recorded aclk edge from index start that sampled axi_rst_n at level, -1 when none
+  function automatic int aclk_index(logic level, int start);
+    if (start < 0) return -1;
+    for (int k = start; k < recorded_aclk_edges.size(); k++) if (recorded_axi_levels[k] == level) return k;
+    return -1;
+  endfunction
+
+  // the count-th aclk edge from the recorded one at first_index, -1 when not recorded
+  function automatic int aclk_edge_at(int first_index, int count);
+    if (first_index < 0 || first_index + count - 1 >= recorded_aclk_edges.size()) return -1;
+    return recorded_aclk_edges[first_index + count - 1];
+  endfunction
 
   // watch the resets and handshakes relative to F, E1, A1 and B1
   int f_edge;
@@ -166,6 +248,10 @@ module aed_plan_points_tb;
   int write_handshake_edge;
   int b_handshake_edge;
   int read_handshake_edge;
+  int r_handshake_edge;
+  logic [1:0] b_response;
+  logic [1:0] r_response;
+  logic [31:0] r_data;
   logic previous_core_reset = 1'b0;
   logic [11:0] previous_tile_reset = '0;
   logic [5:0] previous_column_reset_n = '1;
@@ -183,6 +269,16 @@ module aed_plan_points_tb;
     write_handshake_edge = -1;
     b_handshake_edge = -1;
     read_handshake_edge = -1;
+    r_handshake_edge = -1;
+    b_response = 'x;
+    r_response = 'x;
+    r_data = 'x;
+    recorded_aclk_edges.delete();
+    recorded_axi_levels.delete();
+    write_ready_edges.delete();
+    read_ready_edges.delete();
+    write_handshake_edges.delete();
+    read_handshake_edges.delete();
   endtask
 
   task automatic note_marks();
@@ -199,8 +295,18 @@ module aed_plan_points_tb;
     if (previous_tile_reset == '1 && tile_reset_all == '0) tile_reset_fall = edge_number;
     previous_tile_reset = tile_reset_all;
     if (write_handshake && write_handshake_edge < 0) write_handshake_edge = edge_number;
-    if (b_handshake && b_handshake_edge < 0) b_handshake_edge = edge_number;
+    if (b_handshake && b_handshake_edge < 0) begin
+      b_handshake_edge = edge_number;
+      b_response = sampled_bresp;
+    end
     if (read_handshake && read_handshake_edge < 0) read_handshake_edge = edge_number;
+    if (r_handshake && r_handshake_edge < 0) begin
+      r_handshake_edge = edge_number;
+      r_response = sampled_rresp;
+      r_data = sampled_rdata;
+    end
+    if (write_handshake) write_handshake_edges.push_back(edge_number);
+    if (read_handshake) read_handshake_edges.push_back(edge_number);
   endtask
 
   function automatic string relative(int edge_value, int reference, string name);
@@ -210,9 +316,13 @@ module aed_plan_points_tb;
 
   // a write of the prior, offered just after an aclk edge, against rst_n falling offset cycles later
   task automatic reset_during_write(int offset, int low_cycles, logic [3:0] value);
+    int waited;
+
     $display("");
     $display("== write request presented just after aclk edge T0, rst_n falling %0d clk cycles later, low for %0d cycles",
              offset, low_cycles);
+    if (offset >= 0) point = $sformatf("rst_n %0d clk cycle%s into a write", offset + 1, (offset > 0) ? "s" : "");
+    else point = $sformatf("rst_n before a write, low for %0d cycles", low_cycles);
     clear_marks();
     wait_aclk_edge();
     if (offset < 0) begin
@@ -236,9 +346,8 @@ module aed_plan_points_tb;
     end
     fork
       begin
-        while (!(write_handshake_edge >= 0)) begin
-          @(negedge clk);
-        end
+        waited = 0;
+        while (write_handshake_edge < 0) wait_cycle("write handshake", low_cycles + REQUEST_MARGIN, waited);
         @(posedge clk);
         #DRIVE_DELAY;
         s_axi_awvalid = 1'b0;
@@ -250,7 +359,10 @@ module aed_plan_points_tb;
         rst_n = 1'b1;
       end
     join
-    while (b_handshake_edge < 0 || e1_edge < 0 || edge_number < e1_edge + 12) @(negedge clk);
+    waited = 0;
+    while (b_handshake_edge < 0 || e1_edge < 0 || edge_number < e1_edge + 12) begin
+      wait_cycle("B handshake and edge E1 + 12", TAIL_BOUND, waited);
+    end
     wait_edges(1);
     tracing = 1'b0;
     $display("   F = T0%s, E1 = T0%s", signed_text(f_edge - base_edge), signed_text(e1_edge - base_edge));
@@ -261,9 +373,38 @@ module aed_plan_points_tb;
     $display("   tile reset high in all twelve tiles from %s to %s (last acting edge %s)",
              relative(tile_reset_rise, f_edge, "F"), relative(tile_reset_fall, e1_edge, "E1"),
              relative(tile_reset_fall, e1_edge, "E1"));
-    $display("   write handshake at %s (%s), B handshake at %s, prior now %0d",
+    $display("   write handshake at %s (%s), B handshake at %s with BRESP %b, prior now %0d",
              relative(write_handshake_edge, f_edge, "F"), relative(write_handshake_edge, e1_edge, "E1"),
-             relative(b_handshake_edge, f_edge, "F"), dut.prior);
+             relative(b_handshake_edge, f_edge, "F"), b_response, dut.prior);
+    if (offset >= 0) begin
+      $display("   write ready seen at edges %s, write handshakes at %s",
+               edge_list(write_ready_edges, f_edge, "F"), edge_list(write_handshake_edges, f_edge, "F"));
+    end
+  endtask
+
+  function automatic string edge_list(int edges [$], int reference, string name);
+    string text = "";
+    if (edges.size() == 0) return "none";
+    foreach (edges[k]) text = {text, (k == 0) ? "" : " ", relative(edges[k], reference, name)};
+    return text;
+  endfunction
+
+  // E1 + 8 when an aclk edge falls at E1 + 3, E1 + 6 otherwise
+  function automatic int write_due_edge();
+    return is_aclk_edge(e1_edge + 3) ? e1_edge + 8 : e1_edge + 6;
+  endfunction
+
+  // a request that met the core reset: none inside it, then one at the due edge with its response
+  task automatic check_write_after_reset(logic [3:0] value);
+    int due;
+
+    due = write_due_edge();
+    check(count_between(write_handshake_edges, f_edge + 2, e1_edge + 3) == 0,
+          "no write handshake while the core reset holds, F + 2 to E1 + 3");
+    check(write_handshake_edge == due,
+          $sformatf("the write waits and completes after the reset at E1 + %0d", due - e1_edge));
+    check(b_handshake_edge > write_handshake_edge && b_response == 2'b00 && dut.prior == value,
+          "its B response follows with OKAY and the write is taken");
   endtask
 
   // a syndrome with its tag, sampled at the edge that the call ends after
@@ -342,11 +483,13 @@ module aed_plan_points_tb;
     int rise;
     int fall;
     int handshake;
+    int waited;
     logic previous_level;
     logic previous_axi_reset;
 
     $display("");
     $display("== axi_rst_n low for %0d clk cycles with a read request waiting", low_cycles);
+    point = $sformatf("axi_rst_n low for %0d cycles with a read waiting", low_cycles);
     clear_marks();
     a1 = -1;
     b1 = -1;
@@ -374,9 +517,10 @@ module aed_plan_points_tb;
       begin
         previous_level = 1'b1;
         previous_axi_reset = 1'b0;
+        waited = 0;
         while (read_handshake_edge < 0 || !s_axi_arvalid) begin
           if (!s_axi_arvalid) read_handshake_edge = -1;
-          @(negedge clk);
+          wait_cycle("read handshake", low_cycles + REQUEST_MARGIN, waited);
           #1;
           if (previous_axi_reset != dut.axi_reset) begin
             if (dut.axi_reset) rise = edge_number;
@@ -409,15 +553,23 @@ module aed_plan_points_tb;
   endtask
 
 
-  // a read whose ready rises at A2, the last aclk edge before axi_reset acts
-  task automatic axi_reset_after_ready();
-    int handshake;
-    logic response_seen;
+  // a read whose ready the slave raises at A2, as axi_reset takes hold
+  task automatic axi_reset_before_read();
+    int waited;
+    int a1_index;
+    int b1_index;
+    int a1;
+    int a2;
+    int a3;
+    int b1;
+    int b4;
+    int b6;
 
     $display("");
-    $display("== axi_rst_n falling before aclk edge A1 = T0, read request presented just after T0");
+    $display("== axi_rst_n falling before aclk edge A1 = T0, read request presented just after T0, low for %0d cycles",
+             AXI_LOW_CYCLES);
+    point = "axi_rst_n before a read";
     clear_marks();
-    response_seen = 1'b0;
     wait_aclk_edge();
     #(PIN_DELAY - DRIVE_DELAY);
     axi_rst_n = 1'b0;
@@ -428,23 +580,55 @@ module aed_plan_points_tb;
     s_axi_araddr = PRIOR_ADDRESS;
     s_axi_arvalid = 1'b1;
     s_axi_rready = 1'b1;
-    while (read_handshake_edge < 0) @(negedge clk);
-    #1;
-    handshake = read_handshake_edge;
-    @(posedge clk);
-    #DRIVE_DELAY;
-    s_axi_arvalid = 1'b0;
-    repeat (12) begin
-      @(negedge clk);
-      if (s_axi_rvalid) response_seen = 1'b1;
+    fork
+      begin
+        repeat (AXI_LOW_CYCLES) @(posedge clk);
+        #PIN_DELAY;
+        axi_rst_n = 1'b1;
+      end
+      begin
+        waited = 0;
+        while (read_handshake_edge < 0) wait_cycle("read handshake", AXI_LOW_CYCLES + REQUEST_MARGIN, waited);
+        @(posedge clk);
+        #DRIVE_DELAY;
+        s_axi_arvalid = 1'b0;
+      end
+    join
+
+    // watch past B6 whenever the handshake came
+    waited = 0;
+    while (aclk_edge_at(aclk_index(1'b1, aclk_index(1'b0, 0)), 6) < 0) begin
+      wait_cycle("aclk edge B6", REQUEST_MARGIN, waited);
     end
-    axi_rst_n = 1'b1;
-    wait_edges(12);
+    repeat (RESPONSE_WINDOW) @(negedge clk);
+    wait_edges(1);
     tracing = 1'b0;
-    $display("   read handshake at T0%s, R response seen afterwards: %b", signed_text(handshake - base_edge),
-             response_seen);
-    check(handshake - base_edge == 4 && !response_seen,
-          "ready raised at A2 completes its handshake at A3 (T0 + 4) and no R response follows");
+
+    // name the aclk edges around the reset
+    a1_index = aclk_index(1'b0, 0);
+    b1_index = aclk_index(1'b1, a1_index);
+    a1 = aclk_edge_at(a1_index, 1);
+    a2 = aclk_edge_at(a1_index, 2);
+    a3 = aclk_edge_at(a1_index, 3);
+    b1 = aclk_edge_at(b1_index, 1);
+    b4 = aclk_edge_at(b1_index, 4);
+    b6 = aclk_edge_at(b1_index, 6);
+    $display("   A1 = %s, A3 = %s, B1 = %s, B4 = %s, B6 = %s", relative(a1, base_edge, "T0"),
+             relative(a3, base_edge, "T0"), relative(b1, base_edge, "T0"), relative(b4, base_edge, "T0"),
+             relative(b6, base_edge, "T0"));
+    $display("   read ready seen at edges %s", edge_list(read_ready_edges, base_edge, "T0"));
+    $display("   read handshake at %s, R handshake at %s with RRESP %b and data %0h",
+             relative(read_handshake_edge, base_edge, "T0"), relative(r_handshake_edge, base_edge, "T0"),
+             r_response, r_data);
+
+    check(a1 == base_edge, "axi_rst_n first sampled low at aclk edge T0, which is A1");
+    check(a2 >= 0 && b4 >= 0 && count_between(read_ready_edges, a2 + 1, b4) == 0,
+          "ready raised at A2 is withdrawn at once, and no ready is shown until B4");
+    check(a3 >= 0 && b4 >= 0 && count_between(read_handshake_edges, a3, b4) == 0,
+          "no read handshake while axi_reset holds, A3 to B4");
+    check(b6 >= 0 && read_handshake_edge == b6, "the read waits and completes after the reset at B6");
+    check(r_handshake_edge > read_handshake_edge && r_response == 2'b00 && r_data == {28'd0, PRIOR_RESET},
+          "its R response follows with OKAY and PRIOR's reset value");
   endtask
 
   initial begin
@@ -477,8 +661,11 @@ module aed_plan_points_tb;
 
     // ready raised just before the core reset
     reset_during_write(0, 8, 4'd9);
-    check(write_handshake_edge - f_edge == 4 && b_handshake_edge > write_handshake_edge && dut.prior == 4'd9,
-          "ready raised at F + 1, next aclk edge at F + 4, write completes there with its response and is taken");
+    check(is_aclk_edge(f_edge + 1) && !is_aclk_edge(f_edge + 2) && !is_aclk_edge(f_edge + 3)
+          && is_aclk_edge(f_edge + 4), "aclk edge at F + 1 and the next at F + 4");
+    check(count_between(write_ready_edges, f_edge + 1, e1_edge + 3) == 0,
+          "ready raised at F + 1 is withdrawn at once, and no ready is shown until E1 + 3");
+    check_write_after_reset(4'd9);
     check(core_reset_rise - f_edge == 1 && core_reset_fall - e1_edge == 3, "core_reset high from F + 1 until E1 + 3");
     check(column_reset_rise - f_edge == 2 && column_reset_fall - e1_edge == 4,
           "column tile_reset_n low from F + 2 until E1 + 4");
@@ -486,8 +673,10 @@ module aed_plan_points_tb;
           "tile reset high from F + 3 until E1 + 5, two edges after core_reset");
     wait_edges(30);
     reset_during_write(1, 9, 4'd7);
-    check(write_handshake_edge - f_edge == 2 && b_handshake_edge > write_handshake_edge && dut.prior == 4'd7,
-          "ready raised at F completes at F + 2 with its response, inside the reset, and the write is taken");
+    check(is_aclk_edge(f_edge) && count_between(write_ready_edges, f_edge + 1, f_edge + 1) == 1
+          && count_between(write_ready_edges, f_edge + 2, e1_edge + 3) == 0,
+          "ready raised at F is withdrawn at F + 1, before the next aclk edge, and no ready is shown until E1 + 3");
+    check_write_after_reset(4'd7);
     check(tile_reset_rise - core_reset_rise == 2 && tile_reset_fall - core_reset_fall == 2,
           "tile reset follows core_reset by two edges at both ends");
 
@@ -502,6 +691,7 @@ module aed_plan_points_tb;
 
     // the tag pipeline at the peak rate
     wait_edges(20);
+    point = "cor_tag at the peak rate";
     tag_at_peak_rate();
     check(tag_changes_without_valid > 0, "cor_tag reloads at edges without a correction");
 
@@ -511,7 +701,7 @@ module aed_plan_points_tb;
     wait_edges(10);
     axi_reset_with_read(11);
     wait_edges(10);
-    axi_reset_after_ready();
+    axi_reset_before_read();
 
     $display("");
     if (errors == 0) $display("plan points: PASS");

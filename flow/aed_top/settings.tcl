@@ -31,7 +31,9 @@ set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 
 # scan
-# The reset synchronizers and the aclk enable stay outside the chains.
+# The reset synchronizers, the copy of the core reset for the ready ports and the aclk enable stay outside the
+# chains. The copy's path to the ready ports has a narrow window between hold at FF and setup at SS, and a
+# scan path from it took hold buffers that the ports' setup could not afford.
 set scan_chains 12
 set scan_enable_port scan_en
 set scan_in_port scan_in
@@ -39,6 +41,7 @@ set scan_out_port scan_out
 set scan_exclude {
   u_clock_reset.u_*_reset_sync.*
   u_clock_reset.core_reset_n$*
+  core_reset_copy$*
   u_clock_reset.axi_reset_n$*
   u_clock_reset.aclk_enable$*
 }
