@@ -318,8 +318,9 @@ RTL freeze
 The RTL is frozen at commit f533d24, which set ``CHECK_UNITS`` to 12 and added its partition table, with the
 tile outline at 76.41 um square. The reason for that change after the first freeze (c243a52, N = 9) is review
 finding N1 to N3 of the design review: the rule that sets N was applied to part of its range. The routed tile,
-the tile's whole sign-off and the top's layout all use that RTL. From here on, an RTL change needs a reason
-from a report, a review finding or a failing test, and is recorded with it.
+the tile's whole sign-off and release 1.2's top use that RTL. From here on, an RTL change needs a reason
+from a report, a review finding or a failing test, and is recorded with it. The top's RTL changed once since,
+at commit a33f872, for finding H1 of the design review.
 
 Lane enable
 -----------
@@ -398,8 +399,8 @@ Lane enable ECO
 The change comes after RTL freeze, so it is made as a functional ECO on the routed top of release 1.2. The tile
 keeps its GDS, LEF and views, and the top keeps its pins, pin order and outline.
 
-The RTL and scripts of release 1.2 stay as they are, so that ``make`` still rebuilds the base database. The RTL
-and testbench changes are a patch in ``eco/``, which ``make`` applies to a copy under ``build/``. The patched
+The ECO starts from the routed top that ``make`` builds from the frozen RTL, which carries the fix of H1 since
+commit a33f872. The RTL and testbench changes are a patch in ``eco/``, which ``make`` applies to a copy under ``build/``. The patched
 RTL adds ``u_register_file.lane_enable`` on the register file's gated aclk and
 ``u_syndrome_input.decode_lane_enable`` on clk, and drives tile k's start with
 ``column_start[k/2] & decode_lane_enable[k]``.

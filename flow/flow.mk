@@ -82,8 +82,8 @@ route_end_aed_top := 10
 
 # Markers that the route leaves go to rounds of repair (flow/common/route_repair.sh), in which the
 # router runs again on the routed database. A route that they do not clear is moved aside to
-# 6_route_markers.odb, so that no later stage reads it. Freeing the wires around each marker first
-# (run R008) and moving the cells beside them as well (R009) were tried and are left out of the flow.
+# 6_route_markers.odb, so that no later stage reads it. When the rounds stop with markers left, one session
+# moves the cells beside them and frees the wires around them (run G024; R009 stalled on R007's 57 markers).
 route_repair_aed_tile :=
 route_repair_aed_top := flow/common/route_repair.sh flow/common/route_repair.tcl
 route_repair = set -o pipefail; DESIGN=$1 BUILD_DIR=$(FLOW_BUILD)/$1 OPENROAD=$(OPENROAD) \

@@ -29,6 +29,10 @@ a77890f  4        the top's detailed route              1,418   --          --  
                   the lane enable ECO's first route
 c874825  8        the lane enable ECO's test route      1,649   133         861             655
 ff3cca1  8        nothing but the machine's idle runs   1,647   145         813             689
+6623831  4        the tile's sign-off and the top's     1,455   86          966             403
+                  build to detailed route
+c1f2fd4  4        two repair sessions of the top's      1,780   88          981             711
+                  route
 =======  =======  ====================================  ======  ==========  ==============  ==============
 
 On 79141b1 (the README then gave A007's figures) the run had an empty ``HOME``. Its flow and early steps were
@@ -48,3 +52,7 @@ and the whole run 1,649 s (27.5 minutes), over the 20-minute aim with the machin
 On ff3cca1, the last change to the ECO script before release 1.3's records, CI with ``THREADS=8`` and an empty
 ``HOME`` passed in 1,647 s with nothing else running, the four side-by-side runs 813 s: the lane enable bench's
 Verilator build keeps CI over its 20-minute aim.
+
+From 6623831 the top's early sign-off runs on ``4_place.odb`` after ``place-aed_top``, as the tile's does. On
+6623831 it passed lock, placement, constrained, exceptions and sdc at both levels in 44 s, and on c1f2fd4 in
+49 s. Both runs had an empty ``HOME``.

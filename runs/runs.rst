@@ -352,3 +352,27 @@ E014   2d16fce      functional ECO on       routed clean after 6 iterations (496
                     within 1 um left free   (only the filler exception unmatched); timing ECO's shift session
                                             stopped on RSZ-3009 (hold at FF -129.2 ps, 40 endpoints)
 =====  ===========  ======================  ==============================================================
+
+Runs for the reset handshake mend
+---------------------------------
+
+Recorded in ``reset_handshake.rst``.
+
+=====  ===========  ======================  ==============================================================
+Run    Commit       What                    Result
+=====  ===========  ======================  ==============================================================
+B004   609b421      lock, design, bench of  PASS at the top and in the ECO configuration, 15 of 15 each;
+                    both configurations     each new case fails on a3e93b2's RTL
+M012   609b421      top mutants             30 of 30, 20 of 20 control
+G024   c1f2fd4      tile and mended top     tile to views; top: global route with the ready ports at
+                    by make                 +12.2 ps (SS) and +46 ps hold (FF); route 22 markers, rounds
+                                            19 and 19, then a repair session by hand with 20 cells moved:
+                                            0 markers; ECO and finish: +9.5 ps setup at SS, +6.5 ps hold
+P032   a33f872      tile whole sign-off     SIGNOFF PASS, 27 passed
+                    on G024
+P033   6623831      tile release bars on    SIGNOFF PASS, 28 passed
+                    G024
+P034   c1f2fd4      top whole sign-off on   SIGNOFF FAIL, 27 passed; electrical (slew 0.473 ns on a tile
+                    G024                    output net) and clocks (port skew 56.7 ps at SS) fail
+F011   c1f2fd4      flat timing on G024     FAIL: hold -2.7 ps at FF in func and shift mode, one endpoint
+=====  ===========  ======================  ==============================================================

@@ -91,3 +91,7 @@ Lane enable ECO
   buffer; spreading the new flops over the clock leaves (ff3cca1) removes the cause seen in E014, and has not run.
 - Equivalence, structure and the frozen check passed only on a scratch configuration pointed at E014's routed
   database, not on a final ECO database.
+- ``make plan-points`` checks its four requests presented in a reset only for a handshake at E1 + 4 or later,
+  though they complete at E1 + 6 or E1 + 8, and has no point on owed B and R responses through ``rst_n``; the
+  top bench checks those responses.
+- The top bench does not judge a LANE_ENABLE value read between F + 2 and F + 4 (release 1.3).

@@ -8,7 +8,10 @@
 # (run R010: 57 markers, 385 at its own first check, 31 after its 3rd); at a few dozen markers it then
 # starts iterations of its "guides tiles" kind, one of which took 58 minutes for 8 markers (R006). So
 # each round ends after the 3rd iteration (ROUND_END_ITERATION), and rounds go on, up to REPAIR_ROUNDS,
-# while each leaves fewer markers than the one before.
+# while each leaves fewer markers than the one before. When they stop with markers left, one more session
+# moves the cells with a pin on a marker's net out of the markers' windows and frees the wires around them
+# (MOVE=1), on the last round's database, through the route's 10th iteration (run G024: 19 markers that two
+# rounds kept, in three spots of M2, cleared with 20 cells moved and 388 nets freed, in 44 minutes).
 set -euo pipefail
 : "${DESIGN:?}" "${BUILD_DIR:?}"
 openroad=${OPENROAD:-openroad}
@@ -52,11 +55,20 @@ for round in $(seq 1 "$rounds"); do
   report=$BUILD_DIR/reports/${label}_drc.rpt
   after=$(count_markers "$report")
   if [ "$after" -ge "$before" ]; then
-    echo "route repair: round $round left $after markers, not fewer than $before; stopping"
-    exit 1
+    echo "route repair: round $round left $after markers, not fewer than $before"
+    break
   fi
   before=$after
   source=6_route_round$round
 done
-echo "route repair: $before markers left after $rounds rounds"
+
+# move the cells beside the markers that the rounds left
+echo "route repair: moving the cells beside $after markers, from 6_route_round$round.odb"
+if SOURCE=6_route_round$round KEEP_AS=6_route_move LABEL=6_route_repair_move REPORT=$report MOVE=1 \
+    ROUTE_END_ITERATION=${MOVE_END_ITERATION:-10} "$openroad" -no_init -no_splash -exit \
+    flow/common/route_repair.tcl 2>&1 | tee "$BUILD_DIR/logs/6_route_repair_move.log"; then
+  rm -f "$BUILD_DIR"/6_route_round*.odb "$BUILD_DIR/6_route_move.odb"
+  exit 0
+fi
+echo "route repair: markers left after moving the cells beside them"
 exit 1

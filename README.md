@@ -47,36 +47,34 @@ commits up to 3f38e9e change records, documents, the README, the routed picture 
 cases (`tests/cases/bad_flat`, `scripts/flat_timing_selftest.sh`); none of them changes what `make signoff` builds
 or checks. From commit c41fd6f the outlines and pin map are fixed at these values and the tile has a goal on
 its die area (G022), and the lane enable ECO of release 1.3 is added in `eco/`. The layouts were built with
-`FLOW_THREADS=8` and the top's route and ECO with `ROUTE_THREADS=7`, as `make signoff` does by default.
+`FLOW_THREADS=8` and the top's route and ECO with `ROUTE_THREADS=7`, as `make signoff` does by default. From
+commit a33f872 the top's RTL carries the reset handshake mend, so the top's figures above describe release 1.2
+as released, not the RTL at the latest commit; the mended top's runs are under Status.
 
 ## Status
 
 **Release 1.2 is signed off at both levels, from one call** (A009, commit 4cf5c31): `SIGNOFF ALL: PASS` after
 12,959 s, `aed_tile` SIGNOFF PASS with 27 passed (whole run) and 28 (release bars), `aed_top` SIGNOFF PASS with
-29 and 30. The table above gives its figures.
+29 and 30. The table above gives its figures. **Release 1.2 has a fault that is open there:** its AXI4-Lite
+slave completes a handshake whose ready rose at the last aclk edge before a reset, inside the reset (F + 2 or
+F + 4 under `rst_n`, A3 under `axi_rst_n`), against the requirement that no port accepts a transfer while the
+logic behind it is in reset. Release 1.2 is not rebuilt with the mend.
+
+**The mend is in the RTL from commit a33f872 and is laid out, but not signed off** (`runs/reset_handshake.rst`).
+The ready ports and handshakes are qualified by both resets, and the bench (B004), the plan points, the top's
+mutants (M012) and the four-state reset simulation show it. G024 built the tile and the mended top by `make`
+at commit c1f2fd4 (the route with one repair session by hand). The tile passes its whole run and release bars
+(P032, P033). The mended top's whole run P034 gives SIGNOFF FAIL, 27 passed, with two misses: slew of 0.473 ns
+(limit 0.32) on a tile output net to the spine and 8 more pins, and port skew of 56.7 ps at the `cor_*`
+registers (limit 47.2 ps). Flat timing (F011) misses hold by 2.7 ps at one endpoint. Targets and the scan shift
+pass on it. Its release bars did not run.
 
 **Release 1.3 is in progress and not signed off.** It adds LANE_ENABLE, which takes lanes out of the ensemble,
-as a functional ECO on release 1.2's routed top (`runs/lane_enable.rst`). What stands at commit ff3cca1:
-
-- The outlines and the pin map are fixed at release 1.2's values (G022): the tile at 76.41 um, the top at
-  499.77 x 170.64 um with every pin from `flow/aed_top/pins.tcl`. The rebuilt top floorplan is byte-identical
-  to the derived one. The tile's locked limits gained a goal on its die area, and `signoff lock` passes.
-- Release 1.2 was rebuilt on a new machine by `make` (G023, not one call): the tile's whole run P031 gives
-  SIGNOFF PASS with 27 passed and figures equal to A009's in `runs/signoff.csv`, and the top repeated A009's
-  global route (-44.0 ps at SS) and route markers (13157, 2610, 1823, 64, 10, 10).
-- LANE_ENABLE is specified in the plan and the interface guide, with L1 to L5 in the design review, modelled
-  (17 vectors with one, six and eleven lanes and with no enabled lane consistent), and patched in `eco/`: the
-  patched bench (twelve runs) passes the ECO configuration's lock, design and bench checks (B003), its mutants
-  are 30 of 30 and 20 of 20 (M010), and CI runs its function checks.
-- The ECO script adds 259 cells and 24 scan flops by query. On G023's routed top (E014) it placed them legally
-  and routed the 508 changed nets to no marker, and sign-off's equivalence check passed the result against
-  the synthesised patched RTL, with ports, pins, pin order, outline and placement kept. The timing ECO on it
-  stopped on `RSZ-3009` at a hold buffer in front of a dont_touch cell; the cause, twelve new flops on one
-  clock leaf, is fixed in ff3cca1 and has not run again.
-- The idle tile draws 0.862 mW against 6.867 mW busy (P030), which puts six lanes at about 50.3 mW.
-
-The ECO's timing repair, its final database, its sign-off runs, release 1.3's hand-off and the one call of
-`make signoff` that builds release 1.2 and the ECO from a clean checkout have not run.
+as a functional ECO on the routed top (`runs/lane_enable.rst`). LANE_ENABLE is specified, modelled and patched
+in `eco/`, and its patched RTL and bench carry the reset mend: the patched bench passes (B004), and the patched
+RTL passes the four-state reset simulation with both resets from power-up (`make reset-xcheck-lane-enable-rtl`),
+which it failed before. The ECO script (`eco/lane_enable/eco.tcl`, last run as E014 on G023's route) does not
+yet add the mend's logic, and the ECO has no final database, sign-off or hand-off.
 
 ## Releases
 
@@ -91,25 +89,26 @@ The ECO's timing repair, its final database, its sign-off runs, release 1.3's ha
 - Release 1.2 (`runs/release_1_2.rst`): the same RTL built by the flow of commit 4cf5c31 and signed off at both
   levels in one call of `make signoff` (A009). **Both levels signed off in one call.** The figures of the table
   above are release 1.2's. The steps from release 1.0 are in `runs/history.rst`.
-- Release 1.3: LANE_ENABLE by ECO on release 1.2's top. Not yet built to its final database or signed off.
+- Release 1.3: LANE_ENABLE by ECO on the routed top. Not yet built to its final database or signed off.
 
 ## Open
 
-- The one call of `make signoff` with the lane enable ECO, its timing ECO and final database, its sign-off
-  (`signoff/aed_top_lane_enable.toml`, whole run and release bars), the ECO's own checks and release 1.3's
-  record have not run. The timing ECO must first get past E014's `RSZ-3009`: with every old combinational cell
-  dont_touch, as the plan asks, any old path that fails hold cannot take a buffer.
-- The four-state reset simulation of the ECO fails in its run with both resets asserted from power-up, on the
-  ECO's placed scratch top and on the patched RTL alike. `aclk_enable` has no reset, so in four-state
-  simulation it stays unknown until the core reset ends, aclk has no edge while `rst_n` holds LANE_ENABLE in
-  reset, and the register stays unknown; the first decode copies it, which makes `cor_valid` unknown. The run
-  with four edges before the resets passes. In hardware aclk runs through the reset from any start value, but
-  the check fails until the design (for example a reset of LANE_ENABLE that lasts into the first known aclk
-  edges) or the case is settled. `signoff/pending` lists it.
+- The mended top (G024) is not signed off: P034 fails electrical (slew up to 0.473 ns on nets from tile outputs
+  to the spine, and 0.326 ns on three `lane_fail_count` scan enables) and clocks (port skew 56.7 ps at SS on 12
+  of 256 port registers), and flat timing misses hold by 2.7 ps. The route's repair moved 20 cells and freed
+  388 nets by hand, and the slew misses were not yet traced to it. Release 1.2 keeps the handshake fault until a
+  layout with the mend signs off.
+- `make` alone stopped at G024's 19 route markers on commit c1f2fd4. The route repair now ends with the session
+  that cleared them (cells moved, wires freed), which has not run inside `make` yet.
+- The lane enable ECO script does not add the logic of LANE_ENABLE's reset in the three clk cycles after the
+  core reset, so its netlist would not match the patched RTL. The ECO, its timing repair, final database,
+  sign-off, own checks and release 1.3's record have not run, nor has the one call of `make signoff` that builds
+  them. The timing ECO must also get past E014's `RSZ-3009`. `signoff/pending` lists the netlist reset check.
 - Tile mutants 4 and 109 still survive the tile's benches (M009): they reload the input stage, which stays on
   the free-running clock by design, while the tile is idle, and neither a pin nor a clock gate shows that.
-- CI takes about 27 minutes, over the 20-minute aim: 1,647 s on ff3cca1 with nothing else running, most of the
-  added time in the Verilator build of the lane enable bench (`runs/ci.rst`).
+- CI takes 24 to 30 minutes, over the 20-minute aim: 1,647 s on ff3cca1 with nothing else running, 1,780 s on
+  c1f2fd4 at `THREADS=4` beside two route sessions, most of it the Verilator builds of the four function runs
+  (`runs/ci.rst`). From 6623831 the top's early sign-off runs on the placed top, and passes.
 - The tile's flow holds the test controls in its ECO's shift session. Branch `exp/tile-shift-free` (T001) was
   lost with the machine that held it; `make shift-hold` stands in.
 - The aclk gate's registers end 170 ps after the register target on some placements (A004, G021); the loop that
@@ -125,6 +124,9 @@ Each weakness is given in full, with its runs, in `runs/weaknesses.rst`.
   idle, which no pin or clock gate shows; the idle gate bench (an extra bench on the RTL) catches 91, which
   still counts as a survivor at a release, where only the tile's own bench counts (M008, M009).
 - The tile bench's `reset` run treats a one-cycle reset of the tile as legal.
+- `make plan-points`' four requests presented in a reset check only for a handshake at E1 + 4 or later, though
+  they land at E1 + 6 or E1 + 8, and it has no point on owed responses through `rst_n` (the bench checks those).
+- The top bench does not judge a LANE_ENABLE value read between F + 2 and F + 4.
 - The scan shift simulation runs without delays, so it cannot see a lockup latch's phase.
 - The scan zero load takes each flop's pattern bit from the chain trace. The simulation shows only that the
   load reached the done qualifier, through `cor_valid` before the reset.
