@@ -35,6 +35,9 @@ Commands
 ``make cts-NAME``, ``make route-NAME``, ``make eco-NAME``, ``make final-NAME``
    clock tree, routing (at the top with the repair of any markers the route leaves), the timing ECO on the routed wires, and the final database, netlist, DEF and GDS
 
+``make mend-aed_top``
+   the top's mend on its routed wires, between the timing ECO and the final database (``flow/aed_top/mend.tcl``): a buffer for the far loads of a net over the slew limit less 10% whose driver is a tile's output or a buffer at its strongest, and the tree's root buffer in place of a leaf-span buffer that clocks a port register more than the port skew limit less 10 ps after the mean; its figures before and after are in ``build/aed_top/reports/6_3_mend.rpt``
+
 ``make signoff``
    both levels to GDS, then the lane enable ECO on the top's final database; the whole ``signoff run`` (with ``--record``) and ``signoff run --release`` of the tile, the top and the ECO, the tile's idle power, the hand-off views of release 1.3 and the project's own checks; the tile's runs go beside the top's build, and the ECO's build beside the top's sign-off
 
@@ -74,8 +77,8 @@ Commands
 ``make grid-drc``
    the top's power grid alone through the kit's DRC deck
 
-``make eco-wires-NAME``
-   every net's wires before and after the timing ECO, against the nets it routed again
+``make eco-wires-NAME``, ``make eco-wires-mend-aed_top``
+   every net's wires before and after the timing ECO, or before and after the top's mend, against the nets it routed again
 
 ``make reset-xcheck``, ``make scan-shift-NAME``, ``make scan-shift-final-NAME``
    four-state reset simulation, scan shift simulation of the placed or final netlist

@@ -115,7 +115,7 @@ check-targets-lane-enable: $(LANE_BUILD)/6_final.odb
 
 # every net that the functional and timing ECOs did not route again keeps its wires
 eco-wires-lane-enable: $(LANE_BUILD)/6_2_eco.odb
-	BEFORE=$(FLOW_BUILD)/aed_top/6_2_eco.odb AFTER=$(LANE_BUILD)/6_2_eco.odb \
+	BEFORE=$(FLOW_BUILD)/aed_top/$(route_result_aed_top).odb AFTER=$(LANE_BUILD)/6_2_eco.odb \
 	  NETS="$(LANE_BUILD)/reports/lane_enable_nets.txt $$(ls $(LANE_BUILD)/reports/6_2_eco_*_nets.txt | tr '\n' ' ')" \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/eco_wires.tcl
 

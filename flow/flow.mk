@@ -116,10 +116,11 @@ eco_free_halo_aed_top := 1.0
 eco_slew_upsizing_aed_tile := 1
 eco_slew_upsizing_aed_top := 1
 
-# Database that each level finishes: the timing ECO's, which is the routed database unchanged when
-# nothing fails.
+# Database that each level finishes: the tile's timing ECO, which is the routed database unchanged
+# when nothing fails, and the top's mend of what that ECO leaves (below), which is the ECO's database
+# unchanged when no rule applies.
 route_result_aed_tile := 6_2_eco
-route_result_aed_top := 6_2_eco
+route_result_aed_top := 6_3_mend
 
 # run_openroad DESIGN SCRIPT LOG [ENVIRONMENT]
 run_openroad = set -o pipefail; mkdir -p $(FLOW_BUILD)/$1/logs; \
@@ -286,6 +287,22 @@ clean-$1:
 endef
 
 $(foreach design,$(FLOW_DESIGNS),$(eval $(call flow_design,$(design))))
+
+# Mend of the routed top (flow/aed_top/mend.tcl): slew at the tiles' long outputs and scan enables,
+# and port skew behind a weak leaf-span buffer, which the timing ECO cannot repair (run P034 on
+# G024's layout). Extraction, mend and the figures after it run in sessions of their own.
+$(FLOW_BUILD)/aed_top/stamps/mend: flow-force
+	@$(STAMP) $@ "" $(FLOW_COMMON) $(sdc_aed_top) flow/aed_top/settings.tcl \
+	  flow/aed_top/closure_settings.tcl flow/aed_top/mend.tcl
+
+$(FLOW_BUILD)/aed_top/6_3_mend.odb: $(FLOW_BUILD)/aed_top/stamps/mend $(FLOW_BUILD)/aed_top/6_2_eco.odb
+	@echo "mending aed_top on its routed wires"
+	rm -f $@
+	$(foreach step,extract mend report,($(call run_openroad,aed_top,flow/aed_top/mend.tcl,6_3_mend_$(step),\
+	  MEND_STEP=$(step) THREADS=$(ROUTE_THREADS))) && ) true
+
+.PHONY: mend-aed_top
+mend-aed_top: $(FLOW_BUILD)/aed_top/6_3_mend.odb
 
 # floorplan and scan check on the placed levels
 CHECK_FLOORPLAN = $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl

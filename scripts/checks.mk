@@ -40,6 +40,13 @@ eco-wires-aed_tile eco-wires-aed_top: eco-wires-%:
 	  NETS="$$(ls build/$*/reports/6_2_eco_*_nets.txt | tr '\n' ' ')" \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/eco_wires.tcl
 
+# compare every net's wires before and after the top's mend (flow/aed_top/mend.tcl)
+.PHONY: eco-wires-mend-aed_top
+eco-wires-mend-aed_top:
+	BEFORE=build/aed_top/6_2_eco.odb AFTER=build/aed_top/6_3_mend.odb \
+	  NETS="build/aed_top/reports/6_3_mend_nets.txt" \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/eco_wires.tcl
+
 # show that the wire check fails on a lost wire and on an extracted database
 eco-wires-selftest:
 	tests/cases/bad_eco/selftest.sh build/aed_top

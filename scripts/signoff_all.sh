@@ -118,6 +118,7 @@ flow_counts=(FLOW_THREADS="$flow_threads" THREADS="$threads")
   top_step scan-shift-aed_top make scan-shift-final-aed_top "${flow_counts[@]}"
   step targets-aed_tile make check-targets-aed_tile TARGETS_STAGE=6_final "${flow_counts[@]}"
   top_step targets-aed_top make check-targets-aed_top TARGETS_STAGE=6_final "${flow_counts[@]}"
+  top_step eco-wires-mend-aed_top make eco-wires-mend-aed_top "${flow_counts[@]}"
   eco_step eco-wires-lane-enable make eco-wires-lane-enable "${flow_counts[@]}"
   eco_step flat-timing-lane-enable make flat-timing-lane-enable "${flow_counts[@]}"
   eco_step reset-xcheck-lane-enable make reset-xcheck-lane-enable "${flow_counts[@]}"
@@ -130,7 +131,7 @@ echo "== summary ($(( $(date +%s) - start )) s)"
 for name in build-aed_tile signoff-aed_tile release-aed_tile power-aed_tile_idle build-aed_top signoff-aed_top \
   release-aed_top build-lane-enable signoff-lane-enable release-lane-enable handoff model-test vectors \
   plan-points flat-timing reset-xcheck scan-shift-aed_tile scan-shift-aed_top targets-aed_tile targets-aed_top \
-  eco-wires-lane-enable flat-timing-lane-enable reset-xcheck-lane-enable scan-shift-lane-enable \
+  eco-wires-mend-aed_top eco-wires-lane-enable flat-timing-lane-enable reset-xcheck-lane-enable scan-shift-lane-enable \
   targets-lane-enable; do
   if [ -f "$log_dir/$name.result" ]; then
     cat "$log_dir/$name.result"
