@@ -209,8 +209,9 @@ whole in A009.
      - How it is made
      - What checked it
    * - GDS, ``aed_top`` with the twelve ``aed_tile`` layouts merged
-     - ``flow/common/finish.tcl``, then ``flow/common/stream.py`` in KLayout with the tile's GDS
-     - sign-off DRC and LVS at each level (A009)
+     - ``flow/common/finish.tcl`` (at the top after its mend on the routed wires, ``flow/aed_top/mend.tcl``),
+       then ``flow/common/stream.py`` in KLayout with the tile's GDS
+     - sign-off DRC and LVS at each level (A009; release 1.2.1's in P032 and P035)
    * - LEF of ``aed_top`` and ``aed_tile``
      - ``flow/common/views.tcl``, an abstract with the occupied layers blocked over the die; for the top,
        ``scripts/handoff_lef.py`` then closes M9 between the supply straps

@@ -9,7 +9,8 @@ selects the result, and holds the AXI4-Lite registers. The block is a hard macro
 316,000 placed cells, with no SRAM.
 
 Release 1.3 adds a register, LANE_ENABLE, that takes lanes out of the ensemble. It is made as an ECO on the
-routed top of release 1.2, and the tile does not change (sections Lane enable and Lane enable ECO).
+routed top of release 1.2.1, which is release 1.2 with the reset handshake mend, and the tile does not change
+(sections Lane enable and Lane enable ECO).
 
 This page is the specification. The ports and registers, with every outcome that a test needs, are in the
 Mantaro-AED interface guide. The Z-type wiring and the board-level rules are in the integration notes.
@@ -396,7 +397,7 @@ The interface guide gives the outcome at each edge, the strobe cases and the res
 Lane enable ECO
 ---------------
 
-The change comes after RTL freeze, so it is made as a functional ECO on the routed top of release 1.2. The tile
+The change comes after RTL freeze, so it is made as a functional ECO on the routed top of release 1.2.1. The tile
 keeps its GDS, LEF and views, and the top keeps its pins, pin order and outline.
 
 The ECO starts from the routed top that ``make`` builds from the frozen RTL, which carries the fix of H1 since

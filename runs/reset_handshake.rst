@@ -99,3 +99,71 @@ The top's release bars did not run. The slew misses sit on tile outputs that dri
 ECO cannot size up, and A009's layout met the same limit at 0.261 ns; the rerouted nets around the moved cells
 were not yet compared with A009's. So the mend is laid out but not signed off, and release 1.2 as released
 (A009) still has the fault.
+
+Mend of the routed top (G025)
+-----------------------------
+
+Both of P034's misses, and F011's, had one cause each, read from sign-off's reports and the routed database:
+
+- Slew. The lane selector's gates in the spine take the tiles' ``corr`` outputs over wires of up to 84 um on
+  M2 and M3. ``lane_correction[250]``, from ``u_tile_1`` ``corr[106]`` at (63.5, 94.3) to ``_11344_/A2`` at
+  (147.8, 92.5), had 6.2 kOhm and 43 fF; the tile's output drove it at 0.287 ns, and the far end read 0.473 ns.
+  The timing ECO sizes up the drivers of such nets, and a tile's output cannot be sized (``eco: 0 drivers
+  sized up for slew`` in each of G024's ECO sessions). The three scan enable pins hung on a BUFx16f with twenty
+  loads 80 um across.
+- Port skew and flat hold. The clock tree's leaf-span buffer ``clock_leaf_83748`` (BUFx4, added by the top's
+  tree step for a leaf net over 60 um) drove six leaf buffers 70 um from its own driver: 58.5 ps of cell delay
+  at SS. The twelve port registers behind it were the twelve over the limit, and the lockup latch
+  ``scan_lockup_10``, which flat timing failed, hangs on one of those leaves. A trial in OpenSTA on P034's
+  SPEF with that buffer as BUFx12f gave a largest port register offset of 31.1 ps at SS (60.0 before) and no
+  worse setup or hold at SS, TT or FF.
+
+A new stage between the timing ECO and the final database, ``flow/aed_top/mend.tcl`` (``make mend-aed_top``,
+commit ee1ad69), applies both as rules on its own extraction of 6_2_eco: a buffer halfway to the far loads of a
+net over the slew limit less 10% whose driver the ECO cannot size up, and the tree's root buffer for a leaf-span
+buffer that clocks a port register more than the port skew limit less 10 ps after the mean. Its report is
+``build/aed_top/reports/6_3_mend.rpt``:
+
+==========================================  ================================  ================================
+Mend of G024's routed top                   before (6_2_eco)                  after (6_3_mend)
+==========================================  ================================  ================================
+pins over 288 ps at SS, own extraction      33                                12, each behind a BUFx2 or BUFx4
+                                                                              that the ECO can size up
+largest port register offset at SS          61.5 ps                           28.1 ps
+==========================================  ================================  ================================
+
+It added 12 BUFx6f buffers (9 on tile outputs, 3 on scan enables) and sized ``clock_leaf_83748`` up to BUFx12f.
+It freed 26 nets; the router reached 0 markers after 9 iterations (765 after the first, 3,152 s on 7 threads,
+the 4th to 8th iterations mostly on one thread), and rerouted 422 other nets, which it lists. The route
+step's stamp was written by hand for commit ee1ad69's ``flow/common/route_repair.sh``, since G024's route came
+from the move session that the script now runs, run by hand on 6 threads; ``make`` then ran the mend, finish,
+GDS and views (G025, ``FLOW_THREADS=8``, ``ROUTE_THREADS=7``). A first ``make eco-wires-mend-aed_top`` with
+the timing ECO's rule (every net that is not freed and does not cross a changed cell keeps its wires) failed on
+378 of those reroutes. The mend's rule also lets the nets that the stage lists as rerouted change, and the
+check then passes: 16,228 nets unchanged, 412 listed reroutes with new wires, none unlisted. With the last ten
+names cut from the list it fails (``make eco-wires-mend-selftest``).
+
+============================================  ==================================================
+Top, G025 final                               Result
+============================================  ==================================================
+P035, whole sign-off run (``--record``)       SIGNOFF PASS, 29 passed
+P035 slack                                    setup +10.5 ps at SS (``core_reset_copy`` to
+                                              ``s_axi_wready``), +42.8 ps inside; hold +7.3 ps
+                                              at FF (``shift_y[14]`` to ``shift_x[17]`` SI)
+P035 electrical                               worst slew 0.318 ns at ``place3092/A`` (limit 0.32)
+P035 clocks                                   port skew on clk 25.4 ps at SS, 24.7 at TT, 24.1
+                                              at FF (limit 47.15); clock slew 55.4 ps at TT
+P035 ir, power                                1.93% on VDD; 86.1 mW
+P036, release bars                            SIGNOFF PASS, 30 passed
+F012, flat timing                             PASS: setup +10.0 ps at SS; hold +7.3 ps (func)
+                                              and +6.8 ps (shift) at FF
+targets, top                                  pass, 13 of 13: hold buffers 5.54% (1,498), SLVT 0%,
+                                              channels 8.262 um
+scan shift, twelve top chains (final)         PASS
+four-state reset simulation, final netlists   PASS after 495 edges (top's and tiles' final
+                                              netlists); ``make reset-xcheck`` on the RTL: PASS
+``make eco-wires-mend-aed_top``               PASS
+============================================  ==================================================
+
+With the tile's P032 and P033 on G024, both levels of the mended design pass their whole runs and release bars:
+this is release 1.2.1. Release 1.2 as released (A009) keeps the fault.

@@ -375,4 +375,13 @@ P033   6623831      tile release bars on    SIGNOFF PASS, 28 passed
 P034   c1f2fd4      top whole sign-off on   SIGNOFF FAIL, 27 passed; electrical (slew 0.473 ns on a tile
                     G024                    output net) and clocks (port skew 56.7 ps at SS) fail
 F011   c1f2fd4      flat timing on G024     FAIL: hold -2.7 ps at FF in func and shift mode, one endpoint
+G025   ee1ad69      top mend on G024's      12 buffers, one clock buffer sized up; 26 nets freed, 422
+                    routed top, by make     rerouted, 0 markers after 9 iterations; then finish and views;
+                                            route stamp written by hand for ee1ad69's route repair script
+P035   ee1ad69      top whole sign-off on   SIGNOFF PASS, 29 passed; setup +10.5 ps at SS, hold +7.3 ps at
+                    G025, recorded          FF, slew 0.318 ns, port skew 25.4 ps
+P036   ee1ad69      top release bars on     SIGNOFF PASS, 30 passed
+                    G025
+F012   ee1ad69      flat timing on G025     PASS: setup +10.0 ps at SS, hold +7.3 ps (func) and +6.8 ps
+                                            (shift) at FF
 =====  ===========  ======================  ==============================================================

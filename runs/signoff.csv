@@ -18,19 +18,19 @@ aed_tile,wire_length_um,129469
 aed_top,bench_check_units,12
 aed_top,bench_decode_interval_cycles,296
 aed_top,bench_latency_cycles,298
-aed_top,cell_area_um2,1971.97
+aed_top,cell_area_um2,1969.7
 aed_top,core_area_um2,85280.8
 aed_top,decode_interval_budget,3456
 aed_top,die_area_um2,85280.8
 aed_top,excepted_endpoints,28
 aed_top,exceptions,9
-aed_top,hold_slack_ns,0.010361
+aed_top,hold_slack_ns,0.007307
 aed_top,latency_budget,3432
 aed_top,latency_spread,0
 aed_top,max_delays_ns,0.47
 aed_top,period_ns,0.943
-aed_top,power_mw,86.3473
-aed_top,setup_slack_ns,0.025297
-aed_top,synth_cells,11020
-aed_top,timed_endpoints,10694
-aed_top,wire_length_um,311386
+aed_top,power_mw,86.0991
+aed_top,setup_slack_ns,0.010527
+aed_top,synth_cells,11026
+aed_top,timed_endpoints,10698
+aed_top,wire_length_um,318910

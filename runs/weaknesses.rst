@@ -73,6 +73,20 @@ Timing ECO
 - When a margin session fails, the ECO keeps a database below the 40 ps margin it aims at (E012a: +3.9 ps at SS,
   which P028 signed off). Sign-off, not the ECO, then judges it.
 
+Top mend
+--------
+
+- The mend frees the nets of its new and resized cells and lets the router rip up others where its markers need
+  it, as the route repair does: in G025 it rerouted 422 nets that it did not free. ``make eco-wires-mend-aed_top``
+  holds those only to the mend's own list of them, which the mend writes by comparing each net's raw wire data;
+  the check shows that no unlisted net changed, not that the reroutes were needed.
+- The slew rule reads the mend's own extraction at 288 ps (the limit less 10%), and leaves nets whose driver the
+  timing ECO can size up. In P035 the worst slew is 0.318 ns at SS, 1.6 ps under the limit, at ``place3092/A``,
+  on one of those nets (a BUFx2 driver that the ECO did not size up).
+- The port skew rule reads the latest arrival over the loaded corners, which is the slow corner's, and sizes up
+  only the tree's leaf-span buffers; a port register that lies early, or late behind another buffer, is left to
+  sign-off.
+
 Builds and hand-off
 -------------------
 

@@ -41,11 +41,26 @@ eco-wires-aed_tile eco-wires-aed_top: eco-wires-%:
 	  $(OPENROAD) -no_init -no_splash -exit scripts/eco_wires.tcl
 
 # compare every net's wires before and after the top's mend (flow/aed_top/mend.tcl)
-.PHONY: eco-wires-mend-aed_top
+# The mend's router may reroute nets that it did not free, and the mend lists them after the freed ones;
+# every other net must keep its wires.
+.PHONY: eco-wires-mend-aed_top eco-wires-mend-selftest
 eco-wires-mend-aed_top:
-	BEFORE=build/aed_top/6_2_eco.odb AFTER=build/aed_top/6_3_mend.odb \
+	BEFORE=build/aed_top/6_2_eco.odb AFTER=build/aed_top/6_3_mend.odb LISTED_REROUTES=1 \
 	  NETS="build/aed_top/reports/6_3_mend_nets.txt" \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/eco_wires.tcl
+
+# show that it fails when the list leaves out the last ten rerouted nets
+eco-wires-mend-selftest:
+	@mkdir -p build/eco_wires_mend_bad
+	@head -n -10 build/aed_top/reports/6_3_mend_nets.txt > build/eco_wires_mend_bad/nets.txt
+	@if BEFORE=build/aed_top/6_2_eco.odb AFTER=build/aed_top/6_3_mend.odb LISTED_REROUTES=1 \
+	  NETS=build/eco_wires_mend_bad/nets.txt $(OPENROAD) -no_init -no_splash -exit scripts/eco_wires.tcl \
+	  > build/eco_wires_mend_bad/check.log 2>&1; then \
+	  echo "eco-wires-mend-selftest: the check passed a short list"; exit 1; \
+	fi
+	@grep -q "^eco_wires: changed" build/eco_wires_mend_bad/check.log \
+	  || { echo "eco-wires-mend-selftest: no changed net reported"; exit 1; }
+	@echo "eco-wires-mend-selftest: the check failed on the short list as expected"
 
 # show that the wire check fails on a lost wire and on an extracted database
 eco-wires-selftest:

@@ -127,7 +127,30 @@ proc read_wires {path} {
   return [list $insts $nets]
 }
 
+# the nets that a stage's lists name, one file for each session
+proc listed_nets {freed_path} {
+  set freed {}
+  foreach path $freed_path {
+    set channel [open $path]
+    foreach line [split [read $channel] "\n"] {
+      if {[string trim $line] ne "" && ![string match "#*" $line]} {
+        dict set freed [string trim $line] 1
+      }
+    }
+    close $channel
+  }
+  return $freed
+}
+
 proc compare_wires {before_path after_path {freed_path ""}} {
+  # With LISTED_REROUTES=1 the lists also name the nets that the stage's router rerouted without
+  # freeing them, as the top's mend lets it (flow/aed_top/mend.tcl), and those may change as well.
+  set listed_reroutes [expr {[info exists ::env(LISTED_REROUTES)] && $::env(LISTED_REROUTES) eq "1"}]
+  if {$listed_reroutes && $freed_path eq ""} {
+    error "LISTED_REROUTES needs the stage's lists (NETS)"
+  }
+  set listed [expr {$freed_path ne "" ? [listed_nets $freed_path] : {}}]
+  set listed_rewired 0
   puts "eco_wires: reading $before_path"
   lassign [read_wires $before_path] insts_before nets_before
   puts "eco_wires: reading $after_path"
@@ -211,6 +234,13 @@ proc compare_wires {before_path after_path {freed_path ""}} {
       }
       continue
     }
+    if {$listed_reroutes && !$special && [dict exists $listed $name]} {
+      dict set touched_names $name 1
+      if {$wires_before ne $wires_after} {
+        incr listed_rewired
+      }
+      continue
+    }
     if {!$special && [crosses_cells $wires_before $cell_bins $bin_size]} {
       incr crossing
       dict set touched_names $name 1
@@ -231,21 +261,15 @@ proc compare_wires {before_path after_path {freed_path ""}} {
   }
   puts "eco_wires: nets touched $touched ($touched_rewired with new wires)"
   puts "eco_wires: nets crossing a changed cell on M1 or M2 $crossing ($crossing_rewired with new wires)"
+  if {$listed_reroutes} {
+    puts "eco_wires: other nets that the stage lists as rerouted: $listed_rewired with new wires"
+  }
   puts "eco_wires: nets compared $compared, unchanged $unchanged, changed [llength $failures]"
 
   # check the stage's own list of freed nets
   set unlisted {}
   if {$freed_path ne ""} {
-    set freed {}
-    foreach path $freed_path {
-      set channel [open $path]
-      foreach line [split [read $channel] "\n"] {
-        if {[string trim $line] ne "" && ![string match "#*" $line]} {
-          dict set freed [string trim $line] 1
-        }
-      }
-      close $channel
-    }
+    set freed $listed
     foreach name [dict keys $touched_names] {
       if {![dict exists $freed $name] && [dict exists $nets_after $name] &&
           [dict exists $nets_before $name] &&

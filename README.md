@@ -9,8 +9,8 @@ and what chip integration needs is in `doc/integration.rst`.
 
 ![aed_top routed: twelve tiles around the spine](doc/images/aed_top_routed.png)
 
-*`aed_top` routed and filled, 499.77 x 170.64 um, tiles in R0 below the spine and MX above it: A009's final
-database (release 1.2), drawn by `flow/common/picture.py` with `STAGE=6_final`.*
+*`aed_top` routed and filled, 499.77 x 170.64 um, tiles in R0 below the spine and MX above it: G025's final
+database (release 1.2.1, commit ee1ad69), drawn by `flow/common/picture.py` with `STAGE=6_final`.*
 
 ## Targets
 
@@ -19,62 +19,62 @@ run with its commit).
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 943 ps at SS with 5% OCV, 30 ps setup uncertainty | tile +25.8 ps; top +25.3 ps; flat timing +26.3 ps | A009, F010 | met |
-| Hold at FF, 8 ps uncertainty | tile +10.0 ps; top +10.4 ps; flat +7.8 ps in func and shift mode, every register clocked; every scan input: tile +10.0 ps, top +10.4 ps | A009, F010, Q002 | met |
-| Slew at most 0.32 ns at SS | met at both levels (worst 0.280 ns tile, 0.261 ns top at SS) | A009 | met |
-| Clock slew at most 60 ps at TT | tile 56.0 ps; top 47.8 ps at the worst register clock pin | A009 | met |
-| DRC, LVS, IR, mutants, coverage, gate-level simulation | pass at both levels, whole runs and release bars | A009 | met |
-| AXI4-Lite clock 1,886 ps, divided from clk | timed as a generated clock; its paths meet setup (+43.3 ps, `s_axi_araddr[3]` to `s_axi_rdata[6]`) and hold | A009 | met |
-| Scan shift at 100 MHz | shift-mode setup +6.63 ns (tile), +4.67 ns (top); all 12 top chains (3,728 and 3,729 stages) shift in the final netlists | A009 | met |
-| Port budgets (425, 470, 755 ps) | in the SDC; met at both levels | A009 | met |
-| Tile utilization 62% | 62.34% of the core (cells and taps); die 1.017 times the cell area at 62% (limit 1.03) | A009 | met |
-| Channels at most 10 um | 8.262 um, no cell in a channel | A009 (`make check-targets-aed_top`) | met |
-| Routing layers: tile M1-M5, top M1-M7 | both pass the routing check | A009 | met |
-| Static IR drop 3% (0.5% tile, 2.5% top) | tile 0.27% from its pins; top 1.83% on VDD from bumps 43.2 um apart; 2.10% in all | A009 | met |
-| SLVT at most 28% of cells | 0% at both levels | A009 | met |
-| Hold buffers under 8% of cell area | tile 1.87%; top 6.91% (1,866 buffers) | A009 | met |
-| Latency at most 3456/N + 12 = 300 cycles, the same every decode | 298 in every run of the top-level bench | A009 | met |
-| Decode interval 3456/N + 8 = 296 cycles | 296 | A009 | met |
-| Register fanout at most 24 sink pins in a tile | 24 (23 data pins and one scan input) | A009 (`make check-targets-aed_tile`) | met |
-| Size: tile about 25,000 cells, top 16,000; about 316,000 in all | tile 23,025 synthesised, 24,345 placed; top 15,110 placed; 307,250 placed in all, taps and fill not counted; N = 12, the largest the rule allows | A009, S004 | estimate |
+| Core clock 943 ps at SS with 5% OCV, 30 ps setup uncertainty | tile +25.1 ps; top +10.5 ps at the ready ports, +42.8 ps inside; flat timing +10.0 ps | P032, P035, F012 | met |
+| Hold at FF, 8 ps uncertainty | tile +10.2 ps; top +7.3 ps; flat +7.3 ps (func) and +6.8 ps (shift), every register clocked; every scan input: tile +10.3 ps, top +7.3 ps | P032, P035, F012, `make shift-hold` on G025 | met |
+| Slew at most 0.32 ns at SS | met at both levels (worst 0.281 ns tile, 0.318 ns top at SS) | P032, P035 | met |
+| Clock slew at most 60 ps at TT | tile 55.7 ps; top 55.4 ps at the worst register clock pin | P032, P035 | met |
+| DRC, LVS, IR, mutants, coverage, gate-level simulation | pass at both levels, whole runs and release bars | P032, P033, P035, P036 | met |
+| AXI4-Lite clock 1,886 ps, divided from clk | timed as a generated clock; its paths meet setup (+259.6 ps into its registers, +10.5 ps from the core reset's copy to `s_axi_wready`) and hold | P035 | met |
+| Scan shift at 100 MHz | shift-mode setup +6.63 ns (tile), +4.68 ns (top); all 12 top chains shift in the final netlists | P032, P035, `make scan-shift-final-aed_top` on G025 | met |
+| Port budgets (425, 470, 755 ps) | in the SDC; met at both levels; port registers within 25.4 ps of the mean clock arrival at the top (limit 47.15 ps) | P032, P035 | met |
+| Tile utilization 62% | 62.34% of the core (cells and taps); die 1.017 times the cell area at 62% (limit 1.03) | P032 | met |
+| Channels at most 10 um | 8.262 um, no cell in a channel | G025 (`make check-targets-aed_top`) | met |
+| Routing layers: tile M1-M5, top M1-M7 | both pass the routing check | P032, P035 | met |
+| Static IR drop 3% (0.5% tile, 2.5% top) | tile 0.27% from its pins; top 1.93% on VDD from bumps 43.2 um apart; 2.20% in all | P032, P035 | met |
+| SLVT at most 28% of cells | 0% at both levels | G024, G025 (`make check-targets-*`) | met |
+| Hold buffers under 8% of cell area | tile 1.87%; top 5.54% (1,498 buffers) | G024, G025 (`make check-targets-*`) | met |
+| Latency at most 3456/N + 12 = 300 cycles, the same every decode | 298 in every run of the top-level bench | P035 | met |
+| Decode interval 3456/N + 8 = 296 cycles | 296 | P035 | met |
+| Register fanout at most 24 sink pins in a tile | 24 (23 data pins and one scan input) | G024 (`make check-targets-aed_tile`) | met |
+| Size: tile about 25,000 cells, top 16,000; about 316,000 in all | tile 23,025 synthesised, 24,347 placed; top 14,791 placed; 306,955 placed in all, taps and fill not counted; N = 12, the largest the rule allows | P032, P035, S004 | estimate |
 
 The locked limits plan 50,000 cells for the tile and 32,000 for the top, twice the specification's estimates, so
 the sign-off's size check allows more than the specification expects; the project compares its cell counts
 with 25,000 and 16,000.
 
-The figures come from A009 (commit 4cf5c31), with Q002 and I002 run by hand on its build after the call. Later
-commits up to 3f38e9e change records, documents, the README, the routed picture and the flat timing self-test's
-cases (`tests/cases/bad_flat`, `scripts/flat_timing_selftest.sh`); none of them changes what `make signoff` builds
-or checks. From commit c41fd6f the outlines and pin map are fixed at these values and the tile has a goal on
-its die area (G022), and the lane enable ECO of release 1.3 is added in `eco/`. The layouts were built with
-`FLOW_THREADS=8` and the top's route and ECO with `ROUTE_THREADS=7`, as `make signoff` does by default. From
-commit a33f872 the top's RTL carries the reset handshake mend, so the top's figures above describe release 1.2
-as released, not the RTL at the latest commit; the mended top's runs are under Status.
+The figures come from release 1.2.1: the tile of G024 (`make` at commit c1f2fd4; its RTL is release 1.2's) and
+the top of G024 and G025 (G024's route with one repair session by hand, then the top's mend on the routed wires
+by `make` at commit ee1ad69), signed off by P032 to P036, with F012 and the project's own checks run on that
+build (`runs/reset_handshake.rst`). The layouts were built with `FLOW_THREADS=8` and the top's route, ECO and
+mend with `ROUTE_THREADS=7`, as `make signoff` does by default. Release 1.2's own figures (A009) are in
+`runs/release_1_2.rst`.
 
 ## Status
 
-**Release 1.2 is signed off at both levels, from one call** (A009, commit 4cf5c31): `SIGNOFF ALL: PASS` after
-12,959 s, `aed_tile` SIGNOFF PASS with 27 passed (whole run) and 28 (release bars), `aed_top` SIGNOFF PASS with
-29 and 30. The table above gives its figures. **Release 1.2 has a fault that is open there:** its AXI4-Lite
-slave completes a handshake whose ready rose at the last aclk edge before a reset, inside the reset (F + 2 or
-F + 4 under `rst_n`, A3 under `axi_rst_n`), against the requirement that no port accepts a transfer while the
-logic behind it is in reset. Release 1.2 is not rebuilt with the mend.
+**Release 1.2.1 is signed off at both levels** (`runs/reset_handshake.rst`): release 1.2's function with the
+reset handshake mend. Its AXI4-Lite slave qualifies the ready ports and both handshakes by both resets, so no
+port accepts a transfer while the logic behind it is in reset; the bench (B004), the plan points, the top's
+mutants (M012) and the four-state reset simulation show it. The tile (G024, `make` at commit c1f2fd4) passes its
+whole run with 27 passed (P032) and its release bars with 28 (P033). The top (G024's route, and the mend on its
+routed wires by `make` at commit ee1ad69, G025) passes its whole run with 29 passed (P035, recorded in
+`runs/signoff.csv`) and its release bars with 30 (P036). Flat timing (F012), the targets, the scan shift of the
+final netlists, the four-state reset simulation of the final netlists and the mend's wire check pass on that
+build. The table above gives its figures. It was not built in one call of `make signoff`: the top's route was
+finished by one repair session run by hand, which the route repair now runs itself, and the route's stamp was
+then written by hand (see Open).
 
-**The mend is in the RTL from commit a33f872 and is laid out, but not signed off** (`runs/reset_handshake.rst`).
-The ready ports and handshakes are qualified by both resets, and the bench (B004), the plan points, the top's
-mutants (M012) and the four-state reset simulation show it. G024 built the tile and the mended top by `make`
-at commit c1f2fd4 (the route with one repair session by hand). The tile passes its whole run and release bars
-(P032, P033). The mended top's whole run P034 gives SIGNOFF FAIL, 27 passed, with two misses: slew of 0.473 ns
-(limit 0.32) on a tile output net to the spine and 8 more pins, and port skew of 56.7 ps at the `cor_*`
-registers (limit 47.2 ps). Flat timing (F011) misses hold by 2.7 ps at one endpoint. Targets and the scan shift
-pass on it. Its release bars did not run.
+**Releases 1.0 to 1.2 keep the reset handshake fault and are not rebuilt with the mend:** their AXI4-Lite
+slave completes a handshake whose ready rose at the last aclk edge before a reset, inside the reset (F + 2 or
+F + 4 under `rst_n`, A3 under `axi_rst_n`). Release 1.2 (A009, commit 4cf5c31) is otherwise signed off at both
+levels from one call.
 
 **Release 1.3 is in progress and not signed off.** It adds LANE_ENABLE, which takes lanes out of the ensemble,
-as a functional ECO on the routed top (`runs/lane_enable.rst`). LANE_ENABLE is specified, modelled and patched
-in `eco/`, and its patched RTL and bench carry the reset mend: the patched bench passes (B004), and the patched
-RTL passes the four-state reset simulation with both resets from power-up (`make reset-xcheck-lane-enable-rtl`),
-which it failed before. The ECO script (`eco/lane_enable/eco.tcl`, last run as E014 on G023's route) does not
-yet add the mend's logic, and the ECO has no final database, sign-off or hand-off.
+as a functional ECO on the routed top (`runs/lane_enable.rst`), now release 1.2.1's. LANE_ENABLE is specified,
+modelled and patched in `eco/`, and its patched RTL and bench carry the reset mend: the patched bench passes
+(B004), and the patched RTL passes the four-state reset simulation with both resets from power-up (`make
+reset-xcheck-lane-enable-rtl`), which it failed before. The ECO script (`eco/lane_enable/eco.tcl`, last run as
+E014 on G023's route) does not yet add the mend's logic, and the ECO has no final database, sign-off or
+hand-off.
 
 ## Releases
 
@@ -87,19 +87,23 @@ yet add the mend's logic, and the ECO has no final database, sign-off or hand-of
   release bars P027 on that build, run by hand after the call's own top runs ran out of memory. Both levels
   signed off.
 - Release 1.2 (`runs/release_1_2.rst`): the same RTL built by the flow of commit 4cf5c31 and signed off at both
-  levels in one call of `make signoff` (A009). **Both levels signed off in one call.** The figures of the table
-  above are release 1.2's. The steps from release 1.0 are in `runs/history.rst`.
+  levels in one call of `make signoff` (A009). **Both levels signed off in one call.** The steps from release
+  1.0 are in `runs/history.rst`.
+- Releases 1.0, 1.1 and 1.2 have the reset handshake fault: a handshake completes inside a reset.
+- Release 1.2.1 (`runs/reset_handshake.rst`): release 1.2's function with the reset handshake mend, the top's RTL
+  of commit a33f872 and the tile's unchanged, built by G024 and G025 and signed off by P032 to P036. **Both levels
+  signed off**, not in one call. The figures of the table above are release 1.2.1's.
 - Release 1.3: LANE_ENABLE by ECO on the routed top. Not yet built to its final database or signed off.
 
 ## Open
 
-- The mended top (G024) is not signed off: P034 fails electrical (slew up to 0.473 ns on nets from tile outputs
-  to the spine, and 0.326 ns on three `lane_fail_count` scan enables) and clocks (port skew 56.7 ps at SS on 12
-  of 256 port registers), and flat timing misses hold by 2.7 ps. The route's repair moved 20 cells and freed
-  388 nets by hand, and the slew misses were not yet traced to it. Release 1.2 keeps the handshake fault until a
-  layout with the mend signs off.
 - `make` alone stopped at G024's 19 route markers on commit c1f2fd4. The route repair now ends with the session
-  that cleared them (cells moved, wires freed), which has not run inside `make` yet.
+  that cleared them (cells moved, wires freed), which has not run inside `make` yet. Release 1.2.1's route came
+  from that session run by hand on 6 threads, and its route stamp was written by hand for the new script, so
+  that `make` went on from that route to the mend; a build from a clean checkout routes again and has not been
+  run.
+- The top's mend lets its router reroute nets that it did not free (422 in G025), as the route repair does; the
+  mend's wire check holds those only to the mend's own list of them.
 - The lane enable ECO script does not add the logic of LANE_ENABLE's reset in the three clk cycles after the
   core reset, so its netlist would not match the patched RTL. The ECO, its timing repair, final database,
   sign-off, own checks and release 1.3's record have not run, nor has the one call of `make signoff` that builds
@@ -113,7 +117,8 @@ yet add the mend's logic, and the ECO has no final database, sign-off or hand-of
   lost with the machine that held it; `make shift-hold` stands in.
 - The aclk gate's registers end 170 ps after the register target on some placements (A004, G021); the loop that
   would balance them (branch `exp/delay-step`, also lost) is not in the flow. On A009 their mean clock arrival
-  at SS is 580 ps against 500 ps for the registers on clk (I002), and the AXI4-Lite paths meet setup by +43.3 ps.
+  at SS is 580 ps against 500 ps for the registers on clk (I002); on G025 the aclk registers' mean is 498 ps
+  and the clk registers' 488 ps at SS (P035).
 - The end-stack blockages and the ECO's 1 um window are judged on three routes (A006, A007, A008/A009).
 
 ## Known weaknesses of the verification
@@ -135,7 +140,11 @@ Each weakness is given in full, with its runs, in `runs/weaknesses.rst`.
   database, and its timing ECO has not completed.
 - The tile's Liberty views are optimistic against flat timing (L003 on A009's layout).
 - The ECO's wire check lets nets whose M1 or M2 wires cross a changed cell be routed again.
-- The top's detailed route has long one-thread iterations whose cause was not traced (A007).
+- The top's mend lets its router reroute nets that it did not free, and its wire check holds those only to
+  the mend's own list; its slew rule left the worst top slew at 0.318 ns in P035, 1.6 ps under the limit, on a
+  net whose driver the timing ECO did not size up.
+- The top's detailed route has long one-thread iterations whose cause was not traced (A007, and the mend's
+  4th to 8th iterations in G025).
 - The tree builder clones the register file's gate and hangs registers on the clone without a buffer.
 - The ECO judges register clock slew at SS as a stand-in for sign-off's limit at TT.
 - Builds of one commit are not the same to the byte between calls (A004, A006, A007).
