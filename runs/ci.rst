@@ -33,6 +33,7 @@ ff3cca1  8        nothing but the machine's idle runs   1,647   145         813 
                   build to detailed route
 c1f2fd4  4        two repair sessions of the top's      1,780   88          981             711
                   route
+b63b150  4        the tile's sign-off run P037          1,501   80          996             425
 =======  =======  ====================================  ======  ==========  ==============  ==============
 
 On 79141b1 (the README then gave A007's figures) the run had an empty ``HOME``. Its flow and early steps were

@@ -384,4 +384,6 @@ P036   ee1ad69      top release bars on     SIGNOFF PASS, 30 passed
                     G025
 F012   ee1ad69      flat timing on G025     PASS: setup +10.0 ps at SS, hold +7.3 ps (func) and +6.8 ps
                                             (shift) at FF
+P037   b63b150      tile whole sign-off on  SIGNOFF PASS, 27 passed, figures as P032's; written to
+                    G024, recorded          ``signoff.csv`` in place of A009's
 =====  ===========  ======================  ==============================================================

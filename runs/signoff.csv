@@ -2,19 +2,19 @@ name,figure,value
 aed_tile,bench_check_units,12
 aed_tile,bench_decode_interval_cycles,296
 aed_tile,bench_latency_cycles,291
-aed_tile,cell_area_um2,3559.56
+aed_tile,cell_area_um2,3559.71
 aed_tile,core_area_um2,5756.26
 aed_tile,die_area_um2,5838.49
 aed_tile,excepted_endpoints,0
 aed_tile,exceptions,4
-aed_tile,hold_slack_ns,0.010005
-aed_tile,outline_ratio,1.01694
+aed_tile,hold_slack_ns,0.010162
+aed_tile,outline_ratio,1.0169
 aed_tile,period_ns,0.943
-aed_tile,power_mw,6.86707
-aed_tile,setup_slack_ns,0.025776
+aed_tile,power_mw,6.86629
+aed_tile,setup_slack_ns,0.025123
 aed_tile,synth_cells,23025
 aed_tile,timed_endpoints,14572
-aed_tile,wire_length_um,129469
+aed_tile,wire_length_um,129388
 aed_top,bench_check_units,12
 aed_top,bench_decode_interval_cycles,296
 aed_top,bench_latency_cycles,298

@@ -44,8 +44,9 @@ with 25,000 and 16,000.
 
 The figures come from release 1.2.1: the tile of G024 (`make` at commit c1f2fd4; its RTL is release 1.2's) and
 the top of G024 and G025 (G024's route with one repair session by hand, then the top's mend on the routed wires
-by `make` at commit ee1ad69), signed off by P032 to P036, with F012 and the project's own checks run on that
-build (`runs/reset_handshake.rst`). The layouts were built with `FLOW_THREADS=8` and the top's route, ECO and
+by `make` at commit ee1ad69), signed off by P032 to P037, with F012 and the project's own checks run on that
+build (`runs/reset_handshake.rst`); `runs/signoff.csv` holds P035's and P037's figures. Commit b63b150 changes
+only the mend's wire check and records, and later commits only records and documents. The layouts were built with `FLOW_THREADS=8` and the top's route, ECO and
 mend with `ROUTE_THREADS=7`, as `make signoff` does by default. Release 1.2's own figures (A009) are in
 `runs/release_1_2.rst`.
 
@@ -111,8 +112,8 @@ hand-off.
 - Tile mutants 4 and 109 still survive the tile's benches (M009): they reload the input stage, which stays on
   the free-running clock by design, while the tile is idle, and neither a pin nor a clock gate shows that.
 - CI takes 24 to 30 minutes, over the 20-minute aim: 1,647 s on ff3cca1 with nothing else running, 1,780 s on
-  c1f2fd4 at `THREADS=4` beside two route sessions, most of it the Verilator builds of the four function runs
-  (`runs/ci.rst`). From 6623831 the top's early sign-off runs on the placed top, and passes.
+  c1f2fd4 at `THREADS=4` beside two route sessions, 1,501 s on b63b150 at `THREADS=4` beside a tile sign-off
+  run, most of it the Verilator builds of the four function runs (`runs/ci.rst`). From 6623831 the top's early sign-off runs on the placed top, and passes.
 - The tile's flow holds the test controls in its ECO's shift session. Branch `exp/tile-shift-free` (T001) was
   lost with the machine that held it; `make shift-hold` stands in.
 - The aclk gate's registers end 170 ps after the register target on some placements (A004, G021); the loop that
