@@ -24,7 +24,7 @@ run with its commit).
 | Slew at most 0.32 ns at SS | met at both levels (worst 0.281 ns tile, 0.318 ns top at SS) | P032, P035 | met |
 | Clock slew at most 60 ps at TT | tile 55.7 ps; top 55.4 ps at the worst register clock pin | P032, P035 | met |
 | DRC, LVS, IR, mutants, coverage, gate-level simulation | pass at both levels, whole runs and release bars | P032, P033, P035, P036 | met |
-| AXI4-Lite clock 1,886 ps, divided from clk | timed as a generated clock; its paths meet setup (+259.6 ps into its registers, +10.5 ps from the core reset's copy to `s_axi_wready`) and hold | P035 | met |
+| AXI4-Lite clock 1,886 ps, divided from clk | timed as a generated clock; its paths meet setup (+259.6 ps into its registers, read by OpenSTA from P035's database and SPEF at SS; +10.5 ps from the core reset's copy to `s_axi_wready`) and hold | P035 | met |
 | Scan shift at 100 MHz | shift-mode setup +6.63 ns (tile), +4.68 ns (top); all 12 top chains shift in the final netlists | P032, P035, `make scan-shift-final-aed_top` on G025 | met |
 | Port budgets (425, 470, 755 ps) | in the SDC; met at both levels; port registers within 25.4 ps of the mean clock arrival at the top (limit 47.15 ps) | P032, P035 | met |
 | Tile utilization 62% | 62.34% of the core (cells and taps); die 1.017 times the cell area at 62% (limit 1.03) | P032 | met |
@@ -46,9 +46,9 @@ The figures come from release 1.2.1: the tile of G024 (`make` at commit c1f2fd4;
 the top of G024 and G025 (G024's route with one repair session by hand, then the top's mend on the routed wires
 by `make` at commit ee1ad69), signed off by P032 to P037, with F012 and the project's own checks run on that
 build (`runs/reset_handshake.rst`); `runs/signoff.csv` holds P035's and P037's figures. Commit b63b150 changes
-only the mend's wire check and records, and later commits only records and documents. The layouts were built with `FLOW_THREADS=8` and the top's route, ECO and
-mend with `ROUTE_THREADS=7`, as `make signoff` does by default. Release 1.2's own figures (A009) are in
-`runs/release_1_2.rst`.
+only the mend's wire check and records, and later commits only records and documents. The layouts were built with
+`FLOW_THREADS=8` and the top's route, ECO and mend with `ROUTE_THREADS=7`, as `make signoff` does by default.
+Release 1.2's own figures (A009) are in `runs/release_1_2.rst`.
 
 ## Status
 
